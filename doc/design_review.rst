@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second pass of the same kind followed on
+the packer, the drain and the lane resets. Each row gives the failing case, its
+severity, the change made or the reason for none, and the test or run that
+covers it. Bench runs are named by their plusargs.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - One channel takes every slot with 5-byte frames sharing flags. The word
+       released by byte 5 is needed again two slots later, and an alternating
+       scheduler serves an engine only every other cycle.
+     - serious
+     - Each engine drains its own ready words into a four-word output FIFO;
+       the stream alternates between the FIFOs.
+     - ``test=capacity`` (5-byte and 9-byte frames on one channel of each
+       engine, no loss, ``slot_rate_msps``)
+   * - O2
+     - A channel with slots on both lanes of an engine has no byte order,
+       since the lanes' clocks are unrelated.
+     - serious
+     - A channel's slots lie in the lane named at enable; a slot of the other
+       lane is dropped and counted.
+     - ``test=maps`` (live code in the other lane, ``MAP_ERR``, frames intact)
+   * - O3
+     - With 256 channels no slot-map code means unused, so idle slots feed
+       some channel.
+     - serious
+     - Code 255 marks an unused slot; channels run 0 to 254.
+     - ``test=maps`` (code 255 with random bytes beside live channels)
+   * - O4
+     - A disabled channel's held or filling word never leaves.
+     - minor
+     - See L5.
+     - ``test=commands``
+   * - O5
+     - A byte and a frame end in one slot make the drain read a word at the
+       edge at which its last byte is written.
+     - minor
+     - A word becomes ready one cycle after its last byte is written.
+     - ``test=protocol`` (abort right after a byte completes), gate
+       simulation
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The context SRAMs are not reset, so after a core reset random contexts
+       send lane bytes out as frames.
+     - serious
+     - Each engine writes a disabled context to all 256 addresses after every
+       core reset; slots are dropped and commands wait until done.
+     - ``test=core_reset``, gate simulation from random memory contents
+   * - L2
+     - An AHB transfer in the first cycle after ``hresetn`` is lost behind a
+       two-flop release.
+     - serious
+     - The slave takes ``hresetn`` directly, timed by recovery and removal.
+     - ``test=ahb_reset``
+   * - L3
+     - A reset of one side of the toggle handshake replays or loses a transfer.
+     - serious
+     - Each side sees the other's reset through a synchronizer; an outstanding
+       transfer ends with ERROR on a core reset; holding registers are not
+       reset while a request is pending.
+     - ``test=ahb_reset``, ``test=core_reset``
+   * - L4
+     - After a packer overflow the rest of the frame leaves as a fragment with
+       good status.
+     - serious
+     - The frame ends with overflow status and the rest is discarded to the
+       next flag. A frame whose first byte is lost leaves nothing and is
+       counted.
+     - ``test=backpressure``
+   * - L5
+     - Disabling or re-enabling a channel mid-frame leaves an open frame, or
+       merges the next frame into it.
+     - serious
+     - A command closes any open frame with disabled status and clears the
+       channel's packer state.
+     - ``test=commands``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The size limit allows 1.5 times 68,000 cells, twice the planned size.
+     - note
+     - None. The figure is the specification's ceiling against a runaway
+       netlist. The planned size is met by setting ``CHANNELS`` at the first
+       synthesis, and every synthesis records its count.
+     - synthesis records in the runs table
+   * - B2
+     - Lane hold at the slow corner binds; an input buffer does not match
+       1 ns of clock insertion.
+     - serious
+     - Capture flip-flops on their own short branch, planned at 0.8 ns; a
+       delay cell on each data input centres the window.
+     - lane report per lane and corner, from placement on
+   * - B3
+     - Egress outputs fail at 3.0 ns of insertion.
+     - serious
+     - ``core_clk`` insertion planned at 2.5 ns; size-4 egress registers
+       within 100 um of their pins on an early branch.
+     - egress output slack at the slow corner with a built tree
+   * - B4
+     - The SRAMs' 40 ps transition limit on address and mask pins cannot be
+       met at the slow corner.
+     - minor
+     - Strong drivers beside the macros; remaining pins listed as macro-pin
+       exceptions.
+     - electrical check of a whole sign-off run
+   * - B5
+     - The size estimate is low.
+     - minor
+     - Restated at about 39,000 cells at 256 channels; ``CHANNELS`` set at the
+       first synthesis.
+     - first synthesis record
+
+Packer, drain and lane resets
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With the output FIFO full, a frame's first word waits, its end word
+       becomes ready, and a drain that takes the newest word first sends the
+       end before the start.
+     - serious
+     - A channel's words leave in the order in which they became ready; the
+       drain takes the older word when both are ready.
+     - ``test=backpressure``
+   * - P2
+     - An overflow with both words ready leaves the frame's end no word to
+       wait in, so a start is never ended.
+     - serious
+     - The held word is made ready with end and overflow status at once; the
+       dropping flag only discards bytes to the next flag or abort.
+     - ``test=backpressure``
+   * - P3
+     - After a lane reset released in mid-frame, slots are numbered from the
+       release and reach the wrong channels until the next frame pulse.
+     - serious
+     - Marked slots are discarded until a frame pulse is seen, and past index
+       2,047 until the next pulse.
+     - ``test=lane_reset``
+   * - P4
+     - Many channels in phase with short frames make ready words faster than
+       an engine's share of the stream, and a drain that prefers new words
+       starves old ones.
+     - serious
+     - Ready words are drained round-robin, and a channel about to need its
+       next word is served first.
+     - ``test=capacity`` (100 or more channels in phase)
+   * - P5
+     - An asynchronous lane reset clears the FIFO's read side at an arbitrary
+       time and can corrupt the core's view of the other lane.
+     - serious
+     - The lane reset reaches the core only through a synchronizer that
+       blocks reads and clears the read side synchronously; the write
+       pointer's synchronizer has one stage more.
+     - ``test=lane_reset``; crossing check

@@ -1,0 +1,353 @@
+Specification
+=============
+
+jojoba_hdlc is the receive channelized HDLC controller of an STS-12 transport
+chip. The line card's mapper demaps four STS-3 lines into 8,064 DS0 slots per
+125 us frame and drives them on four telecom-bus lanes, each with its own
+forwarded 19.44 MHz clock, into the west edge of the block. Two receive engines
+on the 75 MHz core clock extract HDLC frames from up to 256 channels each, and
+an egress scheduler sends the frames as 32-bit words to the packet buffer on the
+east edge. An AHB-Lite slave on the 50 MHz fabric clock carries configuration,
+slot-map writes and status. The block is built flat as one level,
+``jojoba_hdlc``, in sky130hd with ten SRAM macros from the PDK's
+sky130_sram_macros. What is seen at the ports and registers is given in the
+Interface chapter. This chapter gives the structure, the clocking and the
+floorplan, with the sizes and margins that follow from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 60
+
+   * - unit
+     - count
+     - clock
+     - function
+   * - ``lane_rx``
+     - 4
+     - ``lane_clkN``
+     - captures data, slot marker, frame pulse and parity; numbers the slots
+       from the frame pulse; checks parity
+   * - ``lane_fifo``
+     - 4
+     - ``lane_clkN``, ``core_clk``
+     - 8-entry asynchronous FIFO with Gray pointers; entry of slot index
+       (11 bits), data (8) and parity error (1)
+   * - ``rx_engine``
+     - 2
+     - ``core_clk``
+     - lane arbiter, slot-map lookup, context read, HDLC update, context
+       write-back, bypass, channel commands
+   * - ``hdlc_update``
+     - 2
+     - ``core_clk``
+     - one slot's eight bits: flag hunt, zero deletion, abort, byte assembly,
+       length, frame end
+   * - ``crc_update``
+     - 2
+     - ``core_clk``
+     - CRC-16 or CRC-32 over one assembled byte
+   * - ``packer``
+     - 2
+     - ``core_clk``
+     - per-channel word state in flip-flops, byte writes into the packing
+       SRAM, drain of ready words into a four-word output FIFO
+   * - ``egress_sched``
+     - 1
+     - ``core_clk``
+     - alternates between the engines' output FIFOs; two-entry skid buffer at
+       the east edge
+   * - ``ahb_slave``
+     - 1
+     - ``hclk``
+     - AHB-Lite slave, toggle handshake to the register file, interrupt
+   * - ``reg_file``
+     - 1
+     - ``core_clk``
+     - configuration, counters, interrupt status, slot-map access, channel
+       commands
+   * - wrappers
+     -
+     -
+     - ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_cell`` and
+       ``reset_sync`` around PDK cells and macros
+
+``CHANNELS`` sets the channels per engine, from 128 to 256. It sizes the
+packer's state table and the drain, and leaves the throughput unchanged. It is
+set at the first synthesis to bring the block nearest 34,000 cells.
+
+Engine pipeline
+---------------
+
+Each engine serves two lanes and takes one slot per core cycle, 75 M slots/s
+against the 32.3 M slots/s that two lanes deliver. When both FIFOs hold data
+they are served alternately, so each lane keeps its own order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - S0
+     - arbiter takes one FIFO head, or a pending channel command
+   * - S1
+     - slot-map read address on port 1 of the lane's 512x32
+   * - S2
+     - map word registered after the byte select; channel number
+   * - S3
+     - context read address on port 1 of both 256x32
+   * - S4
+     - context registered
+   * - S5
+     - bypass select, ``hdlc_update``, ``crc_update``, packer state
+       read-modify-write
+   * - S6
+     - context write on port 0; byte write into the packing SRAM
+
+The macros give read data after the falling edge, so every SRAM output is
+registered before any logic but a byte select. A slot of the same channel can
+follow in the next cycle. S5 therefore takes the newest of the results in
+flight (S6 and the two write-back copies behind it) in place of the SRAM data,
+which also covers a read of the address written at the same edge, undefined in
+these macros. The channel comparisons for that select are made a stage early
+and registered.
+
+The channel context is 64 bits over the engine's two 256x32 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - field
+     - bits
+     - meaning
+   * - ``crc``
+     - 32
+     - running CRC register (CRC-16 uses bits 15:0)
+   * - ``acc``
+     - 7
+     - destuffed bits not yet forming a byte
+   * - ``bit_count``
+     - 3
+     - valid bits in ``acc``
+   * - ``ones``
+     - 3
+     - consecutive ones, saturating at 7
+   * - ``state``
+     - 2
+     - hunt, idle between frames, in frame, discard to the next flag
+   * - ``enable``
+     - 1
+     - channel enabled
+   * - ``crc32``
+     - 1
+     - CRC-32 selected
+   * - ``lane``
+     - 1
+     - the engine's lane that carries the channel
+   * - ``length``
+     - 14
+     - bytes received in this frame
+
+A closing flag leaves its leading zero and five ones in ``acc``. A frame that is
+a whole number of octets therefore has exactly six bits in ``acc`` when the flag
+completes. Since ``acc`` holds at most seven bits, eight more bits make at most
+one byte, and the CRC always runs over exactly eight bits.
+
+The context SRAMs are not reset. After every core reset each engine writes a
+disabled context to all 256 addresses, which takes 256 cycles, while slots are
+dropped and commands wait.
+
+Packer and egress
+-----------------
+
+The packing SRAM of each engine holds two words per channel, addressed by
+channel above word. A byte goes to byte lane ``length`` modulo 4 through the
+macro's byte mask. The state table in flip-flops holds for each word its state
+(empty, filling, held, ready), start and end flags, byte count and end status,
+and for the channel a fill pointer and a dropping flag, 20 bits per channel
+behind one clock gate. A full word is held until the channel's next byte or
+frame end, so the end of a frame always rides on a data word. A word becomes
+ready one cycle after its last byte is written, so a drain read never meets a
+write of the same word.
+
+Each engine drains its own ready words through port 1 of its packing SRAM, one
+a cycle, into a four-word output FIFO. A channel's words leave in the order in
+which they became ready. A channel whose slot is in S3 or S4 and whose next word
+is ready is served first, and other ready words are taken round-robin by
+channel. The stream takes words from the two output FIFOs alternately and is
+driven from a two-entry skid buffer, so ``eg_ready`` reaches one register.
+
+The worst traffic for the drain is one channel taking every slot with 5-byte
+frames that share flags. Bytes 1 to 4 fill word A, byte 5 releases A and starts
+B, and the flag makes B ready. The next frame's first byte needs A two slots
+after A became ready. The engine makes at most one ready word every two cycles,
+and with ``eg_ready`` high the stream takes one word a cycle, one from each
+engine in turn, so A has left by then.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 19 19
+
+   * - instance
+     - macro
+     - port 0 (read-write)
+     - port 1 (read)
+   * - ``u_slot_map0..3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - host access
+     - engine lookup
+   * - ``u_ctx_lo0..1``, ``u_ctx_hi0..1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - context write-back
+     - context read
+   * - ``u_pack0..1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - byte writes
+     - drain reads
+
+All twenty macro clock pins are on ``core_clk``. The macros have a typical
+Liberty view only, so their timing at the slow and fast corners carries a 10%
+derate, and every figure that rests on them is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 14 14 32
+
+   * - clock
+     - period
+     - side
+     - insertion
+     - skew
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - 13.333 ns
+     - north
+     - 3.0 ns max
+     - 0.6 ns
+     - 0.4 / 0.05 ns
+   * - ``hclk``
+     - 20.0 ns
+     - north
+     - 3.5 ns max
+     -
+     - 0.6 / 0.05 ns
+   * - ``lane_clk0..3``
+     - 51.44 ns
+     - west
+     - 3.0 ns max
+     - 0.5 ns at the capture flip-flops
+     - 1.1 / 0.05 ns
+
+All clocks are asynchronous to each other. Every crossing passes through a
+synchronizer or is held data qualified by one, and is bounded in timing by a
+maximum delay of 10 ns.
+
+``core_rst_n`` and the lane resets are released through ``reset_sync``. The
+lane-side reset of each lane combines its lane reset with the core reset, so a
+lane FIFO is emptied when either of its sides is reset. The core side sees a
+lane reset only through a synchronizer, so the assertion of a lane reset never
+changes core logic asynchronously. The FIFO's write-pointer synchronizer has
+one stage more than that reset synchronizer, so the pointer that an
+asynchronous write-side reset leaves reaches the read side only while reads
+are already blocked. ``hresetn`` is released by the fabric on an ``hclk`` edge,
+as AHB requires. The AHB slave takes it directly, timed by recovery and
+removal on ``hclk``, so that a transfer in the first cycle after release is
+served. Each side of the AHB handshake sees the other side's reset through a
+synchronizer.
+
+Two modes are timed. In ``func`` the test inputs are 0. In ``shift`` both are 1
+and every clock pin is driven by the tester at 25 MHz. There are eight scan
+chains, balanced within 5% and stitched by placement. A chain that changes
+clock domain does so through a lockup latch. In ``scan_mode`` the reset
+synchronizers are bypassed and the clock gates are open.
+
+Timing budgets
+--------------
+
+Port budgets count from the ideal clock edge at the clock pin, so clock
+insertion counts against them.
+
+Lanes. Data is valid at the pins from 3.5 ns before to 1.0 ns after each rising
+edge of the lane clock. With a setup uncertainty of 1.1 ns, setup holds while
+data delay minus clock delay plus the flip-flop's setup time stays under
+3.5 - 1.1 = 2.4 ns. With a hold uncertainty of 0.05 ns, hold holds while clock
+delay minus data delay plus the hold time stays under 1.0 - 0.05 = 0.95 ns. An
+input buffer and a short wire give only 0.2 ns of data delay at the slow corner,
+so hold binds there once the clock has more than about 1 ns of insertion. Each
+lane's capture flip-flops therefore sit within 50 um of their pins on a short
+branch of their own, planned at 0.8 ns of insertion at the slow corner, and each
+data input gets a delay cell that puts data minus clock near +0.6 ns, the
+middle of the window, at both corners.
+
+Egress. Outputs have 13.333 - 8.7 = 4.633 ns inside the block, or 4.233 ns after
+the setup uncertainty. Clock insertion at the egress registers, their
+clock-to-output and the output wire must fit in that. A size-4 flip-flop and a
+buffer at the pin take about 1.1 ns at the slow corner with derates, so
+insertion at the egress registers must stay under about 3.0 ns. ``core_clk``
+insertion is planned at 2.5 ns at the slow corner, and the egress registers sit
+within 100 um of their pins.
+
+Core. At the slow corner S5 has about 11.5 ns of logic once uncertainty, 5%
+derates, setup and clock-to-output are taken out. An SRAM read arrives about
+7.8 ns after the rising edge (half a period, 0.6 ns of macro delay with derate
+and 0.5 ns of wire), which leaves about 4.8 ns for the byte select and setup.
+
+SRAM pins. The macros' Liberty sets a 40 ps transition limit on address and
+write-mask pins that no sky130hd buffer meets at the slow corner with the 10%
+derate. Those pins are driven by strong cells placed beside the macro, and the
+pins that still miss are listed as macro-pin exceptions with that reason.
+
+Floorplan
+---------
+
+The macros cover 2.47 mm2 (six 512x32 of 683.1 by 416.5 um and four 256x32 of
+479.8 by 397.5 um). With cells estimated at 0.6 mm2 with scan, 46% utilization
+gives a core of about 6.7 mm2, and a width of 1.5 times the height gives about
+3.17 by 2.11 mm. The outline is fixed from the synthesized cell area at RTL
+freeze. Data flows west to east through three macro columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - contents
+   * - west strip, about 150 um
+     - lane receivers, capture flip-flops within 50 um of their pins, lane FIFO
+       write sides
+   * - column 1
+     - four slot maps stacked, lane 0 southmost
+   * - between columns 1 and 2
+     - engine front end (S0 to S3)
+   * - column 2
+     - four context SRAMs, engine 0's pair south, engine 1's pair north
+   * - between columns 2 and 3
+     - S4 to S6, ``hdlc_update``, packer state tables
+   * - column 3
+     - two packing SRAMs, engine 0 south, engine 1 north
+   * - east strip
+     - ``egress_sched`` and its output registers
+   * - north, centre
+     - ``ahb_slave``, ``reg_file``
+
+Each macro has its port 0 pins on one long edge and its port 1 pins on the
+other, so each is turned to face its read port towards the logic that uses it.
+Stacked macros keep channels of at least 100 um, since a column-1 channel
+carries about 110 SRAM pins and the lane FIFO nets. Macros sit flush with the
+core edge or leave rows wide enough for taps.
+
+The power grid has met1 rails, met4 vertical and met5 horizontal straps, and
+macro grids that join the SRAMs' met4 rings to met5. It is fed at the ends of
+the met5 straps on the west and east edges, where the chip's grid joins the
+block. Signals route on met1 to met4. Static IR drop is held to 3% per rail with
+5 mW for each 512x32 and 3 mW for each 256x32.
