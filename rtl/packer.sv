@@ -1,0 +1,374 @@
+module packer #(
+  parameter int CHANNELS = 256
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+
+  input  logic        op_valid,
+  input  logic        op_command,
+  input  logic [7:0]  op_channel,
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  input  logic        byte_first,
+  input  logic [1:0]  byte_pos,
+  input  logic        end_valid,
+  input  logic [2:0]  end_status,
+
+  input  logic        hint3_valid,
+  input  logic [7:0]  hint3_channel,
+  input  logic        hint4_valid,
+  input  logic [7:0]  hint4_channel,
+
+  output logic        pack_csb0,
+  output logic [3:0]  pack_wmask0,
+  output logic [8:0]  pack_addr0,
+  output logic [31:0] pack_din0,
+  output logic        pack_csb1,
+  output logic [8:0]  pack_addr1,
+  input  logic [31:0] pack_dout1,
+
+  output logic        out_valid,
+  output logic [31:0] out_data,
+  output logic [7:0]  out_channel,
+  output logic        out_sof,
+  output logic        out_eof,
+  output logic [2:0]  out_bytes,
+  output logic [2:0]  out_status,
+  input  logic        out_pop,
+
+  output logic        frame_lost
+);
+
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] HELD = 2'd2;
+  localparam logic [1:0] READY = 2'd3;
+
+  localparam logic [2:0] OVERFLOW = 3'd6;
+  localparam logic [2:0] DISABLED = 3'd7;
+
+  typedef struct packed {
+    logic [1:0] state;
+    logic       sof;
+    logic       eof;
+    logic [1:0] last;
+    logic [2:0] status;
+  } word_t;
+
+  typedef struct packed {
+    word_t [1:0] words;
+    logic        pointer;
+    logic        dropping;
+  } entry_t;
+
+  typedef struct packed {
+    logic [7:0] channel;
+    logic       sof;
+    logic       eof;
+    logic [1:0] last;
+    logic [2:0] status;
+  } meta_t;
+
+  entry_t [CHANNELS-1:0] table_entries;
+  logic   [255:0]        ready_any;
+  logic   [255:0]        next_ready;
+
+  // S5 read-modify-write
+  entry_t      current;
+  entry_t      updated;
+  logic        dropping;
+  logic        write_valid;
+  logic        write_word;
+  logic        lost;
+
+  // S6 byte write
+  logic        write_pending;
+  logic [8:0]  write_address;
+  logic [1:0]  write_pos;
+  logic [7:0]  write_byte;
+
+  // drain
+  logic [7:0]  rr_pointer;
+  logic [255:0] rr_request;
+  logic [8:0]  rr_masked;
+  logic [8:0]  rr_any;
+  logic [7:0]  rr_channel;
+  logic        urgent3;
+  logic        urgent4;
+  logic [2:0]  occupancy;
+  logic        room;
+  logic        pick_valid;
+  logic        pick_rr;
+  logic [7:0]  pick_channel;
+  word_t [1:0] pick_words;
+  logic        pick_pointer;
+  logic        pick_word;
+  word_t       pick_meta;
+
+  logic        r1_valid;
+  logic        r1_word;
+  meta_t       r1_meta;
+  logic        r2_valid;
+  meta_t       r2_meta;
+  logic        r3_valid;
+  meta_t       r3_meta;
+  logic [31:0] r3_data;
+
+  meta_t       fifo_meta [4];
+  logic [31:0] fifo_data [4];
+  logic [1:0]  fifo_write;
+  logic [1:0]  fifo_read;
+  logic [2:0]  fifo_count;
+
+  function automatic logic [8:0] first_set(input logic [255:0] request);
+    logic [15:0] group_any;
+    logic [3:0]  group;
+    logic [15:0] members;
+    logic [3:0]  offset;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |request[16*g +: 16];
+    end
+    group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
+      end
+    end
+    members = request[16*group +: 16];
+    offset = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (members[k]) begin
+        offset = 4'(k);
+      end
+    end
+    return {|group_any, group, offset};
+  endfunction
+
+  // state table, one clock gate per channel
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_entry
+    logic   entry_write;
+    logic   entry_drain;
+    logic   gated_clk;
+    entry_t entry;
+    entry_t entry_next;
+
+    assign entry_write = op_valid && op_channel == 8'(c);
+    assign entry_drain = pick_valid && pick_channel == 8'(c);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write || entry_drain),
+      .test_enable(scan_mode),
+      .gated_clk(gated_clk)
+    );
+
+    always_comb begin
+      entry_next = entry_write ? updated : entry;
+      if (entry_drain) begin
+        entry_next.words[pick_word].state = EMPTY;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= entry_next;
+      end
+    end
+
+    assign table_entries[c] = entry;
+    assign ready_any[c] = entry.words[0].state == READY || entry.words[1].state == READY;
+
+    // the word that the channel's next byte would start is still ready
+    assign next_ready[c] = entry.words[entry.pointer].state == READY
+                           || (entry.words[entry.pointer].state == HELD && entry.words[!entry.pointer].state == READY);
+  end
+
+  if (CHANNELS < 256) begin : g_pad
+    assign ready_any[255:CHANNELS] = '0;
+    assign next_ready[255:CHANNELS] = '0;
+  end
+
+  // S5 byte and frame end
+  always_comb begin
+    current = table_entries[op_channel];
+    updated = current;
+    dropping = current.dropping;
+    write_valid = 1'b0;
+    write_word = current.pointer;
+    lost = 1'b0;
+
+    if (op_command) begin
+      if (current.words[current.pointer].state == FILLING || current.words[current.pointer].state == HELD) begin
+        updated.words[current.pointer].state = READY;
+        updated.words[current.pointer].eof = 1'b1;
+        updated.words[current.pointer].status = DISABLED;
+        updated.pointer = !current.pointer;
+      end
+      dropping = 1'b0;
+    end else begin
+      if (byte_valid) begin
+        if (byte_first) begin
+          dropping = 1'b0;
+          if (current.words[current.pointer].state == EMPTY) begin
+            write_valid = 1'b1;
+            updated.words[current.pointer] = '{state: FILLING, sof: 1'b1, eof: 1'b0, last: 2'd0, status: 3'd0};
+          end else begin
+            lost = 1'b1;
+            dropping = 1'b1;
+          end
+        end else if (!dropping) begin
+          if (byte_pos != 2'd0) begin
+            write_valid = 1'b1;
+            updated.words[current.pointer].last = byte_pos;
+            updated.words[current.pointer].state = byte_pos == 2'd3 ? HELD : FILLING;
+          end else if (current.words[!current.pointer].state == EMPTY) begin
+            // the held word leaves now that the frame goes on
+            write_valid = 1'b1;
+            write_word = !current.pointer;
+            updated.words[!current.pointer] = '{state: FILLING, sof: 1'b0, eof: 1'b0, last: 2'd0, status: 3'd0};
+            updated.words[current.pointer].state = READY;
+            updated.pointer = !current.pointer;
+          end else begin
+            updated.words[current.pointer].state = READY;
+            updated.words[current.pointer].eof = 1'b1;
+            updated.words[current.pointer].status = OVERFLOW;
+            updated.pointer = !current.pointer;
+            dropping = 1'b1;
+          end
+        end
+      end
+      if (end_valid) begin
+        if (!dropping && (updated.words[updated.pointer].state == FILLING || updated.words[updated.pointer].state == HELD)) begin
+          updated.words[updated.pointer].state = READY;
+          updated.words[updated.pointer].eof = 1'b1;
+          updated.words[updated.pointer].status = end_status;
+          updated.pointer = !updated.pointer;
+        end
+        dropping = 1'b0;
+      end
+    end
+    updated.dropping = dropping;
+  end
+
+  // S6 byte write into the packing SRAM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_address <= '0;
+      write_pos <= '0;
+      write_byte <= '0;
+      frame_lost <= 1'b0;
+    end else begin
+      write_pending <= op_valid && write_valid;
+      write_address <= {op_channel, write_word};
+      write_pos <= byte_pos;
+      write_byte <= byte_data;
+      frame_lost <= op_valid && lost;
+    end
+  end
+
+  assign pack_csb0 = !write_pending;
+  assign pack_addr0 = write_address;
+  assign pack_wmask0 = 4'b0001 << write_pos;
+  assign pack_din0 = {4{write_byte}};
+
+  // drain choice: a channel about to take a slot first, then round-robin
+  assign urgent4 = hint4_valid && next_ready[hint4_channel];
+  assign urgent3 = hint3_valid && next_ready[hint3_channel];
+
+  always_comb begin
+    for (int c = 0; c < 256; c++) begin
+      rr_request[c] = ready_any[c] && 8'(c) >= rr_pointer;
+    end
+  end
+
+  assign rr_masked = first_set(rr_request);
+  assign rr_any = first_set(ready_any);
+  assign rr_channel = rr_masked[8] ? rr_masked[7:0] : rr_any[7:0];
+
+  assign occupancy = fifo_count + {2'd0, r1_valid} + {2'd0, r2_valid} + {2'd0, r3_valid};
+  assign room = occupancy != 3'd4 || out_pop;
+  assign pick_valid = room && (urgent4 || urgent3 || rr_any[8]);
+  assign pick_rr = !urgent4 && !urgent3;
+  assign pick_channel = urgent4 ? hint4_channel : urgent3 ? hint3_channel : rr_channel;
+  assign pick_words = table_entries[pick_channel].words;
+  assign pick_pointer = table_entries[pick_channel].pointer;
+
+  // the older ready word is the one at the fill pointer
+  assign pick_word = pick_words[pick_pointer].state == READY ? pick_pointer : !pick_pointer;
+  assign pick_meta = pick_words[pick_word];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rr_pointer <= '0;
+      r1_valid <= 1'b0;
+      r1_word <= 1'b0;
+      r1_meta <= '0;
+      r2_valid <= 1'b0;
+      r2_meta <= '0;
+      r3_valid <= 1'b0;
+      r3_meta <= '0;
+    end else begin
+      if (pick_valid && pick_rr) begin
+        rr_pointer <= rr_channel + 8'd1;
+      end
+      r1_valid <= pick_valid;
+      if (pick_valid) begin
+        r1_word <= pick_word;
+        r1_meta <= '{channel: pick_channel, sof: pick_meta.sof, eof: pick_meta.eof, last: pick_meta.last, status: pick_meta.status};
+      end
+      r2_valid <= r1_valid;
+      r2_meta <= r1_meta;
+      r3_valid <= r2_valid;
+      r3_meta <= r2_meta;
+    end
+  end
+
+  assign pack_csb1 = !r1_valid;
+  assign pack_addr1 = {r1_meta.channel, r1_word};
+
+  // SRAM output, registered with no logic ahead
+  always_ff @(posedge clk) begin
+    r3_data <= pack_dout1;
+  end
+
+  // output FIFO
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (r3_valid) begin
+        fifo_write <= fifo_write + 2'd1;
+      end
+      if (out_pop) begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      fifo_count <= fifo_count + {2'd0, r3_valid} - {2'd0, out_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r3_valid) begin
+      fifo_meta[fifo_write] <= r3_meta;
+      fifo_data[fifo_write] <= r3_data;
+    end
+  end
+
+  assign out_valid = fifo_count != 3'd0;
+  assign out_data = fifo_data[fifo_read];
+  assign out_channel = fifo_meta[fifo_read].channel;
+  assign out_sof = fifo_meta[fifo_read].sof;
+  assign out_eof = fifo_meta[fifo_read].eof;
+  assign out_bytes = {1'b0, fifo_meta[fifo_read].last} + 3'd1;
+  assign out_status = fifo_meta[fifo_read].status;
+
+  // a drain takes only ready words, and its read never meets the write of the same word
+  assert property (@(posedge clk) !pick_valid || pick_meta.state == READY);
+  assert property (@(posedge clk) !(r1_valid && write_pending && pack_addr1 == write_address));
+
+endmodule

@@ -1,0 +1,431 @@
+module rx_engine #(
+  parameter int CHANNELS = 256
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [1:0]       fifo_valid,
+  input  logic [1:0][19:0] fifo_entry,
+  output logic [1:0]       fifo_pop,
+
+  input  logic             cmd_valid,
+  input  logic [10:0]      cmd_data,
+  output logic             cmd_ready,
+  output logic             engine_ready,
+  input  logic [13:0]      max_len,
+
+  output logic [1:0]       map_csb,
+  output logic [8:0]       map_addr,
+  input  logic [1:0][31:0] map_dout,
+
+  output logic             ctx_read_csb,
+  output logic [7:0]       ctx_read_addr,
+  input  logic [31:0]      ctx_lo_dout,
+  input  logic [31:0]      ctx_hi_dout,
+  output logic             ctx_write_csb,
+  output logic [7:0]       ctx_write_addr,
+  output logic [31:0]      ctx_lo_din,
+  output logic [31:0]      ctx_hi_din,
+
+  output logic [1:0]       parity_error,
+  output logic             map_error,
+
+  output logic             pack_valid,
+  output logic             pack_command,
+  output logic [7:0]       pack_channel,
+  output logic             pack_byte_valid,
+  output logic [7:0]       pack_byte,
+  output logic             pack_first,
+  output logic [1:0]       pack_pos,
+  output logic             pack_end_valid,
+  output logic [2:0]       pack_end_status,
+
+  output logic             hint3_valid,
+  output logic [7:0]       hint3_channel,
+  output logic             hint4_valid,
+  output logic [7:0]       hint4_channel
+);
+
+  typedef struct packed {
+    logic [13:0] length;
+    logic        lane;
+    logic        crc32;
+    logic        enable;
+    logic [1:0]  state;
+    logic [2:0]  ones;
+    logic [2:0]  count;
+    logic [6:0]  acc;
+    logic [31:0] crc;
+  } context_t;
+
+  localparam logic [1:0] HUNT = 2'd0;
+
+  // S0 arbiter and context clear
+  logic       clear_active;
+  logic [7:0] clear_address;
+  logic       last_lane;
+  logic [3:0] cmd_wait;
+  logic       cmd_starved;
+  logic       lanes_busy;
+  logic       take_cmd;
+  logic       take_slot;
+  logic       pick_lane;
+
+  // pipeline registers
+  logic        s1_valid;
+  logic        s1_command;
+  logic        s1_lane;
+  logic [10:0] s1_index;
+  logic [10:0] s1_extra;
+
+  logic        s2_valid;
+  logic        s2_command;
+  logic        s2_lane;
+  logic [1:0]  s2_select;
+  logic [10:0] s2_extra;
+  logic [7:0]  map_code;
+
+  logic        s3_valid;
+  logic        s3_command;
+  logic        s3_lane;
+  logic [7:0]  s3_data;
+  logic [2:0]  s3_setting;
+  logic [7:0]  s3_channel;
+  logic        s3_code_ok;
+
+  logic        s4_valid;
+  logic        s4_command;
+  logic        s4_lane;
+  logic [7:0]  s4_data;
+  logic [2:0]  s4_setting;
+  logic [7:0]  s4_channel;
+  logic        s4_code_ok;
+  logic        s4_code_error;
+
+  logic        s5_valid;
+  logic        s5_command;
+  logic        s5_lane;
+  logic [7:0]  s5_data;
+  logic [2:0]  s5_setting;
+  logic [7:0]  s5_channel;
+  logic        s5_code_ok;
+  logic        s5_code_error;
+  logic        s5_match_s6;
+  logic        s5_match_wb1;
+  logic        s5_match_wb2;
+  context_t    s5_stored;
+
+  logic        s6_write;
+  logic [7:0]  s6_channel;
+  context_t    s6_context;
+  logic        wb1_write;
+  logic [7:0]  wb1_channel;
+  context_t    wb1_context;
+  context_t    wb2_context;
+
+  // S5 signals
+  logic        s5_op;
+  logic        s5_active;
+  context_t    current;
+  context_t    updated;
+  logic [1:0]  hdlc_state;
+  logic [6:0]  hdlc_acc;
+  logic [2:0]  hdlc_count;
+  logic [2:0]  hdlc_ones;
+  logic [13:0] hdlc_length;
+  logic        hdlc_crc_reset;
+  logic        hdlc_byte_valid;
+  logic [7:0]  hdlc_byte;
+  logic        hdlc_first;
+  logic [1:0]  hdlc_pos;
+  logic        hdlc_end_valid;
+  logic [2:0]  hdlc_end_status;
+  logic [31:0] crc_next;
+
+  // S0
+  assign lanes_busy = |fifo_valid;
+  assign cmd_starved = cmd_wait == 4'd15;
+  assign cmd_ready = engine_ready && (!lanes_busy || cmd_starved);
+  assign take_cmd = cmd_valid && cmd_ready;
+  assign take_slot = lanes_busy && !take_cmd;
+  assign pick_lane = (&fifo_valid) ? !last_lane : fifo_valid[1];
+  assign fifo_pop[0] = take_slot && !pick_lane;
+  assign fifo_pop[1] = take_slot && pick_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_lane <= 1'b0;
+      cmd_wait <= '0;
+      parity_error <= '0;
+    end else begin
+      if (take_slot) begin
+        last_lane <= pick_lane;
+      end
+      if (take_cmd || !cmd_valid) begin
+        cmd_wait <= '0;
+      end else if (engine_ready && !cmd_starved) begin
+        cmd_wait <= cmd_wait + 4'd1;
+      end
+      parity_error[0] <= fifo_pop[0] && fifo_entry[0][19];
+      parity_error[1] <= fifo_pop[1] && fifo_entry[1][19];
+    end
+  end
+
+  // context clear after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_active <= 1'b1;
+      clear_address <= '0;
+      engine_ready <= 1'b0;
+    end else if (clear_active) begin
+      clear_address <= clear_address + 8'd1;
+      if (clear_address == 8'd255) begin
+        clear_active <= 1'b0;
+        engine_ready <= 1'b1;
+      end
+    end
+  end
+
+  // S1 slot-map address
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_command <= 1'b0;
+      s1_lane <= 1'b0;
+      s1_index <= '0;
+      s1_extra <= '0;
+    end else begin
+      s1_valid <= (take_slot && engine_ready) || take_cmd;
+      s1_command <= take_cmd;
+      s1_lane <= pick_lane;
+      if (take_cmd) begin
+        s1_extra <= cmd_data;
+      end else if (take_slot) begin
+        s1_index <= fifo_entry[pick_lane][18:8];
+        s1_extra <= {3'd0, fifo_entry[pick_lane][7:0]};
+      end
+    end
+  end
+
+  assign map_addr = s1_index[10:2];
+  assign map_csb[0] = !(s1_valid && !s1_command && !s1_lane);
+  assign map_csb[1] = !(s1_valid && !s1_command && s1_lane);
+
+  // S2 map data and byte select
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_command <= 1'b0;
+      s2_lane <= 1'b0;
+      s2_select <= '0;
+      s2_extra <= '0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_command <= s1_command;
+      s2_lane <= s1_lane;
+      s2_select <= s1_index[1:0];
+      s2_extra <= s1_extra;
+    end
+  end
+
+  assign map_code = map_dout[s2_lane][8*s2_select +: 8];
+
+  // S3 context read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_command <= 1'b0;
+      s3_lane <= 1'b0;
+      s3_data <= '0;
+      s3_setting <= '0;
+      s3_channel <= '0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_command <= s2_command;
+      s3_lane <= s2_lane;
+      s3_data <= s2_extra[7:0];
+      s3_setting <= s2_extra[10:8];
+      s3_channel <= s2_command ? s2_extra[7:0] : map_code;
+    end
+  end
+
+  assign s3_code_ok = {1'b0, s3_channel} < 9'(CHANNELS) && s3_channel != 8'd255;
+  assign ctx_read_csb = !(s3_valid && !s3_command && s3_code_ok);
+  assign ctx_read_addr = s3_channel;
+  assign hint3_valid = s3_valid && !s3_command && s3_code_ok;
+  assign hint3_channel = s3_channel;
+
+  // S4 context data; bypass matches are made here so S5 starts at a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_command <= 1'b0;
+      s4_lane <= 1'b0;
+      s4_data <= '0;
+      s4_setting <= '0;
+      s4_channel <= '0;
+      s4_code_ok <= 1'b0;
+      s4_code_error <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_command <= s3_command;
+      s4_lane <= s3_lane;
+      s4_data <= s3_data;
+      s4_setting <= s3_setting;
+      s4_channel <= s3_channel;
+      s4_code_ok <= s3_code_ok;
+      s4_code_error <= !s3_code_ok && s3_channel != 8'd255;
+    end
+  end
+
+  assign hint4_valid = s4_valid && !s4_command && s4_code_ok;
+  assign hint4_channel = s4_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+      s5_command <= 1'b0;
+      s5_lane <= 1'b0;
+      s5_data <= '0;
+      s5_setting <= '0;
+      s5_channel <= '0;
+      s5_code_ok <= 1'b0;
+      s5_code_error <= 1'b0;
+      s5_match_s6 <= 1'b0;
+      s5_match_wb1 <= 1'b0;
+      s5_match_wb2 <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+      s5_command <= s4_command;
+      s5_lane <= s4_lane;
+      s5_data <= s4_data;
+      s5_setting <= s4_setting;
+      s5_channel <= s4_channel;
+      s5_code_ok <= s4_code_ok;
+      s5_code_error <= s4_code_error;
+      s5_match_s6 <= s4_channel == s5_channel && s5_op;
+      s5_match_wb1 <= s4_channel == s6_channel && s6_write;
+      s5_match_wb2 <= s4_channel == wb1_channel && wb1_write;
+    end
+  end
+
+  // SRAM output, registered with no logic ahead
+  always_ff @(posedge clk) begin
+    s5_stored <= {ctx_hi_dout, ctx_lo_dout};
+  end
+
+  // S5 newest context
+  always_comb begin
+    if (s5_match_s6) begin
+      current = s6_context;
+    end else if (s5_match_wb1) begin
+      current = wb1_context;
+    end else if (s5_match_wb2) begin
+      current = wb2_context;
+    end else begin
+      current = s5_stored;
+    end
+  end
+
+  assign s5_op = s5_valid && s5_code_ok;
+  assign s5_active = s5_op && !s5_command && current.enable && current.lane == s5_lane;
+
+  hdlc_update u_hdlc (
+    .data(s5_data),
+    .state_in(current.state),
+    .acc_in(current.acc),
+    .count_in(current.count),
+    .ones_in(current.ones),
+    .length_in(current.length),
+    .crc_in(current.crc),
+    .crc32(current.crc32),
+    .max_len(max_len),
+    .state_out(hdlc_state),
+    .acc_out(hdlc_acc),
+    .count_out(hdlc_count),
+    .ones_out(hdlc_ones),
+    .length_out(hdlc_length),
+    .crc_reset(hdlc_crc_reset),
+    .byte_valid(hdlc_byte_valid),
+    .byte_data(hdlc_byte),
+    .byte_first(hdlc_first),
+    .byte_pos(hdlc_pos),
+    .end_valid(hdlc_end_valid),
+    .end_status(hdlc_end_status)
+  );
+
+  crc_update u_crc (
+    .crc_in(current.crc),
+    .data(hdlc_byte),
+    .crc32(current.crc32),
+    .crc_out(crc_next)
+  );
+
+  always_comb begin
+    updated = current;
+    if (s5_command) begin
+      updated = '0;
+      updated.enable = s5_setting[2];
+      updated.crc32 = s5_setting[1];
+      updated.lane = s5_setting[0];
+      updated.state = HUNT;
+    end else if (s5_active) begin
+      updated.state = hdlc_state;
+      updated.acc = hdlc_acc;
+      updated.count = hdlc_count;
+      updated.ones = hdlc_ones;
+      updated.length = hdlc_length;
+      if (hdlc_crc_reset) begin
+        updated.crc = current.crc32 ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+      end else if (hdlc_byte_valid) begin
+        updated.crc = crc_next;
+      end
+    end
+  end
+
+  // to the packer
+  assign pack_valid = s5_op;
+  assign pack_command = s5_command;
+  assign pack_channel = s5_channel;
+  assign pack_byte_valid = s5_active && hdlc_byte_valid;
+  assign pack_byte = hdlc_byte;
+  assign pack_first = hdlc_first;
+  assign pack_pos = hdlc_pos;
+  assign pack_end_valid = s5_active && hdlc_end_valid;
+  assign pack_end_status = hdlc_end_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_error <= 1'b0;
+    end else begin
+      map_error <= s5_valid && !s5_command && (s5_code_error || (s5_code_ok && current.enable && current.lane != s5_lane));
+    end
+  end
+
+  // S6 context write and two write-back copies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_write <= 1'b0;
+      s6_channel <= '0;
+      s6_context <= '0;
+      wb1_write <= 1'b0;
+      wb1_channel <= '0;
+      wb1_context <= '0;
+      wb2_context <= '0;
+    end else begin
+      s6_write <= s5_op || clear_active;
+      s6_channel <= clear_active ? clear_address : s5_channel;
+      s6_context <= clear_active ? '0 : updated;
+      wb1_write <= s6_write;
+      wb1_channel <= s6_channel;
+      wb1_context <= s6_context;
+      wb2_context <= wb1_context;
+    end
+  end
+
+  assign ctx_write_csb = !s6_write;
+  assign ctx_write_addr = s6_channel;
+  assign ctx_lo_din = s6_context[31:0];
+  assign ctx_hi_din = s6_context[63:32];
+
+endmodule
