@@ -1,0 +1,105 @@
+set lanes {0 1 2 3}
+
+# clocks
+create_clock -name core_clk -period 13.333 [get_ports core_clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+foreach lane $lanes {
+  create_clock -name lane_clk$lane -period 51.44 [get_ports lane_clk$lane]
+}
+
+set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -setup 1.1 [get_clocks lane_clk*]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# functional mode
+# scan_mode is tied low in functional mode, which selects the reset synchronizers and the clock gate enables
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en is tied low in functional mode, which selects the functional data inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 [get_ports {core_clk hclk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 [get_ports lane_clk*]
+foreach lane $lanes {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [get_ports lane${lane}_*]
+}
+set_load 0.010 [all_outputs]
+
+set_max_transition 0.75 [current_design]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAMs have a typical view only, so they carry twice the cell derate at every corner
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# lanes
+foreach lane $lanes {
+  set inputs [get_ports lane${lane}_*]
+  set_input_delay -clock lane_clk$lane -max 47.94 $inputs
+  set_input_delay -clock lane_clk$lane -min 1.0 $inputs
+}
+
+# egress stream
+set_input_delay -clock core_clk -max 8.7 [get_ports eg_ready]
+set_input_delay -clock core_clk -min 0.0 [get_ports eg_ready]
+set egress [get_ports {eg_valid eg_data* eg_chan* eg_sof eg_eof eg_bytes* eg_status*}]
+set_output_delay -clock core_clk -max 8.7 $egress
+set_output_delay -clock core_clk -min 0.0 $egress
+
+# ahb-lite and interrupt
+set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay -clock hclk -max 9.0 $ahb_inputs
+set_input_delay -clock hclk -min 0.0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+set_output_delay -clock hclk -max 9.0 $ahb_outputs
+set_output_delay -clock hclk -min 0.0 $ahb_outputs
+
+# scan ports
+set_input_delay -clock core_clk 0.0 [get_ports scan_in*]
+# scan_in is selected only while scan_en is high, which never happens in functional mode
+set_false_path -from [get_ports scan_in*]
+# scan_out is sampled by the tester in shift mode only and carries no data in functional mode
+set_false_path -to [get_ports scan_out*]
+
+# asynchronous resets
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+foreach lane $lanes {
+  set_input_delay -clock lane_clk$lane 0.0 [get_ports lane_rst_n$lane]
+}
+set resets [get_ports {core_rst_n lane_rst_n*}]
+# core_rst_n and the lane resets are asserted asynchronously and released through reset
+# synchronizers, so only their delay to the first stages is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from $resets
+# no hold relation exists between a reset from outside and any clock of the block
+set_false_path -hold -from $resets
+
+# clock domain crossings
+foreach lane $lanes {
+  # write pointers and held FIFO entries reach the core through synchronizers, so their skew is bounded and not their phase
+  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+  # the read pointer and the overflow toggle return to the lane through synchronizers
+  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+  # the lane and core clocks are asynchronous and have no hold relation
+  set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+  # the core and lane clocks are asynchronous and have no hold relation
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+}
+
+# register requests, held words and their toggles cross to the core through synchronizers
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# acknowledges, read data and the interrupt level cross back to hclk through synchronizers
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# hclk and core_clk are asynchronous and have no hold relation
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# core_clk and hclk are asynchronous and have no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -1,0 +1,71 @@
+set lanes {0 1 2 3}
+
+# clocks
+# the tester drives every clock pin from one 25 MHz source in shift mode, so the clocks are timed together
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+foreach lane $lanes {
+  create_clock -name lane_clk$lane -period 40.0 [get_ports lane_clk$lane]
+}
+
+set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -setup 1.1 [get_clocks lane_clk*]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+# scan_mode is held high through the test, which bypasses the reset synchronizers and enables every clock gate
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 [get_ports {core_clk hclk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 [get_ports lane_clk*]
+foreach lane $lanes {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [get_ports lane${lane}_*]
+}
+set_load 0.010 [all_outputs]
+
+set_max_transition 0.75 [current_design]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAMs have a typical view only, so they carry twice the cell derate at every corner
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# scan ports
+set scan_inputs [get_ports {scan_mode scan_en scan_in*}]
+set_input_delay -clock core_clk -max 16.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
+set_output_delay -clock core_clk -max 16.0 [get_ports scan_out*]
+set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
+
+# functional outputs
+# the tester samples only scan_out while the chains shift, and the other outputs follow the chain contents
+set_false_path -to [get_ports {eg_valid eg_data* eg_chan* eg_sof eg_eof eg_bytes* eg_status* ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+
+# ahb reset
+set_input_delay -clock hclk -max 9.0 [get_ports hresetn]
+set_input_delay -clock hclk -min 0.0 [get_ports hresetn]
+
+# asynchronous resets
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+foreach lane $lanes {
+  set_input_delay -clock lane_clk$lane 0.0 [get_ports lane_rst_n$lane]
+}
+set resets [get_ports {core_rst_n lane_rst_n*}]
+# core_rst_n and the lane resets are held inactive by the tester while the chains shift and
+# reach the registers directly through the synchronizer bypass, so only their delay is bounded
+set_max_delay 10.0 -ignore_clock_latency -from $resets
+# no hold relation exists between a reset from outside and any clock of the block
+set_false_path -hold -from $resets
