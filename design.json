@@ -41,7 +41,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=capacity", "+test=protocol +seed=1", "+test=protocol +seed=2", "+test=maps",
+                 "+test=registers", "+test=commands", "+test=backpressure", "+test=core_reset", "+test=ahb_reset",
+                 "+test=lane_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hdlc_model_pkg.sv",

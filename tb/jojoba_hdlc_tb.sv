@@ -126,13 +126,13 @@ module jojoba_hdlc_tb;
 
   // results
   function automatic void fail(string message);
-    $display("BENCH FAIL at %0t ns (%s): %s", $time, test_name, message);
+    $display("BENCH FAIL at %0t (%s): %s", $time, test_name, message);
     $error("%s", message);
     $finish;
   endfunction
 
   function automatic void note(string message);
-    $display("%0t ns: %s", $time, message);
+    $display("%0t: %s", $time, message);
   endfunction
 
   // clock generation
@@ -177,6 +177,7 @@ module jojoba_hdlc_tb;
   int ch_queue_bits [512];
   int ch_profile [512];
   int ch_sequence [512];
+  int ch_settle [512];
   egress_frame open_frame [512];
   int traffic_ids [$];
   bit traffic_on;
@@ -243,8 +244,10 @@ module jojoba_hdlc_tb;
     id = 256 * engine + code;
     if (ch_lane[id] == n % 2) begin
       value = tx[id].next_byte();
-      if (ch_on[id])
+      if (ch_on[id]) begin
         rx[id].push_byte(value);
+        ch_settle[id]++;
+      end
       return value;
     end
     if (ch_on[id])
@@ -329,8 +332,18 @@ module jojoba_hdlc_tb;
       lane_step(n);
   end
 
+  // an event on an element picked at run time is not seen by every simulator
+  task automatic lane_edge(int n);
+    case (n)
+      0: @(posedge lane_clk[0]);
+      1: @(posedge lane_clk[1]);
+      2: @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+  endtask
+
   task automatic lane_start(int n, int mode, int frame_slots);
-    @(posedge lane_clk[n]);
+    lane_edge(n);
     lane_frame_slots[n] = frame_slots;
     lane_count[n] = 0;
     lane_pulse_done[n] = 0;
@@ -339,7 +352,7 @@ module jojoba_hdlc_tb;
   endtask
 
   task automatic lane_stop(int n);
-    @(posedge lane_clk[n]);
+    lane_edge(n);
     lane_mode[n] = LANE_OFF;
   endtask
 
@@ -403,6 +416,9 @@ module jojoba_hdlc_tb;
         seen_lost[engine]++;
         continue;
       end
+      if (rx[id].frames.size() > 0 && frame_matches(rx[id].frames[0], got.frame))
+        fail($sformatf("engine %0d channel %0d: frame missing from the stream (%s); the next one came instead",
+                       engine, id % 256, expected.image()));
       fail($sformatf("engine %0d channel %0d: expected %s, got %s",
                      engine, id % 256, expected.image(), got.frame.image()));
     end
@@ -672,9 +688,12 @@ module jojoba_hdlc_tb;
     ch_on[id] = 0;
   endfunction
 
+  // a command takes effect some time after its write has ended, so a
+  // channel's source sends only flags until it has sent two bytes after that
   task automatic channel_enable(int engine, int channel, int lane_bit, bit crc32);
     model_enable(engine, channel, lane_bit, crc32);
     ahb_write(REG_CHAN_CMD, command_word(engine, channel, lane_bit, crc32, 1));
+    ch_settle[256 * engine + channel] = 0;
   endtask
 
   task automatic channel_disable(int engine, int channel);
@@ -690,6 +709,8 @@ module jojoba_hdlc_tb;
       xfer_push(1, REG_CHAN_CMD, command_word(ids[i] / 256, ids[i] % 256, ch_lane[ids[i]], ch_crc32[ids[i]], 1));
     end
     ahb_run_checked("channel enables");
+    foreach (ids[i])
+      ch_settle[ids[i]] = 0;
   endtask
 
   task automatic disable_list(int ids [$]);
@@ -861,7 +882,7 @@ module jojoba_hdlc_tb;
         foreach (traffic_ids[i]) begin
           int id;
           id = traffic_ids[i];
-          if (ch_on[id] && tx[id].bits.size() < ch_queue_bits[id])
+          if (ch_on[id] && ch_settle[id] >= 2 && tx[id].bits.size() < ch_queue_bits[id])
             queue_frame(id);
         end
     end
@@ -899,7 +920,33 @@ module jojoba_hdlc_tb;
     return value > 65535 ? 65535 : int'(value);
   endfunction
 
+  // counters are read with the lanes stopped, since the bench counts a slot
+  // when it sends it and the engine some cycles later
+  int saved_modes [4];
+
+  task automatic pause_lanes();
+    for (int n = 0; n < 4; n++) begin
+      saved_modes[n] = lane_mode[n];
+      if (lane_mode[n] != LANE_OFF)
+        lane_stop(n);
+    end
+    #2000;
+  endtask
+
+  task automatic resume_lanes();
+    for (int n = 0; n < 4; n++)
+      if (saved_modes[n] != LANE_OFF)
+        lane_start(n, saved_modes[n], lane_frame_slots[n]);
+  endtask
+
   task automatic check_counters();
+    bit running;
+    running = 0;
+    for (int n = 0; n < 4; n++)
+      if (lane_mode[n] != LANE_OFF)
+        running = 1;
+    if (running)
+      pause_lanes();
     for (int e = 0; e < 2; e++) begin
       ahb_expect(REG_MAP_ERR + 4 * e, saturate(exp_map_err[e]), $sformatf("MAP_ERR of engine %0d", e));
       ahb_expect(REG_FRAMES_OK + 4 * e, saturate(seen_ok[e]), $sformatf("FRAMES_OK of engine %0d", e));
@@ -911,6 +958,8 @@ module jojoba_hdlc_tb;
       if (!lane_fifo_loss[n])
         ahb_expect(REG_FIFO_OVF + 4 * n, 0, $sformatf("LANE_FIFO_OVF of lane %0d", n));
     end
+    if (running)
+      resume_lanes();
   endtask
 
   function automatic void clear_expectations();
@@ -974,7 +1023,7 @@ module jojoba_hdlc_tb;
     lane_rst_n[n] = 1;
     lane_sync_window[n] = 1;
     repeat (4)
-      @(posedge lane_clk[n]);
+      lane_edge(n);
     lane_blocked[n] = 0;
     lane_sync_window[n] = 0;
   endtask
@@ -1296,9 +1345,10 @@ module jojoba_hdlc_tb;
       fail($sformatf("IRQ_STATUS %08x after parity and map errors on every lane", value));
     ahb_write(REG_IRQ_STATUS, value);
 
-    // lane FIFO overflow: lane 1 runs faster than the core and every slot
-    // maps to a channel of lane 0, so each slot is either counted as a map
-    // error or lost at the FIFO
+    // lane FIFO overflow: lane 1 offers more than its engine has left
+    // beside lane 0, and every slot maps to a channel of lane 0, so each slot
+    // is either counted as a map error or lost at the FIFO; the lane clock
+    // stays below the core clock so that each loss can be counted
     for (int n = 0; n < 4; n++)
       lane_parity_rate[n] = 0;
     lane_stop(1);
@@ -1309,7 +1359,7 @@ module jojoba_hdlc_tb;
       map_code[1][i] = 0;
     write_map(1, 0, 8);
     lane_fifo_loss[1] = 1;
-    lane_period[1] = 8.0;
+    lane_period[1] = 14.0;
     traffic_on = 1;
     lane_start(1, LANE_ALL, 32);
     #16000;
@@ -1318,6 +1368,7 @@ module jojoba_hdlc_tb;
     #30000;
     traffic_on = 0;
     drain(100);
+    pause_lanes();
     ahb_read(REG_FIFO_OVF + 4, value);
     if (value == 0)
       fail("LANE_FIFO_OVF of lane 1 is 0 after overdriving the lane");
@@ -1329,6 +1380,7 @@ module jojoba_hdlc_tb;
     if (value[7:4] != 4'b0010)
       fail($sformatf("IRQ_STATUS %08x after a FIFO overflow on lane 1", value));
     check_counters();
+    resume_lanes();
 
     // missed frame pulse: lane 3 counts past 2047 and drops slots until the
     // next pulse; every slot of index 32 and up is a map error, so the
@@ -1421,7 +1473,7 @@ module jojoba_hdlc_tb;
       for (int e = 0; e < 2; e++) begin
         int id;
         id = slow[e];
-        make_payload(id, 30, payload);
+        make_payload(id, 16, payload);
         tx[id].add_frame(payload, ch_crc32[id], STATUS_GOOD);
         wait_frame_bytes(id, cut[k]);
         if (k % 2 == 0) begin
@@ -1463,7 +1515,7 @@ module jojoba_hdlc_tb;
       ch_len_max[slow[e]] = 6;
       traffic_ids.push_back(slow[e]);
     end
-    #20000;
+    #10000;
     for (int e = 0; e < 2; e++) begin
       int id;
       int size;
@@ -1486,9 +1538,9 @@ module jojoba_hdlc_tb;
       xfer_push(1, REG_CHAN_CMD, command_word(e, 3, 0, 0, 1));
       xfer_push(1, REG_CHAN_CMD, command_word(e, 3, 0, 1, 1));
       ahb_run_checked("commands back to back");
-      #30000;
+      #20000;
     end
-    #20000;
+    #10000;
     traffic_on = 0;
     drain(200);
     report_traffic();
@@ -1847,11 +1899,11 @@ module jojoba_hdlc_tb;
       end
       lane_decoy[n] = 1;
       while (lane_count[n] != 10)
-        @(posedge lane_clk[n]);
+        lane_edge(n);
       #(lane_period[n] * 0.37);
       lane_reset_assert(n);
       repeat (6 + 3 * k)
-        @(posedge lane_clk[n]);
+        lane_edge(n);
       #(lane_period[n] * 0.61);
 
       // an access in the first cycle after the release
@@ -1873,7 +1925,7 @@ module jojoba_hdlc_tb;
       if (value[4 + n] !== 1'b0)
         fail($sformatf("STATUS %08x: lane %0d in frame after its reset, before a pulse", value, n));
       while (lane_count[n] != 2)
-        @(posedge lane_clk[n]);
+        lane_edge(n);
       lane_decoy[n] = 0;
       ahb_read(REG_STATUS, value);
       if (value[4 + n] !== 1'b1)
@@ -1936,6 +1988,8 @@ module jojoba_hdlc_tb;
       if (value[7:0] != 8'hF3)
         fail($sformatf("STATUS %08x during the workload", value));
       ahb_read(REG_FRAMES_OK + 4 * (t % 2), value);
+      // map writes and reads meet the engines' lookups of the same words
+      write_map(t % 4, t % 56, 1);
       check_map(t % 4, t % 56, 1);
     end
     traffic_on = 0;
@@ -1965,7 +2019,7 @@ module jojoba_hdlc_tb;
         for (int c = 1; c < 9; c++)
           add_codes(codes, c, 4);
         map_deal(n, 96, codes);
-        assign_channel(n / 2, 0, 0, n / 2, 0, 0, 3);
+        assign_channel(n / 2, 0, 0, 0, 0, 0, 3);
         for (int c = 1; c < 9; c++)
           assign_channel(n / 2, c, 0, c % 2, 5, 30);
       end else begin
@@ -2095,6 +2149,7 @@ module jojoba_hdlc_tb;
   end
 
   initial begin
+    $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
