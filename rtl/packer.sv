@@ -50,6 +50,7 @@ module packer #(
 
   typedef struct packed {
     logic [1:0] state;
+    logic       mark;
     logic       sof;
     logic       eof;
     logic [1:0] last;
@@ -70,7 +71,17 @@ module packer #(
     logic [2:0] status;
   } meta_t;
 
-  entry_t [CHANNELS-1:0] table_entries;
+  typedef struct packed {
+    logic       word;
+    logic       ready;
+    logic       sof;
+    logic       eof;
+    logic [1:0] last;
+    logic [2:0] status;
+  } choice_t;
+
+  entry_t  [CHANNELS-1:0] table_entries;
+  choice_t [CHANNELS-1:0] drain_choice;
   logic   [255:0]        ready_any;
   logic   [255:0]        next_ready;
 
@@ -101,10 +112,8 @@ module packer #(
   logic        pick_valid;
   logic        pick_rr;
   logic [7:0]  pick_channel;
-  word_t [1:0] pick_words;
-  logic        pick_pointer;
   logic        pick_word;
-  word_t       pick_meta;
+  choice_t     pick_meta;
 
   logic        r1_valid;
   logic        r1_word;
@@ -147,34 +156,48 @@ module packer #(
 
   // state table, one clock gate per channel
   for (genvar c = 0; c < CHANNELS; c++) begin : g_entry
-    logic   entry_write;
-    logic   entry_drain;
-    logic   gated_clk;
-    entry_t entry;
-    entry_t entry_next;
+    logic       entry_write;
+    logic       entry_drain;
+    logic       gated_clk;
+    entry_t     stored;
+    entry_t     entry;
+    logic [1:0] taken;
+    logic       older;
 
     assign entry_write = op_valid && op_channel == 8'(c);
     assign entry_drain = pick_valid && pick_channel == 8'(c);
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(entry_write || entry_drain),
+      .enable(entry_write),
       .test_enable(scan_mode),
       .gated_clk(gated_clk)
     );
 
-    always_comb begin
-      entry_next = entry_write ? updated : entry;
-      if (entry_drain) begin
-        entry_next.words[pick_word].state = EMPTY;
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= updated;
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // The drain owns one bit per word, so the gated entry needs no hold path.
+    // A ready word whose mark equals its taken bit has left and counts as empty.
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry <= '0;
-      end else begin
-        entry <= entry_next;
+        taken <= '0;
+      end else if (entry_drain) begin
+        taken[pick_word] <= stored.words[pick_word].mark;
+      end
+    end
+
+    always_comb begin
+      entry = stored;
+      for (int w = 0; w < 2; w++) begin
+        if (stored.words[w].state == READY && stored.words[w].mark == taken[w]) begin
+          entry.words[w].state = EMPTY;
+        end
       end
     end
 
@@ -184,6 +207,12 @@ module packer #(
     // the word that the channel's next byte would start is still ready
     assign next_ready[c] = entry.words[entry.pointer].state == READY
                            || (entry.words[entry.pointer].state == HELD && entry.words[!entry.pointer].state == READY);
+
+    // the older ready word is the one at the fill pointer
+    assign older = entry.words[entry.pointer].state == READY ? entry.pointer : !entry.pointer;
+    assign drain_choice[c] = '{word: older, ready: entry.words[older].state == READY,
+                               sof: entry.words[older].sof, eof: entry.words[older].eof,
+                               last: entry.words[older].last, status: entry.words[older].status};
   end
 
   if (CHANNELS < 256) begin : g_pad
@@ -203,6 +232,7 @@ module packer #(
     if (op_command) begin
       if (current.words[current.pointer].state == FILLING || current.words[current.pointer].state == HELD) begin
         updated.words[current.pointer].state = READY;
+        updated.words[current.pointer].mark = !current.words[current.pointer].mark;
         updated.words[current.pointer].eof = 1'b1;
         updated.words[current.pointer].status = DISABLED;
         updated.pointer = !current.pointer;
@@ -214,7 +244,8 @@ module packer #(
           dropping = 1'b0;
           if (current.words[current.pointer].state == EMPTY) begin
             write_valid = 1'b1;
-            updated.words[current.pointer] = '{state: FILLING, sof: 1'b1, eof: 1'b0, last: 2'd0, status: 3'd0};
+            updated.words[current.pointer] = '{state: FILLING, mark: current.words[current.pointer].mark,
+                                               sof: 1'b1, eof: 1'b0, last: 2'd0, status: 3'd0};
           end else begin
             lost = 1'b1;
             dropping = 1'b1;
@@ -228,11 +259,14 @@ module packer #(
             // the held word leaves now that the frame goes on
             write_valid = 1'b1;
             write_word = !current.pointer;
-            updated.words[!current.pointer] = '{state: FILLING, sof: 1'b0, eof: 1'b0, last: 2'd0, status: 3'd0};
+            updated.words[!current.pointer] = '{state: FILLING, mark: current.words[!current.pointer].mark,
+                                                sof: 1'b0, eof: 1'b0, last: 2'd0, status: 3'd0};
             updated.words[current.pointer].state = READY;
+            updated.words[current.pointer].mark = !current.words[current.pointer].mark;
             updated.pointer = !current.pointer;
           end else begin
             updated.words[current.pointer].state = READY;
+            updated.words[current.pointer].mark = !current.words[current.pointer].mark;
             updated.words[current.pointer].eof = 1'b1;
             updated.words[current.pointer].status = OVERFLOW;
             updated.pointer = !current.pointer;
@@ -243,6 +277,7 @@ module packer #(
       if (end_valid) begin
         if (!dropping && (updated.words[updated.pointer].state == FILLING || updated.words[updated.pointer].state == HELD)) begin
           updated.words[updated.pointer].state = READY;
+          updated.words[updated.pointer].mark = !updated.words[updated.pointer].mark;
           updated.words[updated.pointer].eof = 1'b1;
           updated.words[updated.pointer].status = end_status;
           updated.pointer = !updated.pointer;
@@ -294,12 +329,8 @@ module packer #(
   assign pick_valid = room && (urgent4 || urgent3 || rr_any[8]);
   assign pick_rr = !urgent4 && !urgent3;
   assign pick_channel = urgent4 ? hint4_channel : urgent3 ? hint3_channel : rr_channel;
-  assign pick_words = table_entries[pick_channel].words;
-  assign pick_pointer = table_entries[pick_channel].pointer;
-
-  // the older ready word is the one at the fill pointer
-  assign pick_word = pick_words[pick_pointer].state == READY ? pick_pointer : !pick_pointer;
-  assign pick_meta = pick_words[pick_word];
+  assign pick_meta = drain_choice[pick_channel];
+  assign pick_word = pick_meta.word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,7 +399,7 @@ module packer #(
   assign out_status = fifo_meta[fifo_read].status;
 
   // a drain takes only ready words, and its read never meets the write of the same word
-  assert property (@(posedge clk) !pick_valid || pick_meta.state == READY);
+  assert property (@(posedge clk) !pick_valid || pick_meta.ready);
   assert property (@(posedge clk) !(r1_valid && write_pending && pack_addr1 == write_address));
 
 endmodule
