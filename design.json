@@ -43,7 +43,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=capacity", "+test=protocol +seed=1", "+test=protocol +seed=2", "+test=maps",
                  "+test=registers", "+test=commands", "+test=backpressure", "+test=core_reset", "+test=ahb_reset",
-                 "+test=lane_reset"]
+                 "+test=lane_reset", "+test=core_reset +verilator+rand+reset+2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hdlc_model_pkg.sv",

@@ -88,10 +88,10 @@ package hdlc_model_pkg;
 
   class hdlc_frame;
     byte unsigned data[$];
-    int status;
-    int whole;
-    int channel;
-    bit optional;
+    int status = 0;
+    int whole = 0;
+    int channel = 0;
+    bit optional = 0;
 
     function string image();
       string text;
@@ -108,11 +108,11 @@ package hdlc_model_pkg;
   endclass
 
   class egress_word;
-    logic [31:0] data;
-    int bytes;
-    bit sof;
-    bit eof;
-    int status;
+    logic [31:0] data = 0;
+    int bytes = 0;
+    bit sof = 0;
+    bit eof = 0;
+    int status = 0;
   endclass
 
   // a frame as collected from the egress stream
@@ -147,10 +147,10 @@ package hdlc_model_pkg;
   // transmit side: bit queue of one channel, first bit in time at the front
   class hdlc_tx;
     bit bits[$];
-    longint pushed;
-    bit idle_ones;
-    bit after_flag;
-    int frames_queued;
+    longint pushed = 0;
+    bit idle_ones = 0;
+    bit after_flag = 0;
+    int frames_queued = 0;
 
     function void push(bit value);
       bits.push_back(value);
@@ -186,8 +186,7 @@ package hdlc_model_pkg;
     endfunction
 
     function void add_stuffed(const ref byte unsigned data[$], input int bit_count);
-      int ones;
-      ones = 0;
+      int ones = 0;
       for (int i = 0; i < bit_count; i++) begin
         bit value;
         value = data[i / 8][i % 8];
@@ -266,17 +265,17 @@ package hdlc_model_pkg;
   typedef enum int {RX_OFF, RX_HUNT, RX_IDLE, RX_FRAME, RX_DISCARD} rx_state_t;
 
   class hdlc_rx;
-    bit crc32;
+    bit crc32 = 0;
     int max_len = 1600;
     rx_state_t state = RX_OFF;
-    int ones;
-    bit zero_was_data;
-    int acc_count;
-    logic [7:0] acc;
+    int ones = 0;
+    bit zero_was_data = 0;
+    int acc_count = 0;
+    logic [7:0] acc = 0;
     byte unsigned data[$];
     hdlc_frame frames[$];
-    int channel;
-    int frames_made;
+    int channel = 0;
+    int frames_made = 0;
 
     function void emit(int status, int whole);
       hdlc_frame frame;

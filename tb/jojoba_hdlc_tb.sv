@@ -168,33 +168,33 @@ module jojoba_hdlc_tb;
   int max_len = 1600;
   hdlc_tx tx [512];
   hdlc_rx rx [512];
-  bit ch_on [512];
-  int ch_lane [512];
-  bit ch_crc32 [512];
-  bit ch_lossy [512];
-  int ch_len_min [512];
-  int ch_len_max [512];
-  int ch_queue_bits [512];
-  int ch_profile [512];
-  int ch_sequence [512];
-  int ch_settle [512];
+  bit ch_on [512] = '{default: 0};
+  int ch_lane [512] = '{default: 0};
+  bit ch_crc32 [512] = '{default: 0};
+  bit ch_lossy [512] = '{default: 0};
+  int ch_len_min [512] = '{default: 0};
+  int ch_len_max [512] = '{default: 0};
+  int ch_queue_bits [512] = '{default: 0};
+  int ch_profile [512] = '{default: 0};
+  int ch_sequence [512] = '{default: 0};
+  int ch_settle [512] = '{default: 0};
   egress_frame open_frame [512];
   int traffic_ids [$];
-  bit traffic_on;
+  bit traffic_on = 0;
 
   byte unsigned map_code [4][2048];
 
-  longint exp_map_err [2];
-  longint exp_parity [4];
-  int seen_ok [2];
-  int seen_bad [2];
-  int seen_lost [2];
-  int seen_overflow [2];
-  int seen_status [8];
-  int frames_checked;
-  longint words_taken;
-  bit egress_silent;
-  bit bench_started;
+  longint exp_map_err [2] = '{default: 0};
+  longint exp_parity [4] = '{default: 0};
+  int seen_ok [2] = '{default: 0};
+  int seen_bad [2] = '{default: 0};
+  int seen_lost [2] = '{default: 0};
+  int seen_overflow [2] = '{default: 0};
+  int seen_status [8] = '{default: 0};
+  int frames_checked = 0;
+  longint words_taken = 0;
+  bit egress_silent = 1;
+  bit bench_started = 0;
 
   initial begin
     for (int id = 0; id < 512; id++) begin
@@ -211,22 +211,22 @@ module jojoba_hdlc_tb;
   end
 
   // lane drivers: inputs change on the falling edge of the lane clock
-  int lane_mode [4];
+  int lane_mode [4] = '{default: 0};
   int lane_frame_slots [4] = '{64, 64, 64, 64};
-  int lane_count [4];
-  bit lane_pulse_done [4];
-  int lane_pulses_to_skip [4];
-  int lane_row_pos [4];
+  int lane_count [4] = '{default: 0};
+  bit lane_pulse_done [4] = '{default: 0};
+  int lane_pulses_to_skip [4] = '{default: 0};
+  int lane_row_pos [4] = '{default: 0};
   bit lane_blocked [4] = '{1, 1, 1, 1};
-  bit lane_sync_window [4];
-  bit lane_pending [4];
-  bit lane_in_frame [4];
-  int lane_index [4];
-  int lane_parity_rate [4];
-  bit lane_decoy [4];
+  bit lane_sync_window [4] = '{default: 0};
+  bit lane_pending [4] = '{default: 0};
+  bit lane_in_frame [4] = '{default: 0};
+  int lane_index [4] = '{default: 0};
+  int lane_parity_rate [4] = '{default: 0};
+  bit lane_decoy [4] = '{default: 0};
   hdlc_tx decoy [4];
-  longint lane_taken [4];
-  bit lane_fifo_loss [4];
+  longint lane_taken [4] = '{default: 0};
+  bit lane_fifo_loss [4] = '{default: 0};
 
   function automatic logic [7:0] slot_byte(int n, int index);
     int code;
@@ -357,11 +357,11 @@ module jojoba_hdlc_tb;
   endtask
 
   // egress monitor: outputs are judged at the falling edge before the taking edge
-  bit holding;
+  bit holding = 0;
   logic [31:0] held_data;
   logic [8:0] held_chan;
   logic [7:0] held_flags;
-  bit ready_random;
+  bit ready_random = 0;
   int ready_percent = 50;
 
   function automatic void check_words(int id, hdlc_frame expected, egress_frame got);
@@ -508,9 +508,9 @@ module jojoba_hdlc_tb;
   logic [31:0] xfer_rdata [$];
   bit xfer_error [$];
   realtime xfer_end [$];
-  bit ahb_aborted;
-  int ahb_done;
-  bit last_hresp;
+  bit ahb_aborted = 0;
+  int ahb_done = 0;
+  bit last_hresp = 0;
   bit last_hreadyout = 1;
 
   always @(negedge hclk) begin
@@ -679,6 +679,7 @@ module jojoba_hdlc_tb;
     rx[id].max_len = max_len;
     rx[id].command(1, crc32);
     ch_on[id] = 1;
+    egress_silent = 0;
   endfunction
 
   function automatic void model_disable(int engine, int channel);
@@ -922,7 +923,7 @@ module jojoba_hdlc_tb;
 
   // counters are read with the lanes stopped, since the bench counts a slot
   // when it sends it and the engine some cycles later
-  int saved_modes [4];
+  int saved_modes [4] = '{default: 0};
 
   task automatic pause_lanes();
     for (int n = 0; n < 4; n++) begin
@@ -1049,10 +1050,10 @@ module jojoba_hdlc_tb;
     channels = caps_value[8:0];
     if (channels < 128 || channels > 256 || caps_value[31:9] != 0)
       fail($sformatf("CAPS reads %08x", caps_value));
+    note($sformatf("CAPS reads %0d channels per engine", channels));
     if (channels > 255)
       channels = 255;
     wait_engines_ready(600);
-    egress_silent = 0;
   endtask
 
   // test: registers
@@ -1772,7 +1773,6 @@ module jojoba_hdlc_tb;
 
       // nothing leaves while every channel is disabled
       #20000;
-      egress_silent = 0;
       enable_list(traffic_ids);
       traffic_on = 1;
       #40000;
