@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN := jojoba_hdlc
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+THREADS ?= 4
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export FLOW_DIR THREADS RTL_FILES
+
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_FILES := $(foreach macro,$(MACROS),$(FLOW_DIR)/kit/$(macro).lib $(FLOW_DIR)/kit/$(macro).lef)
+
+# A stage runs again only when the content of its inputs has changed.
+define run_stage
+	@mkdir -p $(FLOW_DIR)/$(1)
+	@sum=$$(md5sum $(2) | md5sum | cut -d' ' -f1); \
+	if [ -f $(FLOW_DIR)/$(1)/inputs.md5 ] && [ "$$(cat $(FLOW_DIR)/$(1)/inputs.md5)" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged, skipped"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1)/inputs.md5; \
+	  start=$$(date +%s); \
+	  $(3) 2>&1 | tee $(FLOW_DIR)/$(1)/$(1).log; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/$(1)/$(1).log; \
+	  echo $$sum > $(FLOW_DIR)/$(1)/inputs.md5; \
+	fi
+endef
+
+.PHONY: flow kit synth
+
+flow: synth
+
+kit:
+	$(call run_stage,kit,flow/kit.tcl flow/config.tcl,tclsh flow/kit.tcl)
+
+synth: kit
+	$(call run_stage,synth,flow/synth.tcl flow/config.tcl flow/abc_delay.script $(DESIGN_JSON) $(RTL_FILES) $(KIT_FILES),yosys -c flow/synth.tcl)
+	@grep -E "cells$$|Chip area" $(FLOW_DIR)/synth/stat.rpt
