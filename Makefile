@@ -8,6 +8,8 @@ THREADS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export FLOW_DIR THREADS RTL_FILES
 
+FLOW_COMMON := flow/config.tcl flow/common.tcl
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_FILES := $(foreach macro,$(MACROS),$(FLOW_DIR)/kit/$(macro).lib $(FLOW_DIR)/kit/$(macro).lef)
 
@@ -26,9 +28,9 @@ define run_stage
 	fi
 endef
 
-.PHONY: flow kit synth
+.PHONY: flow kit synth floorplan
 
-flow: synth
+flow: floorplan
 
 kit:
 	$(call run_stage,kit,flow/kit.tcl flow/config.tcl,tclsh flow/kit.tcl)
@@ -36,3 +38,6 @@ kit:
 synth: kit
 	$(call run_stage,synth,flow/synth.tcl flow/config.tcl flow/abc_delay.script $(DESIGN_JSON) $(RTL_FILES) $(KIT_FILES),yosys -c flow/synth.tcl)
 	@grep -E "cells$$|Chip area" $(FLOW_DIR)/synth/stat.rpt
+
+floorplan: synth
+	$(call run_stage,floorplan,flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(KIT_FILES) $(FLOW_DIR)/synth/$(DESIGN).v,openroad -no_init -exit flow/floorplan.tcl)
