@@ -28,9 +28,9 @@ define run_stage
 	fi
 endef
 
-.PHONY: flow kit synth floorplan
+.PHONY: flow kit synth floorplan pdn
 
-flow: floorplan
+flow: pdn
 
 kit:
 	$(call run_stage,kit,flow/kit.tcl flow/config.tcl,tclsh flow/kit.tcl)
@@ -41,3 +41,6 @@ synth: kit
 
 floorplan: synth
 	$(call run_stage,floorplan,flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(KIT_FILES) $(FLOW_DIR)/synth/$(DESIGN).v,openroad -no_init -exit flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call run_stage,pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan/$(DESIGN).odb,openroad -no_init -exit flow/pdn.tcl)
