@@ -9,6 +9,7 @@
     "rtl/lane_rx.sv",
     "rtl/lane_fifo.sv",
     "rtl/crc_update.sv",
+    "rtl/hdlc_destuff.sv",
     "rtl/hdlc_update.sv",
     "rtl/rx_engine.sv",
     "rtl/packer.sv",

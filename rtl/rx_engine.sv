@@ -101,19 +101,40 @@ module rx_engine #(
   logic [7:0]  s4_channel;
   logic        s4_code_ok;
   logic        s4_code_error;
+  logic [7:0][3:0] s4_head_count;
+  logic [7:0][7:0] s4_head_bits;
+  logic [7:0]      s4_marker;
+  logic [7:0]      s4_marker_abort;
+  logic [7:0]      s4_flag_seen;
+  logic [7:0]      s4_last_abort;
+  logic [7:0][2:0] s4_tail_count;
+  logic [7:0][6:0] s4_tail_bits;
+  logic [7:0][2:0] s4_ones_after;
 
   logic        s5_valid;
   logic        s5_command;
   logic        s5_lane;
-  logic [7:0]  s5_data;
   logic [2:0]  s5_setting;
   logic [7:0]  s5_channel;
   logic        s5_code_ok;
   logic        s5_code_error;
-  logic        s5_match_s6;
-  logic        s5_match_wb1;
-  logic        s5_match_wb2;
+  logic        s4_match_s6;
+  logic        s4_match_wb1;
+  logic        s4_match_wb2;
+  logic        s5_take_s6;
+  logic        s5_take_wb1;
+  logic        s5_take_wb2;
+  logic        s5_take_stored;
   context_t    s5_stored;
+  logic [7:0][3:0] s5_head_count;
+  logic [7:0][7:0] s5_head_bits;
+  logic [7:0]      s5_marker;
+  logic [7:0]      s5_marker_abort;
+  logic [7:0]      s5_flag_seen;
+  logic [7:0]      s5_last_abort;
+  logic [7:0][2:0] s5_tail_count;
+  logic [7:0][6:0] s5_tail_bits;
+  logic [7:0][2:0] s5_ones_after;
 
   logic        s6_write;
   logic [7:0]  s6_channel;
@@ -281,31 +302,57 @@ module rx_engine #(
   assign hint4_valid = s4_valid && !s4_command && s4_code_ok;
   assign hint4_channel = s4_channel;
 
+  // destuffing of the lane byte for every run of ones the context can hold
+  hdlc_destuff u_destuff (
+    .data(s4_data),
+    .head_count(s4_head_count),
+    .head_bits(s4_head_bits),
+    .marker(s4_marker),
+    .marker_abort(s4_marker_abort),
+    .flag_seen(s4_flag_seen),
+    .last_abort(s4_last_abort),
+    .tail_count(s4_tail_count),
+    .tail_bits(s4_tail_bits),
+    .ones_out(s4_ones_after)
+  );
+
+  always_ff @(posedge clk) begin
+    s5_head_count <= s4_head_count;
+    s5_head_bits <= s4_head_bits;
+    s5_marker <= s4_marker;
+    s5_marker_abort <= s4_marker_abort;
+    s5_flag_seen <= s4_flag_seen;
+    s5_last_abort <= s4_last_abort;
+    s5_tail_count <= s4_tail_count;
+    s5_tail_bits <= s4_tail_bits;
+    s5_ones_after <= s4_ones_after;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
       s5_command <= 1'b0;
       s5_lane <= 1'b0;
-      s5_data <= '0;
       s5_setting <= '0;
       s5_channel <= '0;
       s5_code_ok <= 1'b0;
       s5_code_error <= 1'b0;
-      s5_match_s6 <= 1'b0;
-      s5_match_wb1 <= 1'b0;
-      s5_match_wb2 <= 1'b0;
+      s5_take_s6 <= 1'b0;
+      s5_take_wb1 <= 1'b0;
+      s5_take_wb2 <= 1'b0;
+      s5_take_stored <= 1'b0;
     end else begin
       s5_valid <= s4_valid;
       s5_command <= s4_command;
       s5_lane <= s4_lane;
-      s5_data <= s4_data;
       s5_setting <= s4_setting;
       s5_channel <= s4_channel;
       s5_code_ok <= s4_code_ok;
       s5_code_error <= s4_code_error;
-      s5_match_s6 <= s4_channel == s5_channel && s5_op;
-      s5_match_wb1 <= s4_channel == s6_channel && s6_write;
-      s5_match_wb2 <= s4_channel == wb1_channel && wb1_write;
+      s5_take_s6 <= s4_match_s6;
+      s5_take_wb1 <= s4_match_wb1 && !s4_match_s6;
+      s5_take_wb2 <= s4_match_wb2 && !s4_match_wb1 && !s4_match_s6;
+      s5_take_stored <= !s4_match_wb2 && !s4_match_wb1 && !s4_match_s6;
     end
   end
 
@@ -314,24 +361,29 @@ module rx_engine #(
     s5_stored <= {ctx_hi_dout, ctx_lo_dout};
   end
 
-  // S5 newest context
-  always_comb begin
-    if (s5_match_s6) begin
-      current = s6_context;
-    end else if (s5_match_wb1) begin
-      current = wb1_context;
-    end else if (s5_match_wb2) begin
-      current = wb2_context;
-    end else begin
-      current = s5_stored;
-    end
-  end
+  // S5 newest context, one-hot select
+  assign s4_match_s6 = s4_channel == s5_channel && s5_op;
+  assign s4_match_wb1 = s4_channel == s6_channel && s6_write;
+  assign s4_match_wb2 = s4_channel == wb1_channel && wb1_write;
+
+  assign current = ({$bits(context_t){s5_take_s6}} & s6_context)
+                   | ({$bits(context_t){s5_take_wb1}} & wb1_context)
+                   | ({$bits(context_t){s5_take_wb2}} & wb2_context)
+                   | ({$bits(context_t){s5_take_stored}} & s5_stored);
 
   assign s5_op = s5_valid && s5_code_ok;
   assign s5_active = s5_op && !s5_command && current.enable && current.lane == s5_lane;
 
   hdlc_update u_hdlc (
-    .data(s5_data),
+    .head_count(s5_head_count),
+    .head_bits(s5_head_bits),
+    .marker(s5_marker),
+    .marker_abort(s5_marker_abort),
+    .flag_seen(s5_flag_seen),
+    .last_abort(s5_last_abort),
+    .tail_count(s5_tail_count),
+    .tail_bits(s5_tail_bits),
+    .ones_after(s5_ones_after),
     .state_in(current.state),
     .acc_in(current.acc),
     .count_in(current.count),
