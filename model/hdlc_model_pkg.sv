@@ -243,6 +243,17 @@ package hdlc_model_pkg;
       frames_queued++;
     endfunction
 
+    // places a frame so that its first data bit is bit offset of a lane byte
+    function void add_frame_at(byte unsigned payload[$], bit crc32, int offset);
+      if (!after_flag)
+        add_flag();
+      add_ones(7);
+      while ((pushed + 8) % 8 != offset)
+        push(1);
+      add_flag();
+      add_frame(payload, crc32, STATUS_GOOD);
+    endfunction
+
     function byte unsigned next_byte();
       byte unsigned value;
       while (bits.size() < 8) begin

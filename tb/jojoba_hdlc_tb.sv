@@ -67,8 +67,10 @@ module jojoba_hdlc_tb;
   logic irq;
   logic [7:0] scan_out;
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // this slave alone on the bus, or another slave's data phase
+  bit other_slave = 0;
+  bit other_ready = 1;
+  assign ahb_hready = other_slave ? other_ready : ahb_hreadyout;
 
   jojoba_hdlc dut (
     .core_clk(core_clk),
@@ -597,6 +599,62 @@ module jojoba_hdlc_tb;
     end
   endtask
 
+  // a write to this slave whose address phase waits behind another
+  // slave's wait states; the data bus holds other data until it is taken
+  task automatic ahb_behind_other(logic [15:0] address, logic [31:0] data, int waits);
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 16'h0000;
+    ahb_hwrite = 1;
+    @(posedge hclk);
+    #1;
+    other_slave = 1;
+    other_ready = 0;
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_hwdata = ~data;
+    repeat (waits)
+      @(posedge hclk);
+    #1;
+    other_ready = 1;
+    @(posedge hclk);
+    #1;
+    other_slave = 0;
+    ahb_idle();
+    ahb_hwdata = data;
+    forever begin
+      @(negedge hclk);
+      if (ahb_hreadyout)
+        break;
+    end
+    if (ahb_hresp)
+      fail("write behind another slave's wait states ended with ERROR");
+    @(posedge hclk);
+    #1;
+    ahb_hwdata = ~data;
+  endtask
+
+  // IDLE and BUSY transfers take no effect and get a zero-wait OKAY
+  task automatic ahb_no_transfer(logic [15:0] address, logic [1:0] trans);
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1;
+    ahb_htrans = trans;
+    ahb_haddr = address;
+    ahb_hwrite = 1;
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    ahb_hwdata = 32'h00000777;
+    @(negedge hclk);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("htrans %0d not answered with a zero-wait OKAY", trans));
+    @(posedge hclk);
+    #1;
+  endtask
+
   task automatic ahb_run_checked(string what);
     ahb_run();
     if (ahb_aborted)
@@ -1123,6 +1181,16 @@ module jojoba_hdlc_tb;
       fail($sformatf("back-to-back reads %0d %0d %0d, expected 100 200 5", xfer_rdata[1], xfer_rdata[4],
                      xfer_rdata[5]));
 
+    // transfers that this slave must not take, or take only when hready is high
+    ahb_no_transfer(REG_MAX_LEN, 2'b00);
+    ahb_no_transfer(REG_MAX_LEN, 2'b01);
+    ahb_expect(REG_MAX_LEN, 200, "MAX_LEN after IDLE and BUSY transfers");
+    ahb_behind_other(REG_MAX_LEN, 300, 3);
+    ahb_expect(REG_MAX_LEN, 300, "MAX_LEN written behind another slave's wait states");
+    ahb_behind_other(REG_IRQ_ENABLE, 32'h9, 6);
+    ahb_expect(REG_IRQ_ENABLE, 32'h9, "IRQ_ENABLE written behind another slave's wait states");
+    ahb_write(REG_IRQ_ENABLE, 0);
+
     // slot maps
     for (int n = 0; n < 4; n++)
       for (int i = 0; i < 2048; i++)
@@ -1282,6 +1350,17 @@ module jojoba_hdlc_tb;
     tx[4].idle_ones = 1;
     set_max_len(48);
     enable_list(traffic_ids);
+
+    // ones-only payloads at every bit offset put stuffed zeros on both
+    // edges of a slot byte
+    for (int n = 0; n < 4; n++)
+      for (int offset = 0; offset < 8; offset++) begin
+        byte unsigned payload [$];
+        int id;
+        id = 256 * (n / 2) + 8 * (n % 2);
+        payload = '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'(offset)};
+        tx[id].add_frame_at(payload, ch_crc32[id], offset);
+      end
     foreach (traffic_ids[i])
       ch_queue_bits[traffic_ids[i]] = 40;
     traffic_on = 1;
@@ -1307,7 +1386,6 @@ module jojoba_hdlc_tb;
     int base;
     int invalid;
     logic [31:0] value;
-    longint map_before;
 
     // live channels beside unused, invalid, disabled and other-lane codes
     invalid = channels <= 254 ? channels + $urandom_range(0, 254 - channels) : 6;
@@ -1346,51 +1424,61 @@ module jojoba_hdlc_tb;
       fail($sformatf("IRQ_STATUS %08x after parity and map errors on every lane", value));
     ahb_write(REG_IRQ_STATUS, value);
 
-    // lane FIFO overflow: lane 1 offers more than its engine has left
-    // beside lane 0, and every slot maps to a channel of lane 0, so each slot
-    // is either counted as a map error or lost at the FIFO; the lane clock
-    // stays below the core clock so that each loss can be counted
+    // lane FIFO overflow: each lane in turn offers more than its engine has
+    // left beside the other lane, and its slots map to a channel enabled on
+    // the other lane, so each slot is either a map error or lost at the FIFO;
+    // the lane clock stays below the core clock so that each loss is counted
     for (int n = 0; n < 4; n++)
       lane_parity_rate[n] = 0;
-    lane_stop(1);
-    #1000;
-    channel_disable(0, 8);
-    channel_disable(0, 9);
-    for (int i = 0; i < 32; i++)
-      map_code[1][i] = 0;
-    write_map(1, 0, 8);
-    lane_fifo_loss[1] = 1;
-    lane_period[1] = 14.0;
+    for (int e = 0; e < 2; e++) begin
+      channel_enable(e, 20, 1, 0);
+      channel_enable(e, 21, 0, 0);
+    end
     traffic_on = 1;
-    lane_start(1, LANE_ALL, 32);
-    #16000;
-    lane_stop(1);
-    lane_period[1] = 51.44;
-    #30000;
+    for (int n = 0; n < 4; n++) begin
+      lane_stop(n);
+      #1000;
+      channel_disable(n / 2, 8 * (n % 2));
+      channel_disable(n / 2, 8 * (n % 2) + 1);
+      for (int i = 0; i < 32; i++)
+        map_code[n][i] = 20 + n % 2;
+      write_map(n, 0, 8);
+      lane_fifo_loss[n] = 1;
+      lane_period[n] = 14.0;
+      lane_start(n, LANE_ALL, 32);
+      #8000;
+      lane_stop(n);
+      lane_period[n] = 51.44;
+      lane_start(n, LANE_ALL, 32);
+    end
+    #20000;
     traffic_on = 0;
     drain(100);
     pause_lanes();
-    ahb_read(REG_FIFO_OVF + 4, value);
-    if (value == 0)
-      fail("LANE_FIFO_OVF of lane 1 is 0 after overdriving the lane");
-    map_before = exp_map_err[0];
-    exp_map_err[0] = map_before - value;
-    ahb_expect(REG_MAP_ERR, saturate(exp_map_err[0]), "MAP_ERR of engine 0 with the slots lost at the FIFO taken out");
-    note($sformatf("lane 1 lost %0d of its slots at the FIFO", value));
+    for (int n = 0; n < 4; n++) begin
+      ahb_read(REG_FIFO_OVF + 4 * n, value);
+      if (value == 0)
+        fail($sformatf("LANE_FIFO_OVF of lane %0d is 0 after overdriving the lane", n));
+      exp_map_err[n / 2] -= value;
+      note($sformatf("lane %0d lost %0d of its slots at the FIFO", n, value));
+    end
+    for (int e = 0; e < 2; e++)
+      ahb_expect(REG_MAP_ERR + 4 * e, saturate(exp_map_err[e]),
+                 $sformatf("MAP_ERR of engine %0d with the slots lost at the FIFOs taken out", e));
     ahb_read(REG_IRQ_STATUS, value);
-    if (value[7:4] != 4'b0010)
-      fail($sformatf("IRQ_STATUS %08x after a FIFO overflow on lane 1", value));
+    if (value[7:4] != 4'b1111)
+      fail($sformatf("IRQ_STATUS %08x after a FIFO overflow on every lane", value));
     check_counters();
     resume_lanes();
 
     // missed frame pulse: lane 3 counts past 2047 and drops slots until the
-    // next pulse; every slot of index 32 and up is a map error, so the
-    // count shows what was dropped
+    // next pulse; every slot up to index 2047 is a map error, so the count
+    // shows what was dropped
     lane_stop(2);
     lane_stop(3);
     #2000;
     for (int i = 32; i < 2048; i++)
-      map_code[3][i] = 0;
+      map_code[3][i] = 21;
     write_map(3, 8, 504);
     decoy[3] = new();
     for (int i = 0; i < 60; i++) begin
@@ -1573,23 +1661,36 @@ module jojoba_hdlc_tb;
         lane_start(lane, LANE_ALL, 16);
       join_none
 
-    // a frame's first word waits while its end word becomes ready
+    // a frame's first word waits while its end word becomes ready: seven
+    // words of other channels fill each engine's output first
     set_ready(0);
+    for (int e = 0; e < 2; e++) begin
+      id = 256 * e;
+      make_payload(id + 8, 8, payload);
+      tx[id + 8].add_frame(payload, ch_crc32[id + 8], STATUS_GOOD);
+      make_payload(id + 1, 2, payload);
+      tx[id + 1].add_frame(payload, ch_crc32[id + 1], STATUS_GOOD);
+      make_payload(id + 2, 4, payload);
+      tx[id + 2].add_frame(payload, ch_crc32[id + 2], STATUS_GOOD);
+    end
+    foreach (traffic_ids[i])
+      while (tx[traffic_ids[i]].busy() || rx[traffic_ids[i]].in_frame())
+        #200;
+    #3000;
     for (int e = 0; e < 2; e++) begin
       id = 256 * e;
       make_payload(id, 4, payload);
       tx[id].add_frame(payload, ch_crc32[id], STATUS_GOOD);
-      make_payload(id + 1, 2, payload);
-      tx[id + 1].add_frame(payload, ch_crc32[id + 1], STATUS_GOOD);
     end
-    while (tx[0].busy() || rx[0].frames.size() == 0 || tx[256].busy() || rx[256].frames.size() == 0
-           || tx[1].busy() || rx[1].frames.size() == 0 || tx[257].busy() || rx[257].frames.size() == 0)
+    while (tx[0].busy() || rx[0].frames.size() == 0 || tx[256].busy() || rx[256].frames.size() == 0)
       #200;
     #3000;
+    if (frames_checked != 0)
+      fail($sformatf("%0d frames left while eg_ready was low", frames_checked));
     set_ready(1);
     #3000;
-    if (frames_checked != 4)
-      fail($sformatf("%0d frames left after eg_ready rose, expected 4", frames_checked));
+    if (frames_checked != 8)
+      fail($sformatf("%0d frames left after eg_ready rose, expected 8", frames_checked));
 
     // long backpressure: overflows, lost frames, then release
     foreach (traffic_ids[i]) begin
@@ -2065,16 +2166,20 @@ module jojoba_hdlc_tb;
     report_traffic();
     check_counters();
 
-    // phase 2: 104 channels per engine in phase, 5-byte frames sharing flags
+    // phase 2: every channel of both engines in phase, 5-byte frames
+    // sharing flags, even channels on the lane 0 of an engine, odd on lane 1
     disable_list(traffic_ids);
     traffic_ids.delete();
     for (int n = 0; n < 4; n++) begin
+      int lane_channels [$];
       map_fill(n, 255);
-      for (int i = 0; i < 104; i++)
-        map_code[n][i] = 52 * (n % 2) + i % 52;
-      write_map(n, 0, 26);
-      for (int c = 0; c < 52; c++) begin
-        id = 256 * (n / 2) + 52 * (n % 2) + c;
+      for (int c = n % 2; c < channels; c += 2)
+        lane_channels.push_back(c);
+      for (int i = 0; i < 128; i++)
+        map_code[n][i] = lane_channels[i % lane_channels.size()];
+      write_map(n, 0, 32);
+      foreach (lane_channels[k]) begin
+        id = 256 * (n / 2) + lane_channels[k];
         ch_lane[id] = n % 2;
         ch_crc32[id] = 0;
         traffic_ids.push_back(id);
@@ -2110,7 +2215,7 @@ module jojoba_hdlc_tb;
     for (int n = 0; n < 4; n++)
       fork
         automatic int lane = n;
-        lane_start(lane, LANE_ALL, 104);
+        lane_start(lane, LANE_ALL, 128);
       join_none
     while (1) begin
       int busy;
