@@ -65,11 +65,9 @@ set_output_delay -clock hclk -max 9.0 $ahb_outputs
 set_output_delay -clock hclk -min 0.0 $ahb_outputs
 
 # scan ports
+# the chains are timed in functional mode too, where scan_in and scan_out carry no data
 set_input_delay -clock core_clk 0.0 [get_ports scan_in*]
-# scan_in is selected only while scan_en is high, which never happens in functional mode
-set_false_path -from [get_ports scan_in*]
-# scan_out is sampled by the tester in shift mode only and carries no data in functional mode
-set_false_path -to [get_ports scan_out*]
+set_output_delay -clock core_clk 0.0 [get_ports scan_out*]
 
 # asynchronous resets
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
