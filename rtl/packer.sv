@@ -85,15 +85,29 @@ module packer #(
   logic   [255:0]        ready_any;
   logic   [255:0]        next_ready;
 
-  // S5 read-modify-write
+  // S6 read-modify-write
+  logic        rmw_valid;
+  logic        rmw_command;
+  logic [7:0]  rmw_channel;
+  logic        rmw_byte_valid;
+  logic [7:0]  rmw_byte;
+  logic        rmw_first;
+  logic [1:0]  rmw_pos;
+  logic        rmw_end_valid;
+  logic [2:0]  rmw_end_status;
+  logic        rmw_bypass;
+  entry_t      rmw_read;
+  entry_t      rmw_last;
   entry_t      current;
   entry_t      updated;
+  entry_t      table_data;
+  logic        clearing;
   logic        dropping;
   logic        write_valid;
   logic        write_word;
   logic        lost;
 
-  // S6 byte write
+  // S7 byte write
   logic        write_pending;
   logic [8:0]  write_address;
   logic [1:0]  write_pos;
@@ -101,12 +115,20 @@ module packer #(
 
   // drain
   logic [7:0]  rr_pointer;
-  logic [255:0] rr_request;
+  logic [15:0] group_above;
+  logic [15:0] group_at;
+  logic [15:0] member_from;
+  logic [255:0] rr_upper;
   logic [8:0]  rr_masked;
-  logic [8:0]  rr_any;
-  logic [7:0]  rr_channel;
-  logic        urgent3;
-  logic        urgent4;
+  logic        releasing;
+  logic        near_valid;
+  logic [7:0]  near_channel;
+  logic        far_valid;
+  logic [7:0]  far_channel;
+  logic        release_valid;
+  logic [7:0]  release_channel;
+  logic        rr_valid;
+  logic [7:0]  rr_candidate;
   logic [2:0]  occupancy;
   logic        room;
   logic        pick_valid;
@@ -154,6 +176,18 @@ module packer #(
     return {|group_any, group, offset};
   endfunction
 
+  // Open every clock gate during reset and in the first cycle after it, so that the table also
+  // clears where a simulator applies the asynchronous reset only at a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+    end else begin
+      clearing <= 1'b0;
+    end
+  end
+
+  assign table_data = clearing ? '0 : updated;
+
   // state table, one clock gate per channel
   for (genvar c = 0; c < CHANNELS; c++) begin : g_entry
     logic       entry_write;
@@ -164,7 +198,7 @@ module packer #(
     logic [1:0] taken;
     logic       older;
 
-    assign entry_write = op_valid && op_channel == 8'(c);
+    assign entry_write = (rmw_valid && rmw_channel == 8'(c)) || clearing;
     assign entry_drain = pick_valid && pick_channel == 8'(c);
 
     clock_gate u_gate (
@@ -178,7 +212,7 @@ module packer #(
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= updated;
+        stored <= table_data;
       end
     end
 
@@ -220,16 +254,51 @@ module packer #(
     assign next_ready[255:CHANNELS] = '0;
   end
 
-  // S5 byte and frame end
+  // S5 entry read; the entry that S6 writes in the same cycle is taken from its copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rmw_valid <= 1'b0;
+      rmw_command <= 1'b0;
+      rmw_channel <= '0;
+      rmw_byte_valid <= 1'b0;
+      rmw_byte <= '0;
+      rmw_first <= 1'b0;
+      rmw_pos <= '0;
+      rmw_end_valid <= 1'b0;
+      rmw_end_status <= '0;
+      rmw_bypass <= 1'b0;
+      rmw_read <= '0;
+      rmw_last <= '0;
+    end else begin
+      rmw_valid <= op_valid;
+      rmw_command <= op_command;
+      rmw_channel <= op_channel;
+      rmw_byte_valid <= byte_valid;
+      rmw_byte <= byte_data;
+      rmw_first <= byte_first;
+      rmw_pos <= byte_pos;
+      rmw_end_valid <= end_valid;
+      rmw_end_status <= end_status;
+      rmw_bypass <= op_valid && rmw_valid && op_channel == rmw_channel;
+      rmw_read <= table_entries[op_channel];
+      rmw_last <= updated;
+    end
+  end
+
+  // S6 byte and frame end
   always_comb begin
-    current = table_entries[op_channel];
+    current = rmw_bypass ? rmw_last : rmw_read;
+    // the word that the drain took in the previous cycle has left since the read
+    if (r1_valid && r1_meta.channel == rmw_channel) begin
+      current.words[r1_word].state = EMPTY;
+    end
     updated = current;
     dropping = current.dropping;
     write_valid = 1'b0;
     write_word = current.pointer;
     lost = 1'b0;
 
-    if (op_command) begin
+    if (rmw_command) begin
       if (current.words[current.pointer].state == FILLING || current.words[current.pointer].state == HELD) begin
         updated.words[current.pointer].state = READY;
         updated.words[current.pointer].mark = !current.words[current.pointer].mark;
@@ -239,8 +308,8 @@ module packer #(
       end
       dropping = 1'b0;
     end else begin
-      if (byte_valid) begin
-        if (byte_first) begin
+      if (rmw_byte_valid) begin
+        if (rmw_first) begin
           dropping = 1'b0;
           if (current.words[current.pointer].state == EMPTY) begin
             write_valid = 1'b1;
@@ -251,10 +320,10 @@ module packer #(
             dropping = 1'b1;
           end
         end else if (!dropping) begin
-          if (byte_pos != 2'd0) begin
+          if (rmw_pos != 2'd0) begin
             write_valid = 1'b1;
-            updated.words[current.pointer].last = byte_pos;
-            updated.words[current.pointer].state = byte_pos == 2'd3 ? HELD : FILLING;
+            updated.words[current.pointer].last = rmw_pos;
+            updated.words[current.pointer].state = rmw_pos == 2'd3 ? HELD : FILLING;
           end else if (current.words[!current.pointer].state == EMPTY) begin
             // the held word leaves now that the frame goes on
             write_valid = 1'b1;
@@ -274,12 +343,12 @@ module packer #(
           end
         end
       end
-      if (end_valid) begin
+      if (rmw_end_valid) begin
         if (!dropping && (updated.words[updated.pointer].state == FILLING || updated.words[updated.pointer].state == HELD)) begin
           updated.words[updated.pointer].state = READY;
           updated.words[updated.pointer].mark = !updated.words[updated.pointer].mark;
           updated.words[updated.pointer].eof = 1'b1;
-          updated.words[updated.pointer].status = end_status;
+          updated.words[updated.pointer].status = rmw_end_status;
           updated.pointer = !updated.pointer;
         end
         dropping = 1'b0;
@@ -288,7 +357,7 @@ module packer #(
     updated.dropping = dropping;
   end
 
-  // S6 byte write into the packing SRAM
+  // S7 byte write into the packing SRAM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -297,11 +366,11 @@ module packer #(
       write_byte <= '0;
       frame_lost <= 1'b0;
     end else begin
-      write_pending <= op_valid && write_valid;
-      write_address <= {op_channel, write_word};
-      write_pos <= byte_pos;
-      write_byte <= byte_data;
-      frame_lost <= op_valid && lost;
+      write_pending <= rmw_valid && write_valid;
+      write_address <= {rmw_channel, write_word};
+      write_pos <= rmw_pos;
+      write_byte <= rmw_byte;
+      frame_lost <= rmw_valid && lost;
     end
   end
 
@@ -310,27 +379,56 @@ module packer #(
   assign pack_wmask0 = 4'b0001 << write_pos;
   assign pack_din0 = {4{write_byte}};
 
-  // drain choice: a channel about to take a slot first, then round-robin
-  assign urgent4 = hint4_valid && next_ready[hint4_channel];
-  assign urgent3 = hint3_valid && next_ready[hint3_channel];
+  // drain candidates for the next cycle: a channel whose slot is in S4 or S3 and whose next
+  // word is ready, the channel whose S6 update releases a word, then round-robin
+  assign releasing = rmw_valid && (rmw_command || rmw_end_valid || (rmw_byte_valid && !rmw_first && rmw_pos == 2'd0));
 
+  // channels at or above the pointer, by group of 16 and member
   always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_above[g] = 4'(g) > rr_pointer[7:4];
+      group_at[g] = 4'(g) == rr_pointer[7:4];
+      member_from[g] = 4'(g) >= rr_pointer[3:0];
+    end
     for (int c = 0; c < 256; c++) begin
-      rr_request[c] = ready_any[c] && 8'(c) >= rr_pointer;
+      rr_upper[c] = ready_any[c] && !(rr_valid && rr_candidate == 8'(c))
+                    && (group_above[c / 16] || (group_at[c / 16] && member_from[c % 16]));
     end
   end
 
-  assign rr_masked = first_set(rr_request);
-  assign rr_any = first_set(ready_any);
-  assign rr_channel = rr_masked[8] ? rr_masked[7:0] : rr_any[7:0];
+  // past the last ready channel the pointer returns to 0, which costs one cycle
+  assign rr_masked = first_set(rr_upper);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_valid <= 1'b0;
+      near_channel <= '0;
+      far_valid <= 1'b0;
+      far_channel <= '0;
+      release_valid <= 1'b0;
+      release_channel <= '0;
+      rr_valid <= 1'b0;
+      rr_candidate <= '0;
+    end else begin
+      near_valid <= hint4_valid && next_ready[hint4_channel];
+      near_channel <= hint4_channel;
+      far_valid <= hint3_valid && next_ready[hint3_channel];
+      far_channel <= hint3_channel;
+      release_valid <= releasing;
+      release_channel <= rmw_channel;
+      rr_valid <= rr_masked[8];
+      rr_candidate <= rr_masked[7:0];
+    end
+  end
+
+  // take: a candidate may have been served already, and then the cycle is lost
   assign occupancy = fifo_count + {2'd0, r1_valid} + {2'd0, r2_valid} + {2'd0, r3_valid};
   assign room = occupancy != 3'd4 || out_pop;
-  assign pick_valid = room && (urgent4 || urgent3 || rr_any[8]);
-  assign pick_rr = !urgent4 && !urgent3;
-  assign pick_channel = urgent4 ? hint4_channel : urgent3 ? hint3_channel : rr_channel;
+  assign pick_rr = !near_valid && !far_valid && !release_valid;
+  assign pick_channel = near_valid ? near_channel : far_valid ? far_channel : release_valid ? release_channel : rr_candidate;
   assign pick_meta = drain_choice[pick_channel];
   assign pick_word = pick_meta.word;
+  assign pick_valid = room && (near_valid || far_valid || release_valid || rr_valid) && pick_meta.ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,7 +442,9 @@ module packer #(
       r3_meta <= '0;
     end else begin
       if (pick_valid && pick_rr) begin
-        rr_pointer <= rr_channel + 8'd1;
+        rr_pointer <= rr_candidate + 8'd1;
+      end else if (!rr_masked[8]) begin
+        rr_pointer <= '0;
       end
       r1_valid <= pick_valid;
       if (pick_valid) begin
@@ -398,8 +498,7 @@ module packer #(
   assign out_bytes = {1'b0, fifo_meta[fifo_read].last} + 3'd1;
   assign out_status = fifo_meta[fifo_read].status;
 
-  // a drain takes only ready words, and its read never meets the write of the same word
-  assert property (@(posedge clk) !pick_valid || pick_meta.ready);
+  // a drain read never meets the write of the same word
   assert property (@(posedge clk) !(r1_valid && write_pending && pack_addr1 == write_address));
 
 endmodule
