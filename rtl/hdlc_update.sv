@@ -16,7 +16,7 @@ module hdlc_update (
   input  logic [13:0]     length_in,
   input  logic [31:0]     crc_in,
   input  logic            crc32,
-  input  logic [13:0]     max_len,
+  input  logic            at_limit,
 
   output logic [1:0]      state_out,
   output logic [6:0]      acc_out,
@@ -46,7 +46,6 @@ module hdlc_update (
 
   logic        residue_good;
   logic        too_short;
-  logic        at_limit;
   logic [3:0]  head_length;
   logic [7:0]  head;
   logic        has_marker;
@@ -67,7 +66,6 @@ module hdlc_update (
   // checks on the context as read
   assign residue_good = crc32 ? (crc_in == 32'hDEBB_20E3) : (crc_in[15:0] == 16'hF0B8);
   assign too_short = crc32 ? (length_in < 14'd6) : (length_in < 14'd4);
-  assign at_limit = length_in >= max_len;
 
   // the slot's destuffed bits for the run of ones in the context
   assign head_length = head_count[ones_in];

@@ -125,6 +125,7 @@ module rx_engine #(
   logic        s5_take_wb1;
   logic        s5_take_wb2;
   logic        s5_take_stored;
+  logic        at_limit;
   context_t    s5_stored;
   logic [7:0][3:0] s5_head_count;
   logic [7:0][7:0] s5_head_bits;
@@ -371,6 +372,12 @@ module rx_engine #(
                    | ({$bits(context_t){s5_take_wb2}} & wb2_context)
                    | ({$bits(context_t){s5_take_stored}} & s5_stored);
 
+  // length limit of each source, compared ahead of the select
+  assign at_limit = (s5_take_s6 && s6_context.length >= max_len)
+                    || (s5_take_wb1 && wb1_context.length >= max_len)
+                    || (s5_take_wb2 && wb2_context.length >= max_len)
+                    || (s5_take_stored && s5_stored.length >= max_len);
+
   assign s5_op = s5_valid && s5_code_ok;
   assign s5_active = s5_op && !s5_command && current.enable && current.lane == s5_lane;
 
@@ -391,7 +398,7 @@ module rx_engine #(
     .length_in(current.length),
     .crc_in(current.crc),
     .crc32(current.crc32),
-    .max_len(max_len),
+    .at_limit(at_limit),
     .state_out(hdlc_state),
     .acc_out(hdlc_acc),
     .count_out(hdlc_count),
