@@ -1,5 +1,5 @@
 module jojoba_hdlc #(
-  parameter int CHANNELS = 256
+  parameter int CHANNELS = 128
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
