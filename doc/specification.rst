@@ -100,20 +100,30 @@ they are served alternately, so each lane keeps its own order.
    * - S3
      - context read address on port 1 of both 256x32
    * - S4
-     - context registered
+     - context registered; bypass matches; the lane byte destuffed for every
+       run of ones that a context can hold
    * - S5
-     - bypass select, ``hdlc_update``, ``crc_update``, packer state
-       read-modify-write
+     - one-hot select of the newest context, ``hdlc_update`` (select by the
+       run of ones, merge with ``acc``, state, length and end),
+       ``crc_update``, packer entry read
    * - S6
-     - context write on port 0; byte write into the packing SRAM
+     - context write on port 0; packer state read-modify-write
+   * - S7
+     - byte write into the packing SRAM
 
 The macros give read data after the falling edge, so every SRAM output is
 registered before any logic but a byte select. A slot of the same channel can
 follow in the next cycle. S5 therefore takes the newest of the results in
 flight (S6 and the two write-back copies behind it) in place of the SRAM data,
 which also covers a read of the address written at the same edge, undefined in
-these macros. The channel comparisons for that select are made a stage early
-and registered.
+these macros. The channel comparisons for that select, and each source's
+length against ``MAX_LEN``, are made in S4 and registered.
+
+The bit-serial part of the HDLC update depends on the lane byte and on the run
+of ones carried in the context. The destuffing of the byte is therefore
+computed in S4 for each of the eight runs of ones, and S5 keeps only the
+select, the merge into ``acc`` and the state step. The CRC stays in S5, since
+at a closing flag it already holds every byte of an aligned frame.
 
 The channel context is 64 bits over the engine's two 256x32 SRAMs.
 
@@ -169,17 +179,23 @@ channel above word. A byte goes to byte lane ``length`` modulo 4 through the
 macro's byte mask. The state table in flip-flops holds for each word its state
 (empty, filling, held, ready), start and end flags, byte count and end status,
 and for the channel a fill pointer and a dropping flag, 20 bits per channel
-behind one clock gate. A full word is held until the channel's next byte or
-frame end, so the end of a frame always rides on a data word. A word becomes
-ready one cycle after its last byte is written, so a drain read never meets a
-write of the same word.
+behind one clock gate. The drain marks a word taken with a bit of its own
+outside the gated entry, so the table needs no hold multiplexer. A full word is
+held until the channel's next byte or frame end, so the end of a frame always
+rides on a data word. A drain read of a word reaches the SRAM only after the
+write of its last byte, so a read never meets a write of the same word (an
+assertion in the packer checks this).
 
-Each engine drains its own ready words through port 1 of its packing SRAM, one
-a cycle, into a four-word output FIFO. A channel's words leave in the order in
-which they became ready. A channel whose slot is in S3 or S4 and whose next word
-is ready is served first, and other ready words are taken round-robin by
-channel. The stream takes words from the two output FIFOs alternately and is
-driven from a two-entry skid buffer, so ``eg_ready`` reaches one register.
+The packer reads a channel's entry in S5 and updates it in S6, with a
+one-deep copy for a slot of the same channel in the next cycle. Each engine
+drains its own ready words through port 1 of its packing SRAM, one a cycle,
+into a four-word output FIFO. A channel's words leave in the order in which
+they became ready. The drain chooses its candidate a cycle ahead: first a
+channel whose slot is in S3 or S4 and whose next word is still ready, then the
+channel whose S6 update releases a word, then the next channel with a ready
+word in round-robin order. The stream takes words from the two output FIFOs
+alternately and is driven from a two-entry skid buffer, so ``eg_ready``
+reaches one register.
 
 The worst traffic for the drain is one channel taking every slot with 5-byte
 frames that share flags. Bytes 1 to 4 fill word A, byte 5 releases A and starts
