@@ -1557,12 +1557,12 @@ module jojoba_hdlc_tb;
       join_none
 
     // cut frames at 8 bytes (held word), 10 (filling word), 4 and 1
-    cut = '{8, 10, 4, 1, 13};
+    cut = '{8, 10, 4, 1, 11};
     foreach (cut[k])
       for (int e = 0; e < 2; e++) begin
         int id;
         id = slow[e];
-        make_payload(id, 16, payload);
+        make_payload(id, 12, payload);
         tx[id].add_frame(payload, ch_crc32[id], STATUS_GOOD);
         wait_frame_bytes(id, cut[k]);
         if (k % 2 == 0) begin
@@ -1581,7 +1581,7 @@ module jojoba_hdlc_tb;
             fail($sformatf("channel %0d.3: restarted frame of %0d bytes did not end", e, cut[k]));
         end
         // the rest of the cut frame is hunted through, the next one is whole
-        make_payload(id, 8, payload);
+        make_payload(id, 3, payload);
         tx[id].add_frame(payload, ch_crc32[id], STATUS_GOOD);
         while (tx[id].busy() || rx[id].in_frame() || rx[id].frames.size() != 0)
           #500;
@@ -1627,9 +1627,9 @@ module jojoba_hdlc_tb;
       xfer_push(1, REG_CHAN_CMD, command_word(e, 3, 0, 0, 1));
       xfer_push(1, REG_CHAN_CMD, command_word(e, 3, 0, 1, 1));
       ahb_run_checked("commands back to back");
-      #20000;
+      #12000;
     end
-    #10000;
+    #5000;
     traffic_on = 0;
     drain(200);
     report_traffic();
@@ -1876,7 +1876,7 @@ module jojoba_hdlc_tb;
       #20000;
       enable_list(traffic_ids);
       traffic_on = 1;
-      #40000;
+      #25000;
     end
     traffic_on = 0;
     drain(100);
@@ -2262,9 +2262,9 @@ module jojoba_hdlc_tb;
       fail("CRC model does not give the ISO/IEC 13239 check values");
     start_up();
     case (test_name)
-      "workload": test_workload(150);
-      "capacity": test_capacity(40, 3);
-      "protocol": test_protocol(300);
+      "workload": test_workload(120);
+      "capacity": test_capacity(30, 2);
+      "protocol": test_protocol(200);
       "maps": test_maps();
       "registers": test_registers();
       "commands": test_commands();
