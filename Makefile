@@ -28,9 +28,9 @@ define run_stage
 	fi
 endef
 
-.PHONY: flow kit synth floorplan pdn
+.PHONY: flow kit synth floorplan pdn global place
 
-flow: pdn
+flow: place
 
 kit:
 	$(call run_stage,kit,flow/kit.tcl flow/config.tcl,tclsh flow/kit.tcl)
@@ -44,3 +44,9 @@ floorplan: synth
 
 pdn: floorplan
 	$(call run_stage,pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan/$(DESIGN).odb,openroad -no_init -exit flow/pdn.tcl)
+
+global: pdn
+	$(call run_stage,global,flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_DIR)/pdn/$(DESIGN).odb,openroad -no_init -exit flow/global_place.tcl)
+
+place: global
+	$(call run_stage,place,flow/place.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_DIR)/global/$(DESIGN).odb,openroad -no_init -exit flow/place.tcl)

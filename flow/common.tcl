@@ -84,10 +84,12 @@ proc report_stage {stage corner} {
   set worst {}
   set total {}
   foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set clock [expr {[$end target_clk] eq "NULL" ? "none" : [[$end target_clk] name]}]
+    set clock [expr {[$end target_clk] eq "NULL" ? "none" : [get_name [$end target_clk]]}]
     set slack [$end slack]
     if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
-    if {$slack < 0} { dict incr total $clock 0; dict set total $clock [expr {[dict get $total $clock] + $slack}] }
+    if {$slack < 0} {
+      dict set total $clock [expr {([dict exists $total $clock] ? [dict get $total $clock] : 0.0) + $slack}]
+    }
   }
   set lines [list "clock                  wns (ns)   tns (ns)"]
   foreach clock [lsort [dict keys $worst]] {
@@ -122,7 +124,6 @@ proc insert_cell {master name net loads location} {
   }
   $cell setLocation {*}$location
   $cell setPlacementStatus PLACED
-  $cell setDoNotTouch 1
   return $cell
 }
 
@@ -148,8 +149,9 @@ proc replace_master {inst master} {
   return $inst
 }
 
-# every supply pin on the net of its kind, and each net's grid connected
-proc check_supplies {} {
+# every supply pin on the net of its kind, and each net's grid connected; before legalization
+# only the fixed cells can reach the rails
+proc check_supplies {{legal 1}} {
   set unconnected 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -162,5 +164,7 @@ proc check_supplies {} {
     }
   }
   if {$unconnected} { error "$unconnected supply pins are not connected" }
-  foreach net {VPWR VGND} { check_power_grid -net $net }
+  foreach net {VPWR VGND} {
+    check_power_grid -net $net {*}[expr {$legal ? "" : "-floorplanning"}]
+  }
 }

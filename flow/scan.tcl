@@ -2,8 +2,8 @@ proc scan_config {} {
   global scan_chains
   set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
     -scan_enable_name_pattern scan_en \
-    -scan_in_name_pattern "scan_in\[{}\]" \
-    -scan_out_name_pattern "scan_out\[{}\]"
+    -scan_in_name_pattern {scan_in\[{}\]} \
+    -scan_out_name_pattern {scan_out\[{}\]}
 }
 
 # scan_replace picks flops with both outputs, which have no drive 4 variant: where Q_N is

@@ -1,0 +1,97 @@
+source flow/common.tcl
+
+read_kit
+read_db $build_dir/global/$design.odb
+read_constraints $func_sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# port buffers; buffer_ports leaves out inputs under case analysis
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set box [[$block findBTerm scan_mode] getBBox]
+insert_cell $port_buffer_cell scan_mode_buffer $scan_mode [$scan_mode getITerms] \
+  [list [$box xMin] [expr {[$box yMin] - 10 * $dbu}]]
+
+# lane capture flops beside their pins, each data input through a delay cell so that data
+# arrives about 0.6 ns after the capture clock at both corners
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set db [ord::get_db]
+set captures 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lane_rx(\d)\.capture_} [$inst getName] -> lane] || ![[$inst getMaster] isSequential]} continue
+  set d [$inst findITerm D]
+  set net [$d getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_\d+$} [[[$driver getInst] getMaster] getName]]} { error "[$inst getName]: D is not driven from a port" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [port_location [lindex [$net getBTerms] 0]] x y
+  set x [expr {[$core xMin] + 20 * $dbu}]
+  set y [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setLocation $x $y
+
+  insert_cell $lane_delay_cell lane${lane}_capture_delay$captures [$d getNet] [list $d] \
+    [list [expr {$x - 10 * $dbu}] $y]
+  incr captures
+}
+if {!$captures} { error "no lane capture flop found" }
+
+# egress output registers at drive strength 4 beside their pins
+set egress 0
+foreach bterm [$block getBTerms] {
+  if {![string match eg_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set inst [[[$bterm getNet] getFirstOutput] getInst]
+  while {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![[$inst getMaster] isSequential]} { error "[$bterm getName] is not driven by a register" }
+  set strong [$db findMaster [regsub {_\d+$} [[$inst getMaster] getName] _$egress_register_drive]]
+  if {$strong eq "NULL"} { error "[$inst getName] has no drive $egress_register_drive variant" }
+  $inst swapMaster $strong
+  lassign [port_location $bterm] x y
+  $inst setLocation [expr {[$core xMax] - 30 * $dbu}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr egress
+}
+puts "$captures lane capture flops with delay cells, $egress egress registers at drive $egress_register_drive"
+
+repair_design
+global_connect
+detailed_placement
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies
+check_constraints
+save_stage place
+
+report_stage place slow
+report_stage place fast
+
+# lane window: data arrival at the capture flops, and setup and hold slack, per lane and corner
+set out [open $build_dir/place/lanes.rpt w]
+puts $out "lane  corner  data min (ns)  data max (ns)  setup slack (ns)  hold slack (ns)"
+foreach lane {0 1 2 3} {
+  set pins [get_pins u_lane_rx$lane.capture_*/D]
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach pin $pins {
+      lappend arrivals [sta::time_sta_ui [[[find_timing_paths -to $pin -path_delay max -corner $corner] path] arrival]]
+    }
+    set setup [[lindex [find_timing_paths -to $pins -path_delay max -corner $corner] 0] slack]
+    set hold [[lindex [find_timing_paths -to $pins -path_delay min -corner $corner] 0] slack]
+    puts $out [format "%4d  %-6s  %13.3f  %13.3f  %16.3f  %15.3f" $lane $corner \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  }
+}
+close $out
