@@ -14,6 +14,7 @@ module hdlc_update (
   input  logic [2:0]      count_in,
   input  logic [2:0]      ones_in,
   input  logic [13:0]     length_in,
+  input  logic [13:0]     length_next,
   input  logic [31:0]     crc_in,
   input  logic            crc32,
   input  logic            at_limit,
@@ -147,7 +148,7 @@ module hdlc_update (
     if (any_flag) begin
       length_out = 14'd0;
     end else if (byte_valid) begin
-      length_out = length_in + 14'd1;
+      length_out = length_next;
     end else begin
       length_out = length_in;
     end

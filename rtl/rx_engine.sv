@@ -126,6 +126,7 @@ module rx_engine #(
   logic        s5_take_wb2;
   logic        s5_take_stored;
   logic        at_limit;
+  logic [13:0] length_next;
   context_t    s5_stored;
   logic [7:0][3:0] s5_head_count;
   logic [7:0][7:0] s5_head_bits;
@@ -378,6 +379,12 @@ module rx_engine #(
                     || (s5_take_wb2 && wb2_context.length >= max_len)
                     || (s5_take_stored && s5_stored.length >= max_len);
 
+  // length + 1 of each source, also ahead of the select
+  assign length_next = ({14{s5_take_s6}} & (s6_context.length + 14'd1))
+                       | ({14{s5_take_wb1}} & (wb1_context.length + 14'd1))
+                       | ({14{s5_take_wb2}} & (wb2_context.length + 14'd1))
+                       | ({14{s5_take_stored}} & (s5_stored.length + 14'd1));
+
   assign s5_op = s5_valid && s5_code_ok;
   assign s5_active = s5_op && !s5_command && current.enable && current.lane == s5_lane;
 
@@ -396,6 +403,7 @@ module rx_engine #(
     .count_in(current.count),
     .ones_in(current.ones),
     .length_in(current.length),
+    .length_next(length_next),
     .crc_in(current.crc),
     .crc32(current.crc32),
     .at_limit(at_limit),
