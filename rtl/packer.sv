@@ -114,12 +114,20 @@ module packer #(
   logic [7:0]  write_byte;
 
   // drain
-  logic [7:0]  rr_pointer;
-  logic [15:0] group_above;
-  logic [15:0] group_at;
-  logic [15:0] member_from;
-  logic [255:0] rr_upper;
-  logic [8:0]  rr_masked;
+  localparam int GROUPS = (CHANNELS + 15) / 16;
+
+  logic [GROUPS-1:0]      group_after;
+  logic [GROUPS-1:0]      group_at;
+  logic [15:0]            member_after;
+  logic [GROUPS*16-1:0]   rr_request;
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0]      group_before;
+  logic [GROUPS-1:0]      group_first;
+  logic [15:0]            members;
+  logic [15:0]            member_before;
+  logic [15:0]            member_first;
+  logic [3:0]             group_index;
+  logic [3:0]             member_index;
   logic        releasing;
   logic        near_valid;
   logic [7:0]  near_channel;
@@ -129,10 +137,10 @@ module packer #(
   logic [7:0]  release_channel;
   logic        rr_valid;
   logic [7:0]  rr_candidate;
+  logic        rr_advance;
   logic [2:0]  occupancy;
   logic        room;
   logic        pick_valid;
-  logic        pick_rr;
   logic [7:0]  pick_channel;
   logic        pick_word;
   choice_t     pick_meta;
@@ -151,30 +159,6 @@ module packer #(
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
-
-  function automatic logic [8:0] first_set(input logic [255:0] request);
-    logic [15:0] group_any;
-    logic [3:0]  group;
-    logic [15:0] members;
-    logic [3:0]  offset;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |request[16*g +: 16];
-    end
-    group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
-      end
-    end
-    members = request[16*group +: 16];
-    offset = 4'd0;
-    for (int k = 15; k >= 0; k--) begin
-      if (members[k]) begin
-        offset = 4'(k);
-      end
-    end
-    return {|group_any, group, offset};
-  endfunction
 
   // Open every clock gate during reset and in the first cycle after it, so that the table also
   // clears where a simulator applies the asynchronous reset only at a clock edge.
@@ -383,21 +367,39 @@ module packer #(
   // word is ready, the channel whose S6 update releases a word, then round-robin
   assign releasing = rmw_valid && (rmw_command || rmw_end_valid || (rmw_byte_valid && !rmw_first && rmw_pos == 2'd0));
 
-  // channels at or above the pointer, by group of 16 and member
+  // Round-robin over registered masks of the channels after the candidate, all channels in the
+  // cycle after none was left. The masks come with the candidate from the same search, so that no
+  // decode of the candidate is needed. A candidate that lost to a hint or found no room is kept.
+  assign rr_advance = !rr_valid || (!near_valid && !far_valid && !release_valid && room);
+
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_above[g] = 4'(g) > rr_pointer[7:4];
-      group_at[g] = 4'(g) == rr_pointer[7:4];
-      member_from[g] = 4'(g) >= rr_pointer[3:0];
+    for (int c = 0; c < GROUPS * 16; c++) begin
+      rr_request[c] = ready_any[c] && (group_after[c / 16] || (group_at[c / 16] && member_after[c % 16]));
     end
-    for (int c = 0; c < 256; c++) begin
-      rr_upper[c] = ready_any[c] && !(rr_valid && rr_candidate == 8'(c))
-                    && (group_above[c / 16] || (group_at[c / 16] && member_from[c % 16]));
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |rr_request[16*g +: 16];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_before[g] = |(group_any & GROUPS'((1 << g) - 1));
+    end
+    group_first = group_any & ~group_before;
+
+    members = '0;
+    group_index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      members = members | ({16{group_first[g]}} & rr_request[16*g +: 16]);
+      group_index = group_index | ({4{group_first[g]}} & 4'(g));
+    end
+    for (int k = 0; k < 16; k++) begin
+      member_before[k] = |(members & 16'((1 << k) - 1));
+    end
+    member_first = members & ~member_before;
+
+    member_index = '0;
+    for (int k = 0; k < 16; k++) begin
+      member_index = member_index | ({4{member_first[k]}} & 4'(k));
     end
   end
-
-  // past the last ready channel the pointer returns to 0, which costs one cycle
-  assign rr_masked = first_set(rr_upper);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,6 +411,9 @@ module packer #(
       release_channel <= '0;
       rr_valid <= 1'b0;
       rr_candidate <= '0;
+      group_after <= '1;
+      group_at <= '0;
+      member_after <= '0;
     end else begin
       near_valid <= hint4_valid && next_ready[hint4_channel];
       near_channel <= hint4_channel;
@@ -416,15 +421,19 @@ module packer #(
       far_channel <= hint3_channel;
       release_valid <= releasing;
       release_channel <= rmw_channel;
-      rr_valid <= rr_masked[8];
-      rr_candidate <= rr_masked[7:0];
+      if (rr_advance) begin
+        rr_valid <= |group_any;
+        rr_candidate <= {group_index, member_index};
+        group_after <= (|group_any) ? group_before : '1;
+        group_at <= group_first;
+        member_after <= member_before;
+      end
     end
   end
 
   // take: a candidate may have been served already, and then the cycle is lost
   assign occupancy = fifo_count + {2'd0, r1_valid} + {2'd0, r2_valid} + {2'd0, r3_valid};
   assign room = occupancy != 3'd4 || out_pop;
-  assign pick_rr = !near_valid && !far_valid && !release_valid;
   assign pick_channel = near_valid ? near_channel : far_valid ? far_channel : release_valid ? release_channel : rr_candidate;
   assign pick_meta = drain_choice[pick_channel];
   assign pick_word = pick_meta.word;
@@ -432,7 +441,6 @@ module packer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rr_pointer <= '0;
       r1_valid <= 1'b0;
       r1_word <= 1'b0;
       r1_meta <= '0;
@@ -441,11 +449,6 @@ module packer #(
       r3_valid <= 1'b0;
       r3_meta <= '0;
     end else begin
-      if (pick_valid && pick_rr) begin
-        rr_pointer <= rr_candidate + 8'd1;
-      end else if (!rr_masked[8]) begin
-        rr_pointer <= '0;
-      end
       r1_valid <= pick_valid;
       if (pick_valid) begin
         r1_word <= pick_word;
