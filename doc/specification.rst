@@ -116,8 +116,9 @@ registered before any logic but a byte select. A slot of the same channel can
 follow in the next cycle. S5 therefore takes the newest of the results in
 flight (S6 and the two write-back copies behind it) in place of the SRAM data,
 which also covers a read of the address written at the same edge, undefined in
-these macros. The channel comparisons for that select, and each source's
-length against ``MAX_LEN``, are made in S4 and registered.
+these macros. The channel comparisons for that select are made in S4 and
+registered. Each source's length against ``MAX_LEN``, and its length plus one,
+are formed in S5 ahead of the select, so the select only picks results.
 
 The bit-serial part of the HDLC update depends on the lane byte and on the run
 of ones carried in the context. The destuffing of the byte is therefore
