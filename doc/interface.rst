@@ -479,7 +479,10 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously. ``core_rst_n`` and
 ``lane_rst_nN`` are released inside the block through a two-stage synchronizer
-on their own clock. ``hresetn`` is used as released by the fabric.
+on their own clock. ``hresetn`` is used as released by the fabric. Every reset
+must be held for at least four cycles of the slowest clock that has to see it:
+four lane clock cycles for ``core_rst_n`` and the lane resets, four ``hclk``
+cycles for ``hresetn``.
 
 .. list-table::
    :header-rows: 1
