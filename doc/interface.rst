@@ -177,7 +177,9 @@ A marked byte whose data and parity bit hold an even number of ones is counted
 in ``LANE_PARITY_ERR`` and sets its ``IRQ_STATUS`` bit when the engine takes the
 slot, and is otherwise processed as usual. Each lane passes its slots through an
 8-entry FIFO to the core clock. A slot that finds the FIFO full is lost and is
-counted in ``LANE_FIFO_OVF``.
+counted in ``LANE_FIFO_OVF``. The count is exact while the lane clock is slower than the
+core clock, as it is in use, since each lost slot reaches the core as one
+toggle.
 
 Lanes 0 and 1 feed engine 0, lanes 2 and 3 engine 1. Within an engine each lane
 is called by its lane bit: lane 2E + L is lane L of engine E.
