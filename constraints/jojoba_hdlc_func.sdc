@@ -65,9 +65,16 @@ set_output_delay -clock hclk -max 9.0 $ahb_outputs
 set_output_delay -clock hclk -min 0.0 $ahb_outputs
 
 # scan ports
-# the chains are timed in functional mode too, where scan_in and scan_out carry no data
 set_input_delay -clock core_clk 0.0 [get_ports scan_in*]
 set_output_delay -clock core_clk 0.0 [get_ports scan_out*]
+# scan_in is never selected in functional mode, so its delay to the chain heads is only bounded
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+# an input that functional mode never selects has no hold relation
+set_false_path -hold -from [get_ports scan_in*]
+# scan_out is not sampled in functional mode, so its delay from the chain tails is only bounded
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
+# an output that functional mode never samples has no hold relation
+set_false_path -hold -to [get_ports scan_out*]
 
 # asynchronous resets
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]

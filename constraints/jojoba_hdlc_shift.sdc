@@ -27,9 +27,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 [get_ports {core_clk hclk}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 [get_ports lane_clk*]
-foreach lane $lanes {
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [get_ports lane${lane}_*]
-}
 set_load 0.010 [all_outputs]
 
 set_max_transition 0.75 [current_design]
@@ -50,9 +47,19 @@ set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set_output_delay -clock core_clk -max 16.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 
-# functional outputs
-# the tester samples only scan_out while the chains shift, and the other outputs follow the chain contents
-set_false_path -to [get_ports {eg_valid eg_data* eg_chan* eg_sof eg_eof eg_bytes* eg_status* ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+# functional ports
+set functional_inputs [get_ports {lane0_* lane1_* lane2_* lane3_* eg_ready ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set functional_outputs [get_ports {eg_valid eg_data* eg_chan* eg_sof eg_eof eg_bytes* eg_status* ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+set_input_delay -clock core_clk 0.0 $functional_inputs
+set_output_delay -clock core_clk 0.0 $functional_outputs
+# the tester holds the functional inputs steady while the chains shift, so their delay is only bounded
+set_max_delay 10.0 -ignore_clock_latency -from $functional_inputs
+# inputs held steady by the tester have no hold relation
+set_false_path -hold -from $functional_inputs
+# the tester samples only scan_out while the chains shift, so the other outputs are only bounded
+set_max_delay 10.0 -ignore_clock_latency -to $functional_outputs
+# outputs that the tester does not sample have no hold relation
+set_false_path -hold -to $functional_outputs
 
 # ahb reset
 set_input_delay -clock hclk -max 9.0 [get_ports hresetn]
