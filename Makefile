@@ -50,3 +50,47 @@ global: pdn
 
 place: global
 	$(call run_stage,place,flow/place.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_DIR)/global/$(DESIGN).odb,openroad -no_init -exit flow/place.tcl)
+
+# checks
+CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 6
+GLOBAL_DB := $(FLOW_DIR)/global/$(DESIGN).odb
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
+NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
+
+.PHONY: bench mutants coverage early check-floorplan test-check-floorplan fourstate test-fourstate ci ci-function ci-layout
+
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
+
+early: global
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(GLOBAL_DB) --out build/signoff/early
+
+check-floorplan: global
+	scripts/check_floorplan.sh --require-scan --floorplan $(FLOORPLAN_DB) $(GLOBAL_DB)
+
+test-check-floorplan: global
+	scripts/test_check_floorplan.sh $(FLOORPLAN_DB) $(GLOBAL_DB)
+
+fourstate: synth
+	scripts/fourstate_reset.sh $(NETLIST) build/checks/fourstate
+
+test-fourstate: synth
+	scripts/test_fourstate_reset.sh $(NETLIST)
+
+# the function checks and the flow through global placement run side by side
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-layout:
+	$(MAKE) THREADS=6 global
+	$(MAKE) early check-floorplan test-check-floorplan fourstate test-fourstate

@@ -48,6 +48,7 @@ module ahb_slave (
   logic [31:0] hold_wdata;
 
   logic        core_rst_sync_n;
+  logic        host_awake;
   logic        host_running;
   logic        request_sync;
   logic        request_seen;
@@ -199,6 +200,16 @@ module ahb_slave (
     .rst_n_out(core_rst_sync_n)
   );
 
+  // The core samples an hclk register rather than the hresetn pin, because the pin's
+  // input delay would leave almost none of the crossing bound for the wire.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      host_awake <= 1'b0;
+    end else begin
+      host_awake <= 1'b1;
+    end
+  end
+
   sync_cell #(
     .WIDTH(1),
     .STAGES(2),
@@ -206,7 +217,7 @@ module ahb_slave (
   ) u_host_running_sync (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .d(hresetn),
+    .d(host_awake),
     .q(host_running)
   );
 
