@@ -61,3 +61,4 @@ set hold_margin 0.05
 
 # scan
 set scan_chains 8
+set scan_lockup_cell sky130_fd_sc_hd__dlxtn_1
