@@ -2187,21 +2187,27 @@ module jojoba_hdlc_tb;
     end
     enable_list(traffic_ids);
     // payloads chosen so that no zero is inserted, which keeps every
-    // channel's frames on the same slots
+    // channel's frames on the same slots; 9-byte and 10-byte frames end in
+    // either word of a channel with 1 or 2 bytes and pass middle words
+    // through both
     foreach (traffic_ids[i]) begin
       id = traffic_ids[i];
       tx[id].bits.delete();
       tx[id].add_flag();
       for (int f = 0; f < phase2_frames; f++) begin
+        int length;
+        length = f % 2 ? 10 : 9;
         for (int fill = 0; fill < 256; fill++) begin
           hdlc_tx trial;
           byte unsigned framed [$];
           payload = '{8'(f), 8'(id), 8'(fill)};
+          while (payload.size() < length - 2)
+            payload.push_back(payload.size() % 2 ? 8'h55 : 8'h33);
           framed = payload;
           append_fcs(framed, 0);
           trial = new();
-          trial.add_stuffed(framed, 40);
-          if (trial.bits.size() == 40)
+          trial.add_stuffed(framed, 8 * length);
+          if (trial.bits.size() == 8 * length)
             break;
         end
         tx[id].add_frame(payload, 0, STATUS_GOOD);
