@@ -77,13 +77,14 @@ proc check_macros {} {
   if {![llength $boxes]} { error "no macro found" }
 }
 
-# worst and total negative slack by capture clock, and the worst paths, at one corner
-proc report_stage {stage corner} {
+# worst and total negative slack by capture clock, and the worst paths, at one corner, for
+# setup (max) or hold (min)
+proc report_stage {stage corner {delay max}} {
   global build_dir
-  set file $build_dir/$stage/timing_$corner.rpt
+  set file $build_dir/$stage/[expr {$delay eq "max" ? "timing" : "hold"}]_$corner.rpt
   set worst {}
   set total {}
-  foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set clock [expr {[$end target_clk] eq "NULL" ? "none" : [get_name [$end target_clk]]}]
     set slack [$end slack]
     if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
