@@ -55,8 +55,8 @@ set clock_layers met3-met4
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set lane_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set egress_register_drive 4
+set sram_pin_driver_cell sky130_fd_sc_hd__buf_12
 set setup_margin 0.0
-set repair_timing_limits {-repair_tns 0 -max_passes 20 -skip_last_gasp}
 set hold_margin 0.05
 
 # scan
