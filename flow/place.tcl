@@ -64,12 +64,50 @@ foreach bterm [$block getBTerms] {
 }
 puts "$captures lane capture flops with delay cells, $egress egress registers at drive $egress_register_drive"
 
+# sram address and write-mask pins, each driven by a strong buffer beside it outside the halo;
+# dont_touch keeps repair_timing from sizing them down or removing them
+set driver_master [$db findMaster $sram_pin_driver_cell]
+set driver_width [$driver_master getWidth]
+set driver_height [$driver_master getHeight]
+set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
+set drivers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $driver_width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $driver_height / 2}]
+    set edges [list \
+      [expr {[$pin xMin] - [$box xMin]}] [list [expr {[$box xMin] - $offset - $driver_width}] $y] \
+      [expr {[$box xMax] - [$pin xMax]}] [list [expr {[$box xMax] + $offset}] $y] \
+      [expr {[$pin yMin] - [$box yMin]}] [list $x [expr {[$box yMin] - $offset - $driver_height}]] \
+      [expr {[$box yMax] - [$pin yMax]}] [list $x [expr {[$box yMax] + $offset}]]]
+    set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    insert_cell $sram_pin_driver_cell sram_pin_driver$drivers [$iterm getNet] [list $iterm] $nearest
+    incr drivers
+  }
+}
+if {!$drivers} { error "no sram address or write-mask pin found" }
+global_connect
+set_dont_touch [get_cells sram_pin_driver*]
+puts "$drivers sram pin drivers ([string map {sky130_fd_sc_hd__ ""} $sram_pin_driver_cell])"
+
+# scan_en is held by case analysis in both signed-off modes, so here it is only bounded by
+# the shift period
+set_max_delay 40.0 -from [get_ports scan_en]
+
+estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
-repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
+estimate_parasitics -placement
 check_placement -verbose
 check_supplies
 check_constraints
@@ -77,6 +115,19 @@ save_stage place
 
 report_stage place slow
 report_stage place fast
+report_stage place fast min
+
+# sram address and write-mask pins: worst transition over the corners
+set worst 0.0
+set worst_pin ""
+foreach pin [get_pins {*.u_macro/addr0* *.u_macro/addr1* *.u_macro/wmask0*}] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "sram pins: worst transition %.3f ns at %s" $worst $worst_pin]
 
 # lane window: data arrival at the capture flops, and setup and hold slack, per lane and corner
 set out [open $build_dir/place/lanes.rpt w]
