@@ -16,6 +16,8 @@ global_placement -timing_driven -density $place_density
 
 scan_stitch
 
+# legal at this stage, so that the keep-out and row checks judge it
+detailed_placement
 global_connect
 check_macros
 check_supplies 0
