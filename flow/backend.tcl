@@ -1,0 +1,135 @@
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set sram_clock_pins {clk0 clk1}
+# lane capture branch from the clock pin, planned near 0.8 ns at the slow corner
+set lane_capture_buffers {sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4}
+# egress branch taken this many tree levels above the egress registers' leaves
+set egress_branch_levels 2
+set egress_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set egress_branch_fanout 10
+set clock_repair_limits {-repair_tns 100 -max_passes 20}
+
+# clock pins of the egress output registers, found through the port buffers
+proc egress_clock_pins {} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match eg_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set inst [[[$bterm getNet] getFirstOutput] getInst]
+    while {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {![[$inst getMaster] isSequential]} { error "[$bterm getName] is not driven by a register" }
+    lappend pins [$inst findITerm CLK]
+  }
+  return $pins
+}
+
+# clock latency at a group of endpoints, taken from their hold checks, where the capture
+# clock carries the late derate, as min max mean count
+proc clock_latency {pins corner} {
+  set latencies {}
+  foreach end [find_timing_paths -to $pins -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1] {
+    lappend latencies [sta::time_sta_ui [$end target_clk_delay]]
+  }
+  if {[llength $latencies] != [llength $pins]} { error "[llength $latencies] hold checks at [llength $pins] endpoints" }
+  list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [llength $latencies]
+}
+
+# insertion and skew by clock and corner, and at the lane capture flops, egress registers and srams
+proc report_clocks {stage} {
+  global build_dir
+  set groups {}
+  foreach lane {0 1 2 3} {
+    lappend groups "lane$lane capture" [get_pins u_lane_rx$lane.capture_*/D]
+  }
+  set clocks [get_pins -of_objects [get_nets egress_clock*_net] -filter "direction == input"]
+  set egress [get_pins -of_objects [get_cells -of_objects $clocks] -filter "lib_pin_name == D"]
+  if {[llength $egress] != [llength [egress_clock_pins]]} { error "egress registers are not all on their branch" }
+  lappend groups "egress registers" $egress
+  lappend groups "sram port 0" [get_pins {*u_macro/addr0[0]}]
+  lappend groups "sram port 1" [get_pins {*u_macro/addr1[0]}]
+  set lines [list "group                  corner  min (ns)  max (ns)  mean (ns)  spread (ns)  pins"]
+  foreach corner {slow fast} {
+    foreach {name pins} $groups {
+      lassign [clock_latency $pins $corner] low high mean count
+      lappend lines [format "%-20s   %-6s %9.3f %9.3f %10.3f %12.3f %5d" $name $corner $low $high $mean [expr {$high - $low}] $count]
+    }
+  }
+  set file $build_dir/$stage/clocks.rpt
+  set out [open $file w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
+  sta::redirect_file_append_begin $file
+  foreach corner {slow fast} {
+    foreach clock {core_clk hclk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+      puts "\n$clock at $corner"
+      report_clock_latency -clocks $clock -scenes $corner
+    }
+  }
+  sta::redirect_file_end
+}
+
+# routing
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set congestion_iterations 100
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
+set antenna_rounds 3
+set detailed_route_iterations 64
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+# finishing
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# markers in a detailed router's report
+proc count_violations {file} {
+  set in [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
+}
+
+# parasitics of the routed block at both corners; the database must be written first,
+# since extraction drops the router's patches
+proc extract_corners {spef} {
+  global rcx_rules
+  define_process_corner -ext_model_index 0 $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# layout stream of a DEF with the kit's cells and the srams merged, and its picture
+proc write_gds {def gds} {
+  global tech_lef cell_lef cell_dir sram_dir macros kit_copy_dir design
+  set lefs [list $tech_lef $cell_lef]
+  set streams [list $cell_dir/gds/sky130_fd_sc_hd.gds]
+  foreach macro $macros {
+    lappend lefs $kit_copy_dir/$macro.lef
+    lappend streams $sram_dir/gds/$macro.gds
+  }
+  exec klayout -zz -r flow/gds.py -rd def_file=$def -rd top_name=$design -rd out_file=$gds \
+    -rd lefs=[join $lefs] -rd gds_files=[join $streams] >@ stdout 2>@ stderr
+}
+
+proc write_picture {gds png} {
+  exec klayout -zz -r flow/picture.py -rd gds_file=$gds -rd png_file=$png >@ stdout 2>@ stderr
+}
+
+# setup and hold repair at both corners; scan_en is held by case analysis in both signed-off
+# modes, so its own paths are left out here, while the shift paths through the scan data pins
+# stay timed
+proc repair_setup_hold {} {
+  global setup_margin hold_margin clock_repair_limits
+  set_false_path -from [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin {*}$clock_repair_limits
+  repair_timing -hold -hold_margin $hold_margin {*}$clock_repair_limits
+  unset_path_exceptions -from [get_ports scan_en]
+}

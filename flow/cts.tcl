@@ -1,0 +1,155 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+read_kit
+read_db $build_dir/place/$design.odb
+read_constraints $func_sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the sram clock pins leave the tree builder, which would give them a macro tree of their
+# own, and are hung on the nearest register leaf once the tree is built
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# tree nets above a leaf, from the leaf up to the clock port's net
+proc tree_path {net} {
+  set nets [list $net]
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "[$net getName] has no driver" }
+    set inst [$driver getInst]
+    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} { return [list $nets [$inst getName]] }
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+  }
+  return [list $nets ""]
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+set moved_from {}
+
+# lane capture flops on a short branch of their own from the clock pin
+foreach lane {0 1 2 3} {
+  set port_net [[$block findBTerm lane_clk$lane] getNet]
+  set clocks {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_lane_rx$lane\\.capture_" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend clocks [$inst findITerm CLK]
+    }
+  }
+  lassign [centre $clocks] x y
+  foreach iterm $clocks { lappend moved_from [[$iterm getNet] getName] }
+  set net $port_net
+  set index 0
+  foreach master $lane_capture_buffers {
+    set loads [expr {$index == [llength $lane_capture_buffers] - 1 ? $clocks : {}}]
+    set cell [insert_cell $master lane${lane}_capture_clock$index $net $loads [list $x $y]]
+    set net [[$cell findITerm X] getNet]
+    incr index
+  }
+  puts "lane $lane: [llength $clocks] capture flops on their own branch"
+}
+
+# egress registers on a branch taken above their leaves, so that they are clocked early
+set egress [egress_clock_pins]
+foreach iterm $egress { lappend moved_from [[$iterm getNet] getName] }
+lassign [tree_path [[lindex $egress 0] getNet]] nets gate
+if {$gate ne ""} { error "egress registers are clocked through $gate" }
+set branch [lindex $nets [expr {min($egress_branch_levels, [llength $nets] - 1)}]]
+set egress [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $egress]
+for {set index 0} {$index * $egress_branch_fanout < [llength $egress]} {incr index} {
+  set group [lrange $egress [expr {$index * $egress_branch_fanout}] [expr {($index + 1) * $egress_branch_fanout - 1}]]
+  insert_cell $egress_branch_buffer egress_clock$index $branch $group [centre $group]
+}
+puts "[llength $egress] egress registers on $index buffers from [$branch getName]"
+
+# sram clock pins on the nearest leaf of core_clk that no clock gate drives
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} { incr registers }
+  }
+  if {!$registers} continue
+  lassign [tree_path $net] nets gate
+  if {$gate ne "" || [[lindex [[lindex $nets end] getBTerms] 0] getName] ne "core_clk"} continue
+  lappend leaves $net [[$driver getInst] getLocation]
+}
+if {![llength $leaves]} { error "no core_clk leaf found" }
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] -> px py
+  set best ""
+  foreach {net location} $leaves {
+    lassign $location x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set leaf $net
+    }
+  }
+  $iterm connect $leaf
+}
+puts "[llength $sram_pins] sram clock pins on [llength [lsort -unique [lmap iterm $sram_pins {[$iterm getNet] getName}]]] leaves"
+
+# tree buffers that drove only the moved sinks
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set inst [[$net getFirstOutput] getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+foreach name [lsort -unique $moved_from] { remove_unloaded [$block findNet $name] }
+detailed_placement
+
+# timing with the built tree: port budgets now count its latency
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_clocks cts
+
+repair_setup_hold
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies
+check_constraints
+save_stage cts
+
+estimate_parasitics -placement
+report_stage cts slow
+report_stage cts fast
