@@ -75,8 +75,8 @@ proc report_clocks {stage} {
 }
 
 # routing
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set congestion_iterations 100
+set layer_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set congestion_iterations 20
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_margin 30
@@ -132,4 +132,32 @@ proc repair_setup_hold {} {
   repair_timing -setup -setup_margin $setup_margin {*}$clock_repair_limits
   repair_timing -hold -hold_margin $hold_margin {*}$clock_repair_limits
   unset_path_exceptions -from [get_ports scan_en]
+}
+
+# worst and total slack of setup and hold at each corner, scan_en's own paths left out as in
+# repair, with the endpoints that still fail
+proc report_slack {stage} {
+  global build_dir
+  set_false_path -from [get_ports scan_en]
+  set lines [list "corner  check   wns (ns)   tns (ns)  failing"]
+  set failing {}
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]]
+      set total 0.0
+      set count 0
+      foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [sta::time_sta_ui [$end slack]]
+        set total [expr {$total + $slack}]
+        if {[incr count] <= 5} { lappend failing [format "%-6s %-5s %8.3f %s" $corner $check $slack [get_full_name [$end pin]]] }
+      }
+      lappend lines [format "%-6s  %-5s %9.3f %10.3f %8d" $corner $check $worst $total $count]
+    }
+  }
+  unset_path_exceptions -from [get_ports scan_en]
+  set text [join [concat $lines [list "" "worst failing endpoints"] $failing] \n]
+  puts $text
+  set out [open $build_dir/$stage/slack.rpt w]
+  puts $out $text
+  close $out
 }

@@ -153,3 +153,4 @@ save_stage cts
 estimate_parasitics -placement
 report_stage cts slow
 report_stage cts fast
+report_slack cts
