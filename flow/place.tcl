@@ -65,7 +65,7 @@ foreach bterm [$block getBTerms] {
 puts "$captures lane capture flops with delay cells, $egress egress registers at drive $egress_register_drive"
 
 # sram address and write-mask pins, each driven by a strong buffer beside it outside the halo;
-# dont_touch keeps repair_timing from sizing them down or removing them
+# a dont_touch on the short net keeps repair from removing the buffer or adding one after it
 set driver_master [$db findMaster $sram_pin_driver_cell]
 set driver_width [$driver_master getWidth]
 set driver_height [$driver_master getHeight]
@@ -90,8 +90,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {!$drivers} { error "no sram address or write-mask pin found" }
-global_connect
-set_dont_touch [get_cells sram_pin_driver*]
+set_dont_touch [get_nets sram_pin_driver*_net]
 puts "$drivers sram pin drivers ([string map {sky130_fd_sc_hd__ ""} $sram_pin_driver_cell])"
 
 # scan_en is held by case analysis in both signed-off modes, so here it is only bounded by
@@ -127,7 +126,7 @@ foreach pin [get_pins {*.u_macro/addr0* *.u_macro/addr1* *.u_macro/wmask0*}] {
     set worst_pin [get_full_name $pin]
   }
 }
-puts [format "sram pins: worst transition %.3f ns at %s" $worst $worst_pin]
+puts [format "sram pins: %d drivers, worst transition %.3f ns at %s" [llength [get_cells sram_pin_driver*]] $worst $worst_pin]
 
 # lane window: data arrival at the capture flops, and setup and hold slack, per lane and corner
 set out [open $build_dir/place/lanes.rpt w]
