@@ -108,13 +108,13 @@ proc scan_order {flops start} {
   return $order
 }
 
-# a segment must not end on a synchronizer's first stage, whose output may feed only the
-# second stage in functional mode: the last other flop is moved to the end
+# a segment must not end on a synchronizer stage, whose output may feed only the next stage
+# in functional mode (the second of three stages too): the last other flop is moved to the end
 proc scan_safe_end {order} {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *sync_stage1* [[lindex $order $index] getName]]} break
+    if {![string match *sync_stage* [[lindex $order $index] getName]]} break
   }
-  if {$index < 0} { error "scan segment holds only synchronizer first stages" }
+  if {$index < 0} { error "scan segment holds only synchronizer stages" }
   set flop [lindex $order $index]
   concat [lreplace $order $index $index] [list $flop]
 }
