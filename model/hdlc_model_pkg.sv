@@ -254,6 +254,24 @@ package hdlc_model_pkg;
       add_frame(payload, crc32, STATUS_GOOD);
     endfunction
 
+    // a flag whose closing zero is bit pos of a lane byte, an abort right
+    // after it, then bits that form bytes only if the abort is missed
+    function void add_abort_after_flag_at(int pos);
+      byte unsigned junk[$];
+      if (!after_flag)
+        add_flag();
+      add_ones(7);
+      while ((pushed + 7) % 8 != pos)
+        push(1);
+      add_flag();
+      add_ones(7);
+      push(0);
+      repeat (3)
+        junk.push_back(8'($urandom));
+      add_stuffed(junk, 24);
+      add_flag();
+    endfunction
+
     function byte unsigned next_byte();
       byte unsigned value;
       while (bits.size() < 8) begin

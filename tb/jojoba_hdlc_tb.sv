@@ -925,6 +925,10 @@ module jojoba_hdlc_tb;
         make_payload(id, (tx[id].frames_queued % 2 ? 9 : 5) - fcs_bytes(id), payload);
         tx[id].add_frame(payload, ch_crc32[id], STATUS_GOOD);
       end
+      4: begin
+        payload = '{8'($urandom) & 8'hEF};
+        tx[id].add_frame(payload, ch_crc32[id], STATUS_SHORT);
+      end
       default: begin
         make_payload(id, length, payload);
         tx[id].add_frame(payload, ch_crc32[id], STATUS_GOOD);
@@ -1326,6 +1330,7 @@ module jojoba_hdlc_tb;
   // test: protocol
   task automatic test_protocol(int duration_us);
     int codes [$];
+    int sweep [$];
     int base;
     for (int n = 0; n < 4; n++) begin
       base = 8 * (n % 2);
@@ -1337,7 +1342,8 @@ module jojoba_hdlc_tb;
       add_codes(codes, base + 2, 4);
       add_codes(codes, base + 3, 2);
       add_codes(codes, base + 4, 1);
-      add_codes(codes, 255, 33);
+      add_codes(codes, base + 5, 24);
+      add_codes(codes, 255, 9);
       map_deal(n, 16, codes);
       write_map(n, 0, 16);
       assign_channel(n / 2, base, n % 2, n == 2, 2, 46, 1);
@@ -1361,6 +1367,30 @@ module jojoba_hdlc_tb;
         payload = '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'(offset)};
         tx[id].add_frame_at(payload, ch_crc32[id], offset);
       end
+    // flags closing at every bit of a slot byte, each followed by an abort
+    // or by a frame that starts with a run of ones after 0 to 7 zeros
+    sweep.delete();
+    for (int n = 0; n < 4; n++) begin
+      int id;
+      id = 256 * (n / 2) + 8 * (n % 2) + 5;
+      ch_lane[id] = n % 2;
+      ch_crc32[id] = n == 1 || n == 2;
+      sweep.push_back(id);
+    end
+    enable_list(sweep);
+    foreach (sweep[i]) begin
+      int id;
+      id = sweep[i];
+      for (int pos = 0; pos < 8; pos++)
+        tx[id].add_abort_after_flag_at(pos);
+      for (int offset = 0; offset < 8; offset++)
+        for (int zeros = 0; zeros < 8; zeros++) begin
+          byte unsigned payload [$];
+          payload = '{8'(8'hFF << zeros), 8'(8'h7F >> (offset % 4)), 8'(8 * offset + zeros)};
+          tx[id].add_frame_at(payload, ch_crc32[id], offset);
+        end
+      tx[id].add_flag();
+    end
     foreach (traffic_ids[i])
       ch_queue_bits[traffic_ids[i]] = 40;
     traffic_on = 1;
@@ -2100,6 +2130,9 @@ module jojoba_hdlc_tb;
   endtask
 
   // test: capacity with overdriven lanes
+  real phase3_period = 27.0;
+  int phase3_us = 30;
+
   task automatic test_capacity(int phase1_us, int phase2_frames);
     int codes [$];
     realtime start;
@@ -2248,6 +2281,52 @@ module jojoba_hdlc_tb;
     note($sformatf("slots per engine %0d %0d over %0.0f ns: %0.2f and %0.2f M slots/s", taken[0], taken[1],
                    on_time, rate[0], rate[1]));
     $display("FIGURE slot_rate_msps %0.2f", lower);
+
+    // phase 3: one-byte frames on every other slot fill the egress stream,
+    // while a long-frame channel on the slots between needs its older word
+    // drained before each fourth byte
+    disable_list(traffic_ids);
+    traffic_ids.delete();
+    for (int n = 0; n < 4; n++) begin
+      map_fill(n, 255);
+      for (int i = 0; i < 128; i++)
+        map_code[n][i] = n % 2 == 0 ? 13 : 64 + i % 64;
+      write_map(n, 0, 32);
+      if (n % 2 == 0) begin
+        assign_channel(n / 2, 13, 0, n == 2, 40, 120);
+      end else begin
+        for (int c = 64; c < 128; c++)
+          assign_channel(n / 2, c, 1, 0, 1, 1, 4);
+      end
+    end
+    enable_list(traffic_ids);
+    foreach (traffic_ids[i])
+      ch_queue_bits[traffic_ids[i]] = 32;
+    for (int n = 0; n < 4; n++)
+      lane_period[n] = phase3_period + 0.05 * n;
+    traffic_on = 1;
+    for (int n = 0; n < 4; n++)
+      fork
+        automatic int lane = n;
+        lane_start(lane, LANE_ALL, 128);
+      join_none
+    #(phase3_us * 1000);
+    traffic_on = 0;
+    while (1) begin
+      int busy;
+      busy = 0;
+      foreach (traffic_ids[i])
+        if (tx[traffic_ids[i]].busy() || rx[traffic_ids[i]].in_frame())
+          busy++;
+      if (busy == 0)
+        break;
+      #200;
+    end
+    for (int n = 0; n < 4; n++)
+      lane_stop(n);
+    drain(100);
+    report_traffic();
+    check_counters();
   endtask
 
   // watchdog
@@ -2263,6 +2342,8 @@ module jojoba_hdlc_tb;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("phase3_period=%f", phase3_period));
+    void'($value$plusargs("phase3_us=%d", phase3_us));
     void'($urandom(seed));
     if (!crc_self_test())
       fail("CRC model does not give the ISO/IEC 13239 check values");
