@@ -83,7 +83,7 @@ module packer #(
   entry_t  [CHANNELS-1:0] table_entries;
   choice_t [CHANNELS-1:0] drain_choice;
   logic   [255:0]        ready_any;
-  logic   [255:0]        next_ready;
+  logic   [255:0]        pressing;
 
   // S6 read-modify-write
   logic        rmw_valid;
@@ -222,9 +222,10 @@ module packer #(
     assign table_entries[c] = entry;
     assign ready_any[c] = entry.words[0].state == READY || entry.words[1].state == READY;
 
-    // the word that the channel's next byte would start is still ready
-    assign next_ready[c] = entry.words[entry.pointer].state == READY
-                           || (entry.words[entry.pointer].state == HELD && entry.words[!entry.pointer].state == READY);
+    // A ready word is pressing once the word after it has taken a byte, so that a channel with a
+    // slot every other cycle is served within the four bytes that fill its next word.
+    assign pressing[c] = entry.words[entry.pointer].state == READY
+                         || (entry.words[entry.pointer].state != EMPTY && entry.words[!entry.pointer].state == READY);
 
     // the older ready word is the one at the fill pointer
     assign older = entry.words[entry.pointer].state == READY ? entry.pointer : !entry.pointer;
@@ -235,7 +236,7 @@ module packer #(
 
   if (CHANNELS < 256) begin : g_pad
     assign ready_any[255:CHANNELS] = '0;
-    assign next_ready[255:CHANNELS] = '0;
+    assign pressing[255:CHANNELS] = '0;
   end
 
   // S5 entry read; the entry that S6 writes in the same cycle is taken from its copy
@@ -363,8 +364,9 @@ module packer #(
   assign pack_wmask0 = 4'b0001 << write_pos;
   assign pack_din0 = {4{write_byte}};
 
-  // drain candidates for the next cycle: a channel whose slot is in S4 or S3 and whose next
-  // word is ready, the channel whose S6 update releases a word, then round-robin
+  // drain candidates for the next cycle: a channel whose slot is in S4 or S3 and whose ready
+  // word is pressing, the channel whose S6 update releases a word, then round-robin; a hint
+  // for the channel taken in this cycle is dropped, since its word has left
   assign releasing = rmw_valid && (rmw_command || rmw_end_valid || (rmw_byte_valid && !rmw_first && rmw_pos == 2'd0));
 
   // Round-robin over registered masks of the channels after the candidate, all channels in the
@@ -415,9 +417,9 @@ module packer #(
       group_at <= '0;
       member_after <= '0;
     end else begin
-      near_valid <= hint4_valid && next_ready[hint4_channel];
+      near_valid <= hint4_valid && pressing[hint4_channel] && !(pick_valid && pick_channel == hint4_channel);
       near_channel <= hint4_channel;
-      far_valid <= hint3_valid && next_ready[hint3_channel];
+      far_valid <= hint3_valid && pressing[hint3_channel] && !(pick_valid && pick_channel == hint3_channel);
       far_channel <= hint3_channel;
       release_valid <= releasing;
       release_channel <= rmw_channel;
