@@ -137,12 +137,16 @@ module jojoba_hdlc_tb;
     $display("%0t: %s", $time, message);
   endfunction
 
-  // clock generation
+  // clock generation; a stopped clock stays low
+  bit core_clk_run = 1;
+  bit lane_clk_run = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk_run || core_clk)
+        core_clk = ~core_clk;
     end
   end
 
@@ -159,7 +163,8 @@ module jojoba_hdlc_tb;
       #(lane_phase[n]);
       forever begin
         #(lane_period[n] / 2.0);
-        lane_clk[n] = ~lane_clk[n];
+        if (lane_clk_run || lane_clk[n])
+          lane_clk[n] = ~lane_clk[n];
       end
     end
   end
@@ -1065,6 +1070,7 @@ module jojoba_hdlc_tb;
       open_frame[id] = null;
       tx[id].bits.delete();
       tx[id].after_flag = 0;
+      tx[id].pushed = 0;
     end
     traffic_on = 0;
     egress_silent = 1;
@@ -1091,6 +1097,19 @@ module jojoba_hdlc_tb;
     lane_sync_window[n] = 0;
   endtask
 
+  // IRQ_STATUS and every counter read 0 after a core reset, before any
+  // channel is enabled
+  task automatic check_cleared(string when);
+    xfer_clear();
+    xfer_push(0, REG_IRQ_STATUS, 0);
+    for (int i = 0; i < 16; i++)
+      xfer_push(0, REG_PARITY + 4 * i, 0);
+    ahb_run_checked($sformatf("reads %s", when));
+    foreach (xfer_rdata[i])
+      if (xfer_rdata[i] !== 0)
+        fail($sformatf("%04x reads %08x %s, expected 0", xfer_address[i], xfer_rdata[i], when));
+  endtask
+
   task automatic start_up();
     logic [31:0] value;
     #50;
@@ -1115,6 +1134,7 @@ module jojoba_hdlc_tb;
     note($sformatf("CAPS reads %0d channels per engine", channels));
     if (channels > 255)
       channels = 255;
+    check_cleared("after the first reset");
     wait_engines_ready(600);
   endtask
 
@@ -1888,6 +1908,7 @@ module jojoba_hdlc_tb;
           fail("CHAN_CMD held for the clear ended with OKAY across a core reset");
         ahb_wait_okay();
       end
+      check_cleared("right after a core reset");
       wait_engines_ready(500);
       for (int e = 0; e < 2; e++) begin
         ahb_expect(REG_MAP_ERR + 4 * e, 0, "MAP_ERR after core reset");
@@ -1908,6 +1929,56 @@ module jojoba_hdlc_tb;
       traffic_on = 1;
       #25000;
     end
+
+    // core reset in mid-traffic with the core and lane clocks stopped for
+    // part of it, then hresetn while a command waits for the clear; the cut
+    // command is carried out at most once
+    xfer_clear();
+    xfer_push(1, REG_CHAN_CMD, command_word(0, 30, 0, 0, 0));
+    ahb_run_checked("CHAN_CMD ahead of the reset");
+    core_rst_n = 0;
+    core_reset_model();
+    repeat (2)
+      lane_edge(0);
+    #1;
+    core_clk_run = 0;
+    lane_clk_run = 0;
+    #700;
+    core_clk_run = 1;
+    lane_clk_run = 1;
+    repeat (5)
+      lane_edge(0);
+    #3;
+    core_rst_n = 1;
+    ahb_wait_okay();
+    xfer_clear();
+    xfer_push(1, REG_CHAN_CMD, command_word(1, 31, 1, 1, 0));
+    fork
+      ahb_run();
+      begin
+        #600;
+        @(posedge hclk);
+        #2;
+        hresetn = 0;
+        repeat (5)
+          @(posedge hclk);
+        #1;
+        hresetn = 1;
+      end
+    join
+    if (!ahb_aborted)
+      fail("CHAN_CMD write ended while the engines cleared their contexts");
+    wait_engines_ready(500);
+    ahb_read(REG_CHAN_CMD, value);
+    if (value != command_word(0, 30, 0, 0, 0) && value != command_word(1, 31, 1, 1, 0))
+      fail($sformatf("CHAN_CMD reads %08x after hresetn cut a held write", value));
+    ahb_write(REG_CHAN_CMD, command_word(1, 32, 0, 0, 0));
+    ahb_expect(REG_CHAN_CMD, command_word(1, 32, 0, 0, 0), "CHAN_CMD after a command that hresetn cut");
+    check_cleared("after a core reset with stopped clocks and hresetn");
+    #5000;
+    enable_list(traffic_ids);
+    traffic_on = 1;
+    #20000;
     traffic_on = 0;
     drain(100);
     report_traffic();
@@ -1984,6 +2055,39 @@ module jojoba_hdlc_tb;
       ahb_expect(REG_ID, 32'h4A480100, "ID after hresetn");
     end
     ahb_write(REG_IRQ_ENABLE, 0);
+
+    // a write that ended well before hresetn is not carried out again, so
+    // the status bits and counts that events made after it stay; rounds
+    // with and without an extra read cover both handshake levels
+    for (int round = 0; round < 4; round++) begin
+      #2000;
+      if (round % 2)
+        ahb_expect(REG_ID, 32'h4A480100, "ID");
+      if (round < 2) begin
+        ahb_write(REG_IRQ_STATUS, 32'h3FFF);
+      end else begin
+        ahb_write(REG_PARITY, 0);
+        exp_parity[0] = 0;
+      end
+      for (int n = 0; n < 4; n++)
+        lane_parity_rate[n] = 25;
+      #3000;
+      for (int n = 0; n < 4; n++)
+        lane_parity_rate[n] = 0;
+      #2000;
+      @(posedge hclk);
+      #2;
+      hresetn = 0;
+      repeat (5)
+        @(posedge hclk);
+      #1;
+      hresetn = 1;
+      ahb_read(REG_IRQ_STATUS, value);
+      if (value[3:0] != 4'hF)
+        fail($sformatf("IRQ_STATUS %08x after hresetn, expected the parity bits set since the last write", value));
+      if (round >= 2)
+        ahb_expect(REG_PARITY, saturate(exp_parity[0]), "LANE_PARITY_ERR of lane 0 counted since its clear, after hresetn");
+    end
     for (int id = 0; id < 512; id++)
       rx[id].max_len = 507;
     max_len = 507;
