@@ -192,9 +192,12 @@ one-deep copy for a slot of the same channel in the next cycle. Each engine
 drains its own ready words through port 1 of its packing SRAM, one a cycle,
 into a four-word output FIFO. A channel's words leave in the order in which
 they became ready. The drain chooses its candidate a cycle ahead: first a
-channel whose slot is in S3 or S4 and whose next word is still ready, then the
+channel whose slot is in S3 or S4 and whose older word is pressing, then the
 channel whose S6 update releases a word, then the next channel with a ready
-word in round-robin order. The stream takes words from the two output FIFOs
+word in round-robin order. A ready word is pressing once the word after it has
+taken a byte, or when the word at the fill pointer is itself ready, because the
+channel will then need it within four of its slots. A hint is dropped for the
+channel taken in the same cycle, so a take never finds its word gone. The stream takes words from the two output FIFOs
 alternately and is driven from a two-entry skid buffer, so ``eg_ready``
 reaches one register.
 
