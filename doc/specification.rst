@@ -197,9 +197,9 @@ channel whose S6 update releases a word, then the next channel with a ready
 word in round-robin order. A ready word is pressing once the word after it has
 taken a byte, or when the word at the fill pointer is itself ready, because the
 channel will then need it within four of its slots. A hint is dropped for the
-channel taken in the same cycle, so a take never finds its word gone. The stream takes words from the two output FIFOs
-alternately and is driven from a two-entry skid buffer, so ``eg_ready``
-reaches one register.
+channel taken in the same cycle, so a take never finds its word gone. The
+stream takes words from the two output FIFOs alternately and is driven from a
+two-entry skid buffer, so ``eg_ready`` reaches one register.
 
 The worst traffic for the drain is one channel taking every slot with 5-byte
 frames that share flags. Bytes 1 to 4 fill word A, byte 5 releases A and starts
