@@ -1,0 +1,84 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+read_kit
+read_db $build_dir/route/$design.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/route/$design.spef }
+report_slack eco
+
+# cells as routed, so that only new and resized ones are legalized and routed again
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+repair_setup_hold
+
+set unchanged {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend unchanged $inst
+}
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed new or resized cells, [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+
+if {[dict size $touched]} {
+  set drc_file $build_dir/eco/drc.rpt
+  detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
+  set round 0
+  while {[set antennas [check_antennas -report_file $build_dir/eco/antenna.rpt]] && $round < $antenna_rounds} {
+    puts "antenna round [incr round]: $antennas violating nets"
+    remove_fillers
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    filler_placement [concat $decap_cells $fill_cells]
+    global_connect
+    detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
+  }
+  set violations [count_violations $drc_file]
+  puts "eco: $violations router violations, $antennas antenna violations"
+  if {$violations || $antennas} { error "eco: $violations router violations, $antennas antenna violations" }
+}
+
+check_placement -verbose
+check_supplies
+save_stage eco
+
+extract_corners $build_dir/eco/$design.spef
+report_stage eco slow
+report_stage eco fast
+report_slack eco

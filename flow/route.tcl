@@ -1,0 +1,59 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+read_kit
+read_db $build_dir/cts/$design.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# global route; the overflow left is at sram pins in gcells that the macros almost cover,
+# where the detailed router finds room
+file mkdir $build_dir/global_route
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route slow
+report_stage global_route fast
+report_slack global_route
+
+# antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+# decap and fill before detailed routing, where they cannot break spacing to wires
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement -verbose
+save_stage global_route
+
+# detailed route, then antenna repair and routing again while violations remain
+set drc_file $build_dir/route/drc.rpt
+detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
+set round 0
+while {[set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]] && $round < $antenna_rounds} {
+  puts "antenna round [incr round]: $antennas violating nets"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  filler_placement [concat $decap_cells $fill_cells]
+  global_connect
+  detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
+}
+set violations [count_violations $drc_file]
+puts "route: $violations router violations, $antennas antenna violations"
+
+global_connect
+check_placement -verbose
+check_supplies
+save_stage route
+
+extract_corners $build_dir/route/$design.spef
+report_stage route slow
+report_stage route fast
+report_slack route
+report_clocks route
+if {$violations || $antennas} { error "route: $violations router violations, $antennas antenna violations" }
