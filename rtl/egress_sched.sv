@@ -74,9 +74,11 @@ module egress_sched (
           {eg_data, eg_chan, eg_sof, eg_eof, eg_bytes, eg_status} <= skid;
           eg_valid <= 1'b1;
           skid_valid <= 1'b0;
-        end else begin
+        end else if (take) begin
           {eg_data, eg_chan, eg_sof, eg_eof, eg_bytes, eg_status} <= incoming;
-          eg_valid <= take;
+          eg_valid <= 1'b1;
+        end else begin
+          eg_valid <= 1'b0;
         end
       end else if (take) begin
         skid <= incoming;
