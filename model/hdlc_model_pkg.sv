@@ -92,6 +92,7 @@ package hdlc_model_pkg;
     int whole = 0;
     int channel = 0;
     bit optional = 0;
+    bit wild = 0;
 
     function string image();
       string text;
@@ -305,6 +306,7 @@ package hdlc_model_pkg;
     hdlc_frame frames[$];
     int channel = 0;
     int frames_made = 0;
+    bit wild_next = 0;
 
     function void emit(int status, int whole);
       hdlc_frame frame;
@@ -314,6 +316,8 @@ package hdlc_model_pkg;
       frame.whole = whole;
       frame.channel = channel;
       frame.optional = whole == 0;
+      frame.wild = wild_next;
+      wild_next = 0;
       frames.push_back(frame);
       frames_made++;
       data.delete();

@@ -393,6 +393,8 @@ module jojoba_hdlc_tb;
     end
   endfunction
 
+  int wild_frames [512] = '{default: 0};
+
   function automatic void check_frame(int id, egress_frame got);
     hdlc_frame expected;
     int engine;
@@ -403,6 +405,10 @@ module jojoba_hdlc_tb;
       seen_bad[engine]++;
     seen_status[got.frame.status]++;
     forever begin
+      if (rx[id].frames.size() == 0 && rx[id].wild_next && wild_frames[id] < 3) begin
+        wild_frames[id]++;
+        return;
+      end
       if (rx[id].frames.size() == 0)
         fail($sformatf("engine %0d channel %0d sent a frame that was not expected: %s",
                        engine, id % 256, got.frame.image()));
@@ -414,6 +420,28 @@ module jojoba_hdlc_tb;
       end
       if (expected.optional)
         continue;
+      // a frame whose slots a lane reset may have cut ends in up to three
+      // frames of any content, or the next frame comes
+      if (expected.wild) begin
+        rx[id].frames.push_front(expected);
+        for (int k = 0; k < rx[id].frames.size(); k++)
+          if (!rx[id].frames[k].wild) begin
+            if (frame_matches(rx[id].frames[k], got.frame)) begin
+              repeat (k)
+                void'(rx[id].frames.pop_front());
+              expected = rx[id].frames.pop_front();
+              check_words(id, expected, got);
+              frames_checked++;
+              return;
+            end
+            break;
+          end
+        if (wild_frames[id] >= 3)
+          fail($sformatf("engine %0d channel %0d: more than three frames from slots cut by a lane reset, last %s",
+                         engine, id % 256, got.frame.image()));
+        wild_frames[id]++;
+        return;
+      end
       if (ch_lossy[id]) begin
         if (got.frame.status == STATUS_OVERFLOW && frame_is_prefix(expected, got.frame)) begin
           seen_overflow[engine]++;
@@ -965,6 +993,10 @@ module jojoba_hdlc_tb;
     forever begin
       busy = 0;
       first = -1;
+      for (int id = 0; id < 512; id++)
+        while (rx[id].frames.size() > 0 && rx[id].frames[0].wild && open_frame[id] == null
+               && !tx[id].busy() && !rx[id].in_frame())
+          void'(rx[id].frames.pop_front());
       for (int id = 0; id < 512; id++)
         if (rx[id].frames.size() > 0 || open_frame[id] != null
             || (ch_on[id] && (tx[id].busy() || rx[id].in_frame()))) begin
@@ -2173,6 +2205,37 @@ module jojoba_hdlc_tb;
       ahb_write(REG_IRQ_ENABLE, 0);
       #20000;
     end
+
+    // lane 3 reset while its channels are inside long frames; the slots in
+    // flight are lost, so the frames they cut may end in anything, and the
+    // channels' next frames are whole
+    for (int c = 0; c < 4; c++) begin
+      ch_len_min[256 + 16 + c] = 40;
+      ch_len_max[256 + 16 + c] = 60;
+    end
+    #15000;
+    while (lane_count[3] != 10)
+      lane_edge(3);
+    #(lane_period[3] * 0.37);
+    for (int c = 0; c < 4; c++) begin
+      int id;
+      id = 256 + 16 + c;
+      if (rx[id].in_frame())
+        note($sformatf("lane 3 reset inside a frame of channel 1.%0d, %0d bytes in", 16 + c, rx[id].data.size()));
+      foreach (rx[id].frames[i])
+        rx[id].frames[i].wild = 1;
+      rx[id].wild_next = 1;
+    end
+    lane_reset_assert(3);
+    repeat (6)
+      lane_edge(3);
+    #(lane_period[3] * 0.61);
+    lane_reset_release(3);
+    for (int c = 0; c < 4; c++) begin
+      ch_len_min[256 + 16 + c] = 4;
+      ch_len_max[256 + 16 + c] = 12;
+    end
+    #20000;
     traffic_on = 0;
     drain(100);
     report_traffic();
