@@ -1726,10 +1726,11 @@ module jojoba_hdlc_tb;
     for (int n = 0; n < 4; n++) begin
       map_fill(n, 255);
       for (int i = 0; i < 16; i++)
-        map_code[n][i] = n % 2 ? 8 : (i < 8 ? 0 : (i < 12 ? 1 : 2));
+        map_code[n][i] = n % 2 ? (i < 12 ? 8 : 57) : (i < 8 ? 0 : (i < 12 ? 1 : 2));
       write_map(n, 0, 4);
       if (n % 2) begin
         assign_channel(n / 2, 8, 1, n == 3, 10, 40);
+        assign_channel(n / 2, 57, 1, 0, 1, 6, 2);
       end else begin
         assign_channel(n / 2, 0, 0, 0, 6, 30);
         assign_channel(n / 2, 1, 0, 1, 6, 20);
