@@ -75,7 +75,7 @@ proc report_clocks {stage} {
 }
 
 # routing
-set layer_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set congestion_iterations 5
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
