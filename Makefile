@@ -51,6 +51,32 @@ global: pdn
 place: global
 	$(call run_stage,place,flow/place.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_DIR)/global/$(DESIGN).odb,openroad -no_init -exit flow/place.tcl)
 
+BACKEND := flow/backend.tcl $(FLOW_COMMON) $(SDC_FUNC)
+STAGE ?= final
+
+.PHONY: cts route eco final picture signoff
+
+cts: place
+	$(call run_stage,cts,flow/cts.tcl $(BACKEND) $(FLOW_DIR)/place/$(DESIGN).odb,openroad -no_init -exit flow/cts.tcl)
+
+route: cts
+	$(call run_stage,route,flow/route.tcl $(BACKEND) $(FLOW_DIR)/cts/$(DESIGN).odb,openroad -no_init -exit flow/route.tcl)
+
+eco: route
+	$(call run_stage,eco,flow/eco.tcl $(BACKEND) $(FLOW_DIR)/route/$(DESIGN).odb,openroad -no_init -exit flow/eco.tcl)
+
+final: eco
+	$(call run_stage,final,flow/finish.tcl flow/gds.py flow/picture.py $(BACKEND) $(FLOW_DIR)/eco/$(DESIGN).odb,openroad -no_init -exit flow/finish.tcl)
+
+picture:
+	STAGE=$(STAGE) openroad -no_init -exit flow/picture.tcl
+
+# the whole sign-off run, with the project's own checks on the final database
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	scripts/check_floorplan.sh --require-scan --require-routing --floorplan $(FLOORPLAN_DB) $(FLOW_DIR)/final/$(DESIGN).odb
+	scripts/fourstate_reset.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/fourstate_final
+
 # checks
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 6

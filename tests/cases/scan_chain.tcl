@@ -11,6 +11,10 @@ proc next_scan_pin {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+    if {[string match *__dlxtn_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      set found [next_scan_pin [[$inst findITerm Q] getNet]]
+      if {$found ne ""} { return $found }
+    }
     if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
       set found [next_scan_pin [[lindex [$inst getITerms] end] getNet]]
       if {$found ne ""} { return $found }

@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis alone. Slack is at
+ss_100C_1v60 for setup (worst of ``core_clk``, ``hclk`` and the lane clocks,
+with the clock named) and at ff_n40C_1v95 for hold, with 5% derates and the
+specification's uncertainty. Before the clock tree, clocks are ideal. Cells
+count every instance of the synthesized netlist, macros included. Figures that
+involve the SRAMs rest on their typical Liberty with a 10% derate and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - r01
+     - f3978a8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 55,252 (256 channels), 32,887 (128)
+     - 0.652 mm2 cells at 256
+     - r01_trial_synthesis.rst
+   * - r02
+     - b030d3d
+     - placement
+     - -2.543 (lane_clk3), -0.665 (core_clk)
+     - -1141.0
+     - not repaired
+     - 50 gcells (trial route)
+     -
+     - 36,360
+     - 48% of 6.427 mm2
+     - r02_first_placement.rst
+   * - r03
+     - c60ed6b
+     - placement
+     - +0.306 (lanes), +1.122 (core_clk)
+     - 0
+     - +0.114
+     -
+     -
+     - 36,286
+     - 47.6% of 6.444 mm2
+     - r03_placement_scan_by_domain.rst
+   * - r05
+     - bae83cf
+     - placement
+     - +0.306 (lanes), +0.887 (core_clk)
+     - 0
+     - +0.115
+     -
+     -
+     - 36,153
+     - see record
+     - r05_placement.rst
