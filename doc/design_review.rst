@@ -187,9 +187,10 @@ Packer, drain and lane resets
        an engine's share of the stream, and a drain that prefers new words
        starves old ones.
      - serious
-     - Ready words are drained round-robin, and a channel about to need its
-       next word is served first.
-     - ``test=capacity`` (100 or more channels in phase)
+     - Ready words are drained round-robin, and a channel whose slot is in
+       flight and whose older word is pressing is served first.
+     - ``test=capacity`` (every channel of both engines in phase with short
+       frames; one-byte frames from 64 channels beside a long-frame channel)
    * - P5
      - An asynchronous lane reset clears the FIFO's read side at an arbitrary
        time and can corrupt the core's view of the other lane.

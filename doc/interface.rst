@@ -2,8 +2,8 @@ Interface
 =========
 
 jojoba_hdlc receives up to 8,064 DS0 slots per 125 us frame on four telecom-bus
-lanes, extracts HDLC frames from up to 510 channels, and sends the frames as
-32-bit words on one egress stream. This chapter gives what is seen at the ports
+lanes, extracts HDLC frames from two engines of ``CHANNELS`` channels each (256
+channels as built), and sends the frames as 32-bit words on one egress stream. This chapter gives what is seen at the ports
 and registers, to the detail needed to verify the block from outside.
 
 The parameter ``CHANNELS`` (128 to 256) sets the channels per engine. Channel

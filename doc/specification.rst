@@ -5,8 +5,8 @@ jojoba_hdlc is the receive channelized HDLC controller of an STS-12 transport
 chip. The line card's mapper demaps four STS-3 lines into 8,064 DS0 slots per
 125 us frame and drives them on four telecom-bus lanes, each with its own
 forwarded 19.44 MHz clock, into the west edge of the block. Two receive engines
-on the 75 MHz core clock extract HDLC frames from up to 256 channels each, and
-an egress scheduler sends the frames as 32-bit words to the packet buffer on the
+on the 75 MHz core clock extract HDLC frames from 128 channels each, and an
+egress scheduler sends the frames as 32-bit words to the packet buffer on the
 east edge. An AHB-Lite slave on the 50 MHz fabric clock carries configuration,
 slot-map writes and status. The block is built flat as one level,
 ``jojoba_hdlc``, in sky130hd with ten SRAM macros from the PDK's
@@ -76,7 +76,8 @@ Units
 
 ``CHANNELS`` sets the channels per engine, from 128 to 256. It sizes the
 packer's state table and the drain, and leaves the throughput unchanged. It is
-set at the first synthesis to bring the block nearest 34,000 cells.
+128, the value within the accepted range that brings the block nearest 34,000
+cells: the synthesized netlist has 36,153 cells at 128 and 60,016 at 256.
 
 Engine pipeline
 ---------------
@@ -360,11 +361,16 @@ freeze. Data flows west to east through three macro columns.
    * - north, centre
      - ``ahb_slave``, ``reg_file``
 
-Each macro has its port 0 pins on one long edge and its port 1 pins on the
-other, so each is turned to face its read port towards the logic that uses it.
-Stacked macros keep channels of at least 100 um, since a column-1 channel
-carries about 110 SRAM pins and the lane FIFO nets. Macros sit flush with the
-core edge or leave rows wide enough for taps.
+Each macro has its port 0 pins on its south edge and its port 1 pins on its
+north edge, on met4. The macros cannot be turned by 90 degrees, since four
+512x32 stacked on end would not fit the core height. Each column therefore
+alternates R0 and MX from the south, so each pair's read ports share one
+channel between them, and the port 0 pins of the outer macros face rows of
+about 28 um along the core edge, wide enough for taps. Channels are at least
+100 um (108 to 148 um as placed), since a column-1 channel carries about 110
+SRAM pins and the lane FIFO nets. Every SRAM's top edge is placed 0.8 um above
+a multiple of 6.9 um, where the pins' access points line up with the routing
+grid. A buf_12 is placed beside every SRAM address and write-mask pin.
 
 The power grid has met1 rails, met4 vertical and met5 horizontal straps, and
 macro grids that join the SRAMs' met4 rings to met5. It is fed at the ends of
