@@ -67,3 +67,33 @@ estimates.
      - 36,153
      - see record
      - r05_placement.rst
+
+Function checks, through ``signoff --only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit
+     - result
+   * - design, bench
+     - 86e9963
+     - 14 of 14 and 20 of 20 items; twelve runs; ``bench_slot_rate_msps`` 68.65
+   * - mutants
+     - 03f74a4
+     - 26 of 30 over all modules (26 needed) and 19 of 20 in control logic
+       (14 needed); 820 s on six threads
+   * - coverage
+     - b3e2735
+     - lines 99.3% (740 of 745), branches 98.3% (289 of 294)
+
+The four mutants that survive at ``03f74a4`` are a lost reset on
+``u_engine1.s1_valid``, on the first stage of lane 0's write-pointer
+synchronizer, on a packer entry's stored bit and on ``u_lane_rx1.wr_valid``,
+and one abort-detection variant in ``hdlc_destuff`` that acts only when seven
+ones are carried into a byte, while the channel is already hunting. Each of the
+lost resets has an input held at 0 for at least two clock edges inside reset,
+so no test at the ports has been found that shows it. The uncovered lines are
+a core reset that lands while an AHB transfer is being issued, the
+``scan_mode`` paths of ``lane_fifo`` and ``reset_sync``, a default case arm of
+``reg_file`` and one branch of the command-wait counter.
