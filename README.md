@@ -35,6 +35,8 @@ typical Liberty with a 10% derate and is an estimate.
 | macro area | at least 2,470,000 um2 | 2,470,081 um2 | r05 |
 | slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | bench, `test=capacity` |
 | scan | eight chains within 5% | eight chains of 1,229 to 1,230 flip-flops | r05 |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | `03f74a4`, runs/runs.rst |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | `b3e2735`, runs/runs.rst |
 | signal layers | met1 to met4 | set in the flow; not judged on a routed database | |
 | static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
@@ -69,7 +71,10 @@ Open:
   extracted parasitics, clocks, electrical, power, IR drop, DRC, LVS,
   equivalence, gate simulation, crossings), the scan shift simulation and the
   lane report with built clocks, and the hand-off views.
-- Coverage is not yet part of CI. The mutant figures are in runs/runs.rst.
+- Coverage is measured but not yet part of CI, which takes it up at RTL
+  freeze. The mutant check passes with no margin (26 of 30), and its five
+  survivors are listed in runs/runs.rst.
+- The scan shift simulation through every chain is not written yet.
 
 ## Use
 
