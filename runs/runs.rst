@@ -87,7 +87,8 @@ Function checks, through ``signoff --only``:
      - b3e2735
      - lines 99.3% (740 of 745), branches 98.3% (289 of 294)
 
-The four mutants that survive at ``03f74a4`` are a lost reset on
+The five survivors at ``03f74a4`` (four of the 30 drawn over all modules and
+one of the 20 in control logic) are a lost reset on
 ``u_engine1.s1_valid``, on the first stage of lane 0's write-pointer
 synchronizer, on a packer entry's stored bit and on ``u_lane_rx1.wr_valid``,
 and one abort-detection variant in ``hdlc_destuff`` that acts only when seven
