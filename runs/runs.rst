@@ -67,6 +67,17 @@ estimates.
      - 36,153
      - see record
      - r05_placement.rst
+   * - r06
+     - 6dfcf0c
+     - global route (trial, density 0.40)
+     - +0.159 after the tree
+     - 0
+     - +0.054 after the tree
+     - 1,787 gcells
+     -
+     - 36,153
+     -
+     - r06_density_trial.rst
 
 Function checks, through ``signoff --only``:
 

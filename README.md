@@ -65,8 +65,9 @@ Open:
   lane capture branches at 0.99 to 1.05 ns), but detailed routing does not
   converge at the present placement density (37,899 markers after the first
   pass on an earlier database). The cells sit in dense clusters between macro
-  columns 2 and 3. The next run lowers the placement density and judges it at
-  global route.
+  columns 2 and 3. A trial at a placement density of 0.40 (r06) cut the
+  global-route overflow from 8,498 to 1,787 gcells, mostly on met3, which is
+  still too many to start detailed routing.
 - Everything that needs the routed block: the whole `signoff` run (timing with
   extracted parasitics, clocks, electrical, power, IR drop, DRC, LVS,
   equivalence, gate simulation, crossings), the scan shift simulation and the
