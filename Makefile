@@ -4,7 +4,8 @@ SHELL := /bin/bash
 DESIGN := jojoba_hdlc
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
-THREADS ?= 4
+# one thread count for every run, since placement repeats exactly only at a fixed count
+THREADS := 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export FLOW_DIR THREADS RTL_FILES
 
@@ -118,5 +119,5 @@ ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
 
 ci-layout:
-	$(MAKE) THREADS=6 global
+	$(MAKE) global
 	$(MAKE) early check-floorplan test-check-floorplan fourstate test-fourstate

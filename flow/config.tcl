@@ -49,7 +49,7 @@ set macro_halo 2.0
 
 # placement
 set tap_distance 14
-set place_density 0.60
+set place_density 0.40
 set signal_layers met1-met4
 set clock_layers met3-met4
 set port_buffer_cell sky130_fd_sc_hd__buf_4

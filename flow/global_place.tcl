@@ -12,7 +12,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -skip_io -density $place_density
 pin_constraints
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
-global_placement -timing_driven -density $place_density
+# routability-driven: the packer entry arrays otherwise pack into clusters whose gcells
+# overflow by one track (r06)
+global_placement -timing_driven -routability_driven -density $place_density
 
 scan_stitch
 
