@@ -77,6 +77,7 @@ signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	scripts/check_floorplan.sh --require-scan --require-routing --floorplan $(FLOORPLAN_DB) $(FLOW_DIR)/final/$(DESIGN).odb
 	scripts/fourstate_reset.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/fourstate_final
+	scripts/scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/scan_shift
 
 # checks
 CONFIG := signoff/$(DESIGN).toml
@@ -85,7 +86,8 @@ GLOBAL_DB := $(FLOW_DIR)/global/$(DESIGN).odb
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 
-.PHONY: bench mutants coverage early check-floorplan test-check-floorplan fourstate test-fourstate ci ci-function ci-layout
+.PHONY: bench mutants coverage early check-floorplan test-check-floorplan fourstate test-fourstate scan-shift test-scan-shift
+.PHONY: ci ci-function ci-layout
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
@@ -110,6 +112,12 @@ fourstate: synth
 
 test-fourstate: synth
 	scripts/test_fourstate_reset.sh $(NETLIST)
+
+scan-shift: final
+	scripts/scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/scan_shift
+
+test-scan-shift: final
+	scripts/test_scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/scan_shift_cases
 
 # the function checks and the flow through global placement run side by side
 ci:
