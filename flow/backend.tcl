@@ -75,7 +75,8 @@ proc report_clocks {stage} {
 }
 
 # routing
-set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+# the packer's horizontal overflow in r07 went over the pack macros at 0.6 and 0.2 on met1 and met3
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 5
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5

@@ -64,7 +64,7 @@ if {[dict size $touched]} {
   while {[set antennas [check_antennas -report_file $build_dir/eco/antenna.rpt]] && $round < $antenna_rounds} {
     puts "antenna round [incr round]: $antennas violating nets"
     remove_fillers
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
     filler_placement [concat $decap_cells $fill_cells]
     global_connect
     detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1

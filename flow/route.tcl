@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # global route; the overflow left is at sram pins in gcells that the macros almost cover,
-# where the detailed router finds room
+# where the detailed router finds room, so antenna repair must accept it too
 file mkdir $build_dir/global_route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -23,7 +23,7 @@ report_stage global_route fast
 report_slack global_route
 
 # antennas
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 
 # decap and fill before detailed routing, where they cannot break spacing to wires
 filler_placement [concat $decap_cells $fill_cells]
@@ -38,7 +38,7 @@ set round 0
 while {[set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]] && $round < $antenna_rounds} {
   puts "antenna round [incr round]: $antennas violating nets"
   remove_fillers
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
   filler_placement [concat $decap_cells $fill_cells]
   global_connect
   detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
