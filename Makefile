@@ -78,6 +78,7 @@ signoff: final
 	scripts/check_floorplan.sh --require-scan --require-routing --floorplan $(FLOORPLAN_DB) $(FLOW_DIR)/final/$(DESIGN).odb
 	scripts/fourstate_reset.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/fourstate_final
 	scripts/scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/scan_shift
+	$(MAKE) reports views
 
 # checks
 CONFIG := signoff/$(DESIGN).toml
@@ -118,6 +119,25 @@ scan-shift: final
 
 test-scan-shift: final
 	scripts/test_scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/scan_shift_cases
+
+# reports and hand-off views on the final database; a missed target is listed as pending,
+# and a report that cannot be made fails
+FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
+
+.PHONY: reports test-timing-report views test-views
+
+reports: final
+	@status=0; scripts/timing_report.sh $(FINAL_DB) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "reports: targets missed, pending"; elif [ $$status -ne 0 ]; then exit $$status; fi
+
+test-timing-report: final
+	scripts/test_timing_report.sh $(FINAL_DB) $(FLOW_DIR)/place/$(DESIGN).odb
+
+views: final
+	$(call run_stage,views,flow/views.tcl $(FLOW_COMMON) $(SDC_FUNC) $(KIT_FILES) $(FINAL_DB) $(FLOW_DIR)/final/$(DESIGN).spef $(FLOW_DIR)/final/$(DESIGN).v,openroad -no_init -exit flow/views.tcl)
+
+test-views: views
+	scripts/test_views.sh
 
 # the function checks and the flow through global placement run side by side
 ci:

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+usage="usage: scripts/test_timing_report.sh FINAL.odb PLACED.odb"
+[ $# -eq 2 ] || { echo "$usage" >&2; exit 2; }
+final=$1
+placed=$2
+spef=${final%.odb}.spef
+out=${FLOW_DIR:-build/flow}/reports_test
+rm -rf "$out"
+mkdir -p "$out"
+failures=0
+
+# status and a line of the output that the case must produce
+expect() {
+  local name=$1 status=$2 pattern=$3
+  shift 3
+  local actual=0
+  [ "$1" = "--check" ] || set -- --out "$out/$name" "$@"
+  scripts/timing_report.sh "$@" > "$out/$name.log" 2>&1 || actual=$?
+  if [ $actual -eq "$status" ] && grep -Eq "$pattern" "$out/$name.log"; then
+    echo "pass  $name: $(grep -Em1 "$pattern" "$out/$name.log")"
+  else
+    echo "FAIL  $name: exit status $actual, expected $status and a line matching '$pattern'"
+    failures=$((failures + 1))
+  fi
+}
+
+# the good database must give both reports before its broken inputs can show anything;
+# its targets may be met or missed
+status=0
+scripts/timing_report.sh --out "$out/good" "$final" > "$out/good.log" 2>&1 || status=$?
+if [ $status -le 1 ] && [ -s "$out/good/timing_report_slow.rpt" ] && [ -s "$out/good/timing_report_fast.rpt" ] \
+    && grep -q "^timing report: \(PASS\|MISS\)" "$out/good.log"; then
+  echo "pass  good: $(grep -m1 '^timing report:' "$out/good.log")"
+else
+  echo "FAIL  good database: exit status $status, $(grep -m1 'timing_report:' "$out/good.log")"
+  failures=$((failures + 1))
+fi
+
+expect missing_spef 2 "cannot read .*missing\.spef" --corner slow --spef "$out/missing.spef" "$final"
+
+expect no_clock_tree 2 "no clock tree on" --corner slow --estimate-parasitics "$placed"
+
+# parasitics for only the first 1000 nets
+awk '/^\*D_NET/ { nets++ } nets <= 1000' "$spef" > "$out/partial.spef"
+expect partial_spef 2 "has loads and no parasitics" --corner slow --spef "$out/partial.spef" "$final"
+
+sed '/create_clock -name lane_clk\$lane/d' constraints/jojoba_hdlc_func.sdc > "$out/no_lane_clock.sdc"
+if cmp -s constraints/jojoba_hdlc_func.sdc "$out/no_lane_clock.sdc"; then
+  echo "FAIL  create_clock_removed: the edit changed nothing"
+  failures=$((failures + 1))
+else
+  expect create_clock_removed 2 "clock 'lane_clk.*' not found" --corner slow --sdc "$out/no_lane_clock.sdc" "$final"
+fi
+
+# every line on the lane clocks gone, so that no constraint warns of them
+sed '/lane_clk/d' constraints/jojoba_hdlc_func.sdc > "$out/no_lane_clocks.sdc"
+expect lane_clocks_removed 2 "defines no clock lane_clk0" --corner slow --sdc "$out/no_lane_clocks.sdc" "$final"
+
+echo "dict set targets hclk_insertion 0.1" > "$out/tight.tcl"
+expect target_missed 1 "^hclk insertion .* MISS$" --corner slow --targets "$out/tight.tcl" "$final"
+
+# reports read back with a line spoiled
+good=$out/good/timing_report_slow.rpt
+sed '/^hclk insertion/s/PASS$/MISS/' "$good" > "$out/wrong_verdict.rpt"
+expect wrong_verdict 2 "wrong verdict: hclk insertion" --check "$out/wrong_verdict.rpt"
+sed -E '/^hclk insertion/s/[0-9]+\.[0-9]{3}(  <=)/  n\/a\1/' "$good" > "$out/no_figure.rpt"
+expect no_figure 2 "cannot parse target line: hclk insertion" --check "$out/no_figure.rpt"
+sed '/^egress outputs/d' "$good" > "$out/no_section.rpt"
+expect no_section 2 "has no egress outputs section" --check "$out/no_section.rpt"
+
+if [ $failures -ne 0 ]; then
+  echo "timing_report self-test: FAIL, $failures cases"
+  exit 1
+fi
+echo "timing_report self-test: PASS"
