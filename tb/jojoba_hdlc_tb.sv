@@ -65,6 +65,7 @@ module jojoba_hdlc_tb;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic irq;
+  logic scan_mode = 0;
   logic [7:0] scan_out;
 
   // this slave alone on the bus, or another slave's data phase
@@ -120,7 +121,7 @@ module jojoba_hdlc_tb;
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .irq(irq),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -1855,6 +1856,7 @@ module jojoba_hdlc_tb;
     realtime release_time;
     int errors;
     bit ended_before;
+    int invalid;
 
     steady_traffic_setup(32);
     enable_list(traffic_ids);
@@ -2016,6 +2018,97 @@ module jojoba_hdlc_tb;
     drain(100);
     report_traffic();
     check_counters();
+
+    // two core resets in test mode, with slot 0 of every lane on a code that
+    // no channel has, and the second 50 lane 0 slots after the first, which
+    // keeps that lane's FIFO write pointer off zero when it comes
+    disable_list(traffic_ids);
+    invalid = channels <= 254 ? 254 : 255;
+    for (int n = 0; n < 4; n++) begin
+      map_code[n][0] = invalid;
+      write_map(n, 0, 1);
+    end
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0)
+        for (int n = 0; n < 4; n++)
+          fork
+            automatic int lane = n;
+            lane_start(lane, LANE_ALL, 32);
+          join_none
+      reset_in_test_mode(50);
+    end
+    for (int n = 0; n < 4; n++)
+      fork
+        automatic int lane = n;
+        lane_start(lane, LANE_ALL, 32);
+      join_none
+    enable_list(traffic_ids);
+    traffic_on = 1;
+    #10000;
+    traffic_on = 0;
+    drain(100);
+    report_traffic();
+    check_counters();
+  endtask
+
+  // in test mode the reset ports act directly, so a core reset with every
+  // clock stopped must leave no slot, lookup or pointer from before it
+  task automatic reset_in_test_mode(int slots);
+    longint first;
+    first = lane_taken[0];
+    for (int n = 0; n < 4; n++)
+      lane_parity_rate[n] = 100;
+    while (lane_taken[0] - first < slots)
+      lane_edge(0);
+
+    // the lane FIFOs fill while the core clock is stopped, and the engines
+    // are taking slots again when it stops for the reset
+    core_clk_run = 0;
+    #700;
+    core_clk_run = 1;
+    repeat (8)
+      @(posedge core_clk);
+    core_clk_run = 0;
+    lane_clk_run = 0;
+    #60;
+
+    scan_mode = 1;
+    #5;
+    core_rst_n = 0;
+    core_reset_model();
+    for (int n = 0; n < 4; n++) begin
+      lane_mode[n] = LANE_OFF;
+      lane_slot[n] = 0;
+      lane_fp[n] = 0;
+      lane_in_frame[n] = 0;
+      lane_pending[n] = 0;
+      lane_parity_rate[n] = 0;
+    end
+    #5;
+    if (eg_valid !== 1'b0)
+      fail("eg_valid is not low in a core reset in test mode");
+    #40;
+    core_rst_n = 1;
+    #10;
+
+    // the engines clear their contexts before the lane clocks run again
+    core_clk_run = 1;
+    repeat (300)
+      @(posedge core_clk);
+    lane_clk_run = 1;
+    #1000;
+
+    // back to functional mode
+    core_clk_run = 0;
+    lane_clk_run = 0;
+    #60;
+    scan_mode = 0;
+    #5;
+    core_clk_run = 1;
+    lane_clk_run = 1;
+    ahb_wait_okay();
+    check_cleared("after a core reset in test mode with every clock stopped");
+    ahb_expect(REG_STATUS, 32'h00000003, "STATUS after a core reset in test mode, before any frame pulse");
   endtask
 
   // test: AHB reset
