@@ -74,7 +74,7 @@ picture:
 
 # the whole sign-off run, with the project's own checks on the final database
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	scripts/check_floorplan.sh --require-scan --require-routing --floorplan $(FLOORPLAN_DB) $(FLOW_DIR)/final/$(DESIGN).odb
 	scripts/fourstate_reset.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/fourstate_final
 	scripts/scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/scan_shift

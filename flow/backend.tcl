@@ -77,10 +77,13 @@ proc report_clocks {stage} {
 # routing
 # the packer's horizontal overflow in r07 went over the pack macros at 0.6 and 0.2 on met1 and met3
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set congestion_iterations 5
+# fewer rounds left r07's guides for three nets straight through slot map macros, which the
+# detailed router could not mend
+set congestion_iterations 50
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-set antenna_margin 30
+# at 30, 84 nets broke the antenna rule again after detailed routing in r07
+set antenna_margin 50
 set antenna_rounds 3
 set detailed_route_iterations 64
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

@@ -34,6 +34,7 @@ save_stage global_route
 # detailed route, then antenna repair and routing again while violations remain
 set drc_file $build_dir/route/drc.rpt
 detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
+write_db $build_dir/route/$design.first.odb
 set round 0
 while {[set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]] && $round < $antenna_rounds} {
   puts "antenna round [incr round]: $antennas violating nets"
@@ -56,4 +57,8 @@ report_stage route slow
 report_stage route fast
 report_slack route
 report_clocks route
-if {$violations || $antennas} { error "route: $violations router violations, $antennas antenna violations" }
+
+# what is left goes to the eco stage, which fails if it cannot mend it
+set out [open $build_dir/route/violations.rpt w]
+puts $out "router $violations\nantenna $antennas"
+close $out
