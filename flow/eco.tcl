@@ -47,6 +47,18 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# nets that the router left with markers are routed again from their guides
+set in [open $build_dir/route/drc.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $in]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: net $name of the router's report is not in the database" }
+  if {![$net isSpecial]} { dict set touched [$net getName] $net }
+}
+close $in
+
+# antenna violations left by the route stage are repaired with the rest
+set antennas [check_antennas]
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -57,7 +69,7 @@ global_route -end_incremental -allow_congestion
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
 
-if {[dict size $touched]} {
+if {[dict size $touched] || $antennas} {
   set drc_file $build_dir/eco/drc.rpt
   detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
   set round 0
