@@ -144,7 +144,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-layout:
 	$(MAKE) global
