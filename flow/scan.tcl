@@ -130,8 +130,11 @@ proc scan_output_net {inst} {
   return $net
 }
 
+# a bus bit, as scan_in[0] or, from a netlist with split ports, scan_in\[0\]
 proc scan_port {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]] }
   if {$bterm eq "NULL"} { error "no port $name" }
   return $bterm
 }
@@ -192,8 +195,8 @@ proc scan_stitch {} {
 
   set lockups 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set scan_in [scan_port "scan_in\\\[$chain\\\]"]
-    set scan_out [scan_port "scan_out\\\[$chain\\\]"]
+    set scan_in [scan_port "scan_in\[$chain\]"]
+    set scan_out [scan_port "scan_out\[$chain\]"]
     set start [scan_port_centre $scan_in]
     set head [dict get $heads $chain]
     set order {}

@@ -31,7 +31,7 @@ opt_clean -purge
 
 hilomap -hicell $tie_cell HI -locell $tie_cell LO
 setundef -zero
-splitnets -ports
+splitnets
 opt_clean -purge
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 check -assert
