@@ -78,6 +78,17 @@ estimates.
      - 36,153
      -
      - r06_density_trial.rst
+   * - r07
+     - 058dd13 to cc4ce8a
+     - detailed route (three attempts on one placement)
+     - +0.175 at global route
+     - 0
+     - +0.056 at global route
+     - 599 gcells, then 527 with 50 rounds
+     - 7 markers (second attempt), 0 (third)
+     - 36,153
+     - 48% of 6.427 mm2 after placement
+     - r07_route.rst
 
 Function checks, through ``signoff --only``:
 
