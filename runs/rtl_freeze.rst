@@ -5,9 +5,10 @@ The RTL is frozen as of commit ``bae83cf``, the last commit that changed
 ``rtl/`` or the file list in ``design.json``. Later RTL changes need a reason
 from a report, a review finding or a failing test, and are recorded here.
 
-The first whole sign-off run (r07) called for no RTL change. Its gate
-simulation failure came from synthesis splitting bus ports, which is a flow
-setting, and the one assertion that stops an all-ones start of the RTL bench
+No report so far has called for an RTL change. Equivalence and the RTL
+comparison passed on r07's clock-tree database, and the gate simulation
+failure of that database came from synthesis splitting bus ports, which is a
+flow setting. The one assertion that stops an all-ones start of the RTL bench
 (listed in the README) is outside the synthesized logic.
 
 .. list-table::
