@@ -24,8 +24,10 @@ proc read_constraints {sdc} {
   # the flow times scan shift paths in functional mode too, so that their hold is repaired
   unset_case_analysis [get_ports scan_en]
   set_input_delay -clock core_clk 0.0 [get_ports scan_en]
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  # wire estimates from the flow's layer figures correlated with extraction; the technology
+  # LEF's own figures gave 57% of the extracted capacitance on met2 and 40% on met3, which
+  # hid 2.9 ns of setup and 0.8 ns of core_clk insertion until r07 was routed
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 }
 
 proc check_constraints {} {
