@@ -1,5 +1,7 @@
 include = "signoff/jojoba_hdlc.limits.toml"
 design = "design.json"
+# a flat block of 40,000 cells and ten SRAMs on 6.5 mm2
+patience = 3
 
 [files]
 synth = "build/flow/synth/jojoba_hdlc.v"
