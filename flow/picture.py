@@ -13,8 +13,15 @@ view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# cell internals below the standard cells add nothing at this scale
+# met2 to met4 and the macro outlines: device layers and met1 rails of 40,000 cells and their
+# fill cover everything at this scale
 view.max_hier_levels = 2
+shown = {(69, 20), (70, 20), (71, 20), (235, 4)}
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    node.visible = (node.source_layer, node.source_datatype) in shown
+    layer.next()
 box = view.cellview(0).layout().top_cell().dbbox().enlarged(5, 5)
 width = int(globals().get("width", "2400"))
 height = int(width * box.height() / box.width())
