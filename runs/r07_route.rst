@@ -78,3 +78,55 @@ Changes for the next attempt (commit ``cc4ce8a``): 50 congestion rounds, an
 antenna margin of 50 at global route, a database written after the first
 detailed route, and any router or antenna violation left at the end handed to
 the eco stage, which routes those nets again and fails if it cannot clear them.
+
+Third attempt
+-------------
+
+With 50 congestion rounds the global route overflowed on 527 gcells, and all
+184 gcells of its two-dimensional report were SRAM top-edge pins. The first
+detailed route then converged in eight iterations and 30 minutes:
+
+.. code-block:: text
+
+   iteration    0       1       2      3    4   5   6-7   8
+   markers   32,356  12,305  11,054  1,377  141  39   4    0
+
+Antenna repair at global route inserted 7,559 diodes and 1,152 jumpers. After
+detailed routing, 76 nets were still over the limit (long met3 runs into
+``buf_2`` inputs, side-area ratios up to 977 against 400), then 2, then 1.
+Each round of repair moved cells for the new diodes and cost a detailed route
+of 15 to 20 minutes. The route stage ended with no router marker and no
+antenna violation after 7,059 s.
+
+Extraction
+----------
+
+The extracted route missed setup badly:
+
+.. code-block:: text
+
+   corner  check   wns (ns)   tns (ns)  failing
+   slow    setup    -2.729  -2354.325     2424
+   slow    hold      0.310      0.000        0
+   fast    setup     2.203      0.000        0
+   fast    hold     -0.077     -2.430       54
+
+   core_clk insertion (ss)   clock tree   route
+   egress registers            2.300      3.129
+   sram port 0                 1.777-3.083  2.495-4.298
+   sram port 1                 2.655-2.995  3.559-4.041
+
+Global route had estimated +0.175 ns. The flow estimated wires with
+``set_wire_rc`` from the technology LEF, whose layer figures give 57% of the
+correlated capacitance on met2 (7.8e-5 against 1.36e-4 pF/um) and 40% on met3
+(8.6e-5 against 2.15e-4 pF/um). Placement, the clock tree and timing repair
+were therefore all tuned to wires that were too light, and the worst paths
+(packer entry updates through slow nets of up to 1.2 ns transition) and the
+clock tree grew once extracted. The flow now reads the correlated layer
+figures of the sky130hd platform (commit ``77306c6``), and r09 runs the whole
+flow again with them.
+
+The eco stage was not run on r07: its timing repair of 2,424 endpoints on a
+routed database would not have been judged before r09. The final stage
+(fill, GDS, picture) ran on the routed database as it was, so that a whole
+sign-off run could be made on it.
