@@ -57,12 +57,18 @@ set_output_delay -clock core_clk -max 8.7 $egress
 set_output_delay -clock core_clk -min 0.0 $egress
 
 # ahb-lite and interrupt
-set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set_input_delay -clock hclk -max 9.0 $ahb_inputs
 set_input_delay -clock hclk -min 0.0 $ahb_inputs
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
 set_output_delay -clock hclk -max 9.0 $ahb_outputs
 set_output_delay -clock hclk -min 0.0 $ahb_outputs
+
+# ahb reset, whose budget counts from the mean hclk arrival at the registers that it reaches
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival hclk]
+set_input_delay {*}$fabric -max 9.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
 
 # scan ports
 set_input_delay -clock core_clk 0.0 [get_ports scan_in*]

@@ -21,9 +21,13 @@ proc read_constraints {sdc} {
   if {[regexp {WARNING STA-\d+[^\n]*} $messages found]} {
     error "$sdc: $found"
   }
-  # the flow times scan shift paths in functional mode too, so that their hold is repaired
+  # the flow times scan shift paths in functional mode too, so that their hold is repaired,
+  # and leaves scan_mode free, so that its net to the clock gates and reset bypasses is buffered
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  set_input_delay -clock core_clk 0.0 [get_ports {scan_en scan_mode}]
+  # the chain heads get the hold repair that shift mode needs at the scan_in pins
+  unset_path_exceptions -hold -from [get_ports scan_in*]
   # wire estimates from the flow's layer figures correlated with extraction; the technology
   # LEF's own figures gave 57% of the extracted capacitance on met2 and 40% on met3, which
   # hid 2.9 ns of setup and 0.8 ns of core_clk insertion until r07 was routed
