@@ -89,6 +89,17 @@ estimates.
      - 36,153
      - 48% of 6.427 mm2 after placement
      - r07_route.rst
+   * - r07 final
+     - cc4ce8a (route), c1af734 (final stage, sign-off)
+     - whole sign-off run, SIGNOFF FAIL
+     - -3.254 (core_clk), extracted by sign-off
+     - -3,444 (func, ss)
+     - -0.065 (func, ff); -2.869 (shift, ss)
+     - 527 gcells at global route
+     - 0 router markers, 0 antenna; LVS 11 of 11
+     - 36,153
+     - 47.7% of 6.427 mm2 (cells and macros)
+     - r07_signoff.rst
 
 Function checks, through ``signoff --only``:
 

@@ -10,72 +10,99 @@ stream. Configuration, slot maps and status are on an AHB-Lite slave on a
 50 MHz fabric clock. The block is written in SystemVerilog and built flat in
 sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The placed block of run r05 (commit `bae83cf`): 3.13 by 2.09 mm, ten SRAMs in
+The routed block of run r07 (met2 to met4 only): 3.13 by 2.09 mm, ten SRAMs in
 three columns (slot maps west, context pairs in the middle, packing buffers
-east), the engines' logic between the columns and the power grid over all.
+east), with the two packers' entry arrays between the context and packing
+columns and the engines' logic in the channels.
 
 ## Targets and results
 
-Figures after placement come from run r05 at commit `bae83cf` with ideal clocks
-(runs/r05_placement.rst). Every figure that involves the SRAMs rests on their
-typical Liberty with a 10% derate and is an estimate.
+The figures come from run r07, the first whole run from a clean export to GDS
+(route at commit `cc4ce8a`, the route stage's scripts as at that commit, see
+runs/r07_route.rst), and from the whole `signoff` run on its final database.
+"Flow" figures are from the flow's own extraction, "sign-off" figures from
+`signoff`. Every figure that involves the SRAMs rests on their typical Liberty
+with a 10% derate and is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | +0.887 ns after placement | r05 |
-| hold at ff_n40C_1v95 | 0.05 ns uncertainty | +0.115 ns after placement | r05 |
-| lane window, setup and hold, ss and ff | positive at both corners | +0.306 / +2.300 ns (ss), +1.769 / +1.406 ns (ff), ideal clocks | r05 |
-| egress outputs | 8.7 ns outside the block | within core_clk setup above, ideal clocks | r05 |
-| clock insertion and skew | core 3.0 / 0.6 ns, lanes 3.0 / 0.5 ns, hclk 3.5 ns | not measured: no clock tree in a recorded run | |
-| cells | about 34,000 planned | 36,153 at 128 channels per engine | r05 |
-| utilization | 46% | 46.0% cells and macros, 47.1% with taps at the floorplan, 47.7% as placed | r05 |
-| outline | width 1.5 times height | core 3105.0 by 2069.9 um (1.500) | r05 |
-| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r05 |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | -3.254 ns, 3,161 endpoints (missed) | r07, sign-off |
+| egress outputs at ss | 8.7 ns outside the block | -0.990 ns (missed) | r07, sign-off |
+| hold, func, tt and ff | not negative | -0.038 ns (tt) and -0.065 ns (ff) at `eg_ready` (missed) | r07, sign-off |
+| hold, shift, every corner | not negative | -2.869 ns at ss, chain heads and D inputs across clocks (missed) | r07, sign-off |
+| lane window, setup and hold | positive at both corners | +1.504 / +0.966 ns (ss), +2.203 / +0.917 ns (ff) | r07, flow |
+| core_clk insertion and skew | about 2.5 ns, skew 0.6 ns | 3.06 to 4.18 ns at registers, 2.50 to 4.30 ns at SRAMs, skew 1.80 ns at ss (missed) | r07, flow |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.30 to 1.33 ns, 0.001 ns (ss) | r07, flow |
+| hclk insertion | 3.5 ns | 0.93 ns (ss) | r07, flow |
+| clock-pin transition at tt | 150 ps | 634 ps, 654 pins over (missed) | r07, sign-off |
+| cells | about 34,000 planned | 36,153 synthesized | r07 |
+| utilization | 46% | 46.0% at the floorplan, 47.7% as routed (cells and macros) | r07 |
+| outline | width 1.5 times height | core 3105.00 by 2069.92 um | runs/rtl_freeze.rst |
+| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r07 |
 | slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | bench, `test=capacity` |
-| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flip-flops | r05 |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | `03f74a4`, runs/runs.rst |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | `b3e2735`, runs/runs.rst |
-| signal layers | met1 to met4 | set in the flow; not judged on a routed database | |
-| static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist | r07 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `23703fa` |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | `23703fa` |
+| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r07, sign-off |
+| static IR drop | 3% per rail | not measured: the power run could not bind the split ports | r07 |
+| DRC, LVS | clean | LVS 11 of 11 items; DRC (the kit's KLayout deck) had not finished when this was written | r07, sign-off |
 
 ## Status
 
-The block is not signed off. No whole `signoff` run has been made, because the
-block is not routed yet.
+The block is not signed off. The first whole `signoff` run (r07) ended in
+SIGNOFF FAIL, and its misses stand in signoff/pending.
 
 Closed:
-- The RTL at full size (128 channels per engine) passes all twelve bench runs
-  through `signoff --only design,bench`, including the capacity run at
-  68.65 M slots/s per engine and a test for every serious review finding
-  (doc/design_review.rst).
-- The flow runs from synthesis through placement with positive setup at
-  ss_100C_1v60 and hold at ff_n40C_1v95 on every clock (r05), with eight scan
-  chains stitched by domain and lockup latches, and strong drivers on the SRAM
-  address and mask pins.
-- `signoff run --early` on the placed database passes lock, placement,
-  constrained, sdc and exceptions. The floorplan and scan check and the
-  four-state reset simulation pass on r05.
+- The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
+  runs, coverage and the mutant check, and the final netlist is proved equal to
+  the synthesized one and to the RTL (equiv, rtl) and passes structure and
+  crossings (16 schemes, every crossing listed).
+- The flow reaches a routed, filled GDS with no router marker and no antenna
+  violation (r07), with eight scan chains that shift correctly on the final
+  netlist, and the four-state reset simulation passes on it.
+- Placement, grid, macros, routing, antenna, corners, parasitics, constrained
+  and exceptions pass in the whole run.
 
-Open:
-- Routing. Clock trees are built (r05 database, 2.06 to 3.02 ns of `core_clk`
-  insertion at ss with 0.96 ns of spread when the SRAM clock pins are counted,
-  lane capture branches at 0.99 to 1.05 ns), but detailed routing does not
-  converge at the present placement density (37,899 markers after the first
-  pass on an earlier database). The cells sit in dense clusters between macro
-  columns 2 and 3. A trial at a placement density of 0.40 (r06) cut the
-  global-route overflow from 8,498 to 1,787 gcells, mostly on met3, which is
-  still too many to start detailed routing.
-- Everything that needs the routed block: the whole `signoff` run (timing with
-  extracted parasitics, clocks, electrical, power, IR drop, DRC, LVS,
-  equivalence, gate simulation, crossings), the scan shift simulation and the
-  lane report with built clocks, and the hand-off views.
-- Coverage is measured but not yet part of CI, which takes it up at RTL
-  freeze. The mutant check passes with no margin (26 of 30), and its five
-  survivors are listed in runs/runs.rst.
-- The scan shift simulation through every chain is not written yet.
+Open, with the fixes now in the flow (run r09, in progress):
+- Timing. The flow estimated wires from the technology LEF's layer figures,
+  which give 40 to 57% of the extracted capacitance, so placement, the clock
+  tree and repair were tuned to wires that were too light. Extracted, r07
+  misses setup by 3.25 ns at ss, the egress outputs by 0.99 ns, and its clock
+  tree is 0.8 ns longer and slower than built (skew 1.8 ns, clock-pin
+  transition up to 634 ps). The flow now reads the sky130hd platform's
+  correlated layer figures (`77306c6`). The eco stage was not run on r07.
+- Gate simulation, power and IR drop could not run: synthesis split the bus
+  ports into bits, so the bench could not bind to the netlists. Synthesis now
+  keeps bus ports (`95923e9`), and all 24 gate simulation items passed on a
+  later clock-tree netlist with that fix.
+- Electrical: the `scan_mode` net to 256 clock gates was never buffered
+  (11.1 ns transition at ss), because the flow kept it under case analysis;
+  the flow now leaves it free. SRAM read-data pins drive up to 149 fF against
+  their 27.6 fF limit.
+- Shift-mode hold: the chain heads at `scan_in` had no hold repair, and the
+  functional D inputs between clocks were timed although shift never selects
+  them. Both are fixed in `c1af734`. The `hresetn` budget now counts from the
+  mean hclk arrival, as the sdc check asks.
+- core_clk skew between the registers and the SRAM clock pins (1.8 ns at ss)
+  is well over the planned 0.6 ns, and needs the SRAM clock pins balanced in
+  the tree.
+
+Known weaknesses:
+- The RTL bench stops at the first clock edge when started from all ones
+  (`+verilator+rand+reset+1`), on the packer's assertion, because the reset is
+  low from time zero and the reset synchronizers clear only at that edge. No
+  listed run starts so, and gate simulation, which does, has no assertions.
+- Two mutants survive and no port-level test reaches them: a lost reset on one
+  packer entry's stored bit (cleared by the packer's own clearing pass before
+  anything can see it) and one abort-detection variant in `hdlc_destuff` that
+  acts only on a channel already hunting.
+- The core_reset runs use test mode (`scan_mode` high, all clocks stopped) to
+  catch lost resets, so that part of the bench rests on the test-mode reset
+  path.
+- The CI layout job takes about 20 minutes for global placement, and with
+  coverage added the whole CI is expected to take over the 20-minute aim.
 
 ## Use
 
@@ -83,21 +110,32 @@ The project's test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/jojoba_hdlc.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/jojoba_hdlc.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement, `signoff run --early` on the placed
 database, the floorplan and scan check with its self-test, and the four-state
 reset simulation with its self-test.
 
+    make signoff
+
+rebuilds the block from synthesis to GDS and runs the whole `signoff` run,
+then the project's own checks on the final database: the floorplan and scan
+check with routing required, the four-state reset simulation, the scan shift
+simulation through every chain, the clock, lane, egress and utilization report
+at both corners, and the hand-off views. It takes several hours.
+
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global`, `place` | flow stages; each reruns only when the content of its inputs has changed |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs has changed, and saves its database |
 | `make bench` | the testbench through `signoff` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make early` | `signoff run --early` on the globally placed database |
-| `make check-floorplan`, `make fourstate` | the project's own checks, with `test-` targets that show them failing on bad inputs |
+| `make check-floorplan`, `make fourstate`, `make scan-shift` | the project's own checks, with `test-` targets that show them failing on bad inputs |
+| `make reports` | clock insertion and skew, the lane report, egress slack and utilization on the final database, one corner a session; a missed target is printed as pending |
+| `make views` | abstract LEF, Liberty per corner, netlist, SPEF and SDC of the final block in `build/flow/views` |
+| `make picture STAGE=...` | a picture of a stage's database |
 
-`THREADS` sets the flow's thread count (default 4) and `FLOW_DIR` its build
-folder (default `build/flow`).
+The flow runs on eight threads (`THREADS`), fixed so that placement repeats
+exactly, in `FLOW_DIR` (default `build/flow`).
 
 ## Tools
 
