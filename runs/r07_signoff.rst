@@ -3,8 +3,10 @@ r07 whole sign-off run
 
 The first whole ``signoff run`` was made on r07's final database: the routed
 block of runs/r07_route.rst with fill, streamed to GDS, without the eco stage.
-It ran from the run's own export on six jobs with ``--record``, outside the
-repository's folder, so the lock comparison had nothing to compare (N/A).
+The final stage ran from an export of commit ``fd09d79`` and the sign-off
+configuration was that of ``250d9b9``. The run used six jobs and ``--record``,
+outside the repository's folder, so the lock comparison had nothing to
+compare (N/A).
 
 .. code-block:: text
 

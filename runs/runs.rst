@@ -90,7 +90,7 @@ estimates.
      - 48% of 6.427 mm2 after placement
      - r07_route.rst
    * - r07 final
-     - cc4ce8a (route), c1af734 (final stage, sign-off)
+     - cc4ce8a (route), fd09d79 (final stage), 250d9b9 (sign-off configuration)
      - whole sign-off run, SIGNOFF FAIL
      - -3.254 (core_clk), extracted by sign-off
      - -3,444 (func, ss)
