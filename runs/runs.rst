@@ -100,6 +100,17 @@ estimates.
      - 36,153
      - 47.7% of 6.427 mm2 (cells and macros)
      - r07_signoff.rst
+   * - r09
+     - c1af734
+     - clock tree (routing when recorded)
+     - -0.964 (egress outputs) after the tree; core_clk +0.806 after placement
+     - -31.8 after the tree
+     - -1.551 after the tree (three scan_in chain heads)
+     -
+     -
+     - 36,153
+     - 48% of 6.427 mm2 after placement
+     - README status
 
 Function checks, through ``signoff --only``:
 

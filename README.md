@@ -88,6 +88,16 @@ Open, with the fixes now in the flow (run r09, in progress):
 - core_clk skew between the registers and the SRAM clock pins (1.8 ns at ss)
   is well over the planned 0.6 ns, and needs the SRAM clock pins balanced in
   the tree.
+- Run r09 (commit `c1af734`) repeats the flow with all of these fixes. With the
+  correlated wire figures, placement meets setup at ss with ideal clocks
+  (core_clk +0.806 ns, lanes +0.273 ns) and hold at ff (+0.123 ns), and
+  `signoff run --early` on its placed database passes sdc (27 of 27, `hresetn`
+  included), exceptions and constrained. After its clock tree, the flow's
+  estimate misses only the egress outputs (-0.964 ns at ss, insertion 3.53 ns
+  at the egress registers against the planned 2.5 ns) and hold at three
+  `scan_in` chain heads (-1.551 ns at ss); the SRAM clock pins sit at 3.94 to
+  4.43 ns. The egress branch must leave the tree nearer its root, and the chain
+  heads need delay cells. r09 was still routing when this was written.
 
 Known weaknesses:
 - The RTL bench stops at the first clock edge when started from all ones
