@@ -66,6 +66,13 @@ compare (N/A).
    PASS  mutants      2 of 2 items passed, 1708 s
    PASS  rtl          6 of 6 items passed, 1737 s
    PASS  lvs          11 of 11 items passed, 2145 s
+   FAIL  drc          3 of 4 items passed, 3918 s
+           fail rule/npc.2: 3 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (2530.54, 1535.70) in jojoba_hdlc, (971.14, 700.14)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL jojoba_hdlc (not signed off): 20 passed; failed: gatesim, power, ir, drc, slack, clocks, electrical, sdc; not applicable: lock, frozen, rebuilt, le
 
 Causes and fixes
 ----------------
@@ -90,6 +97,12 @@ Causes and fixes
   relation on D inputs fed from another clock (commit ``c1af734``).
 - sdc: ``hresetn``'s budget was set against the hclk pin; it now counts from
   the mean hclk arrival.
+- drc: three npc.2 markers. The tie cells are padded at every legalization,
+  so the cells at these places are still to be found.
+
+The whole run took 65 minutes on six jobs, most of it in DRC (3,918 s).
+``runs/signoff.csv`` was written by this run's ``--record`` and holds its
+13 main figures.
 
 The project's own checks on the same database: the scan shift simulation and
 the four-state reset simulation passed, and the timing report missed

@@ -47,12 +47,15 @@ with a 10% derate and is an estimate.
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | `23703fa` |
 | routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r07, sign-off |
 | static IR drop | 3% per rail | not measured: the power run could not bind the split ports | r07 |
-| DRC, LVS | clean | LVS 11 of 11 items; DRC (the kit's KLayout deck) had not finished when this was written | r07, sign-off |
+| DRC, LVS | clean | DRC 3 npc.2 markers (missed); LVS 11 of 11 items | r07, sign-off |
 
 ## Status
 
-The block is not signed off. The first whole `signoff` run (r07) ended in
-SIGNOFF FAIL, and its misses stand in signoff/pending.
+The block is not signed off. The first whole `signoff` run (r07, 65 minutes)
+ended in SIGNOFF FAIL with 20 checks passed and gatesim, power, ir, drc,
+slack, clocks, electrical and sdc failed (runs/r07_signoff.rst). Its misses
+stand in signoff/pending, with the project's own misses under keys without a
+colon.
 
 Closed:
 - The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
@@ -62,8 +65,8 @@ Closed:
 - The flow reaches a routed, filled GDS with no router marker and no antenna
   violation (r07), with eight scan chains that shift correctly on the final
   netlist, and the four-state reset simulation passes on it.
-- Placement, grid, macros, routing, antenna, corners, parasitics, constrained
-  and exceptions pass in the whole run.
+- Placement, grid, macros, routing, antenna, LVS, corners, parasitics,
+  constrained, exceptions and goals pass in the whole run.
 
 Open, with the fixes now in the flow (run r09, in progress):
 - Timing. The flow estimated wires from the technology LEF's layer figures,
@@ -81,6 +84,7 @@ Open, with the fixes now in the flow (run r09, in progress):
   (11.1 ns transition at ss), because the flow kept it under case analysis;
   the flow now leaves it free. SRAM read-data pins drive up to 149 fF against
   their 27.6 fF limit.
+- DRC: three npc.2 markers, whose cells are still to be found.
 - Shift-mode hold: the chain heads at `scan_in` had no hold repair, and the
   functional D inputs between clocks were timed although shift never selects
   them. Both are fixed in `c1af734`. The `hresetn` budget now counts from the
