@@ -68,7 +68,7 @@ Closed:
 - Placement, grid, macros, routing, antenna, LVS, corners, parasitics,
   constrained, exceptions and goals pass in the whole run.
 
-Open, with the fixes now in the flow (run r09, in progress):
+Open (most with a fix now in the flow, tried in run r09):
 - Timing. The flow estimated wires from the technology LEF's layer figures,
   which give 40 to 57% of the extracted capacitance, so placement, the clock
   tree and repair were tuned to wires that were too light. Extracted, r07
@@ -89,6 +89,10 @@ Open, with the fixes now in the flow (run r09, in progress):
   functional D inputs between clocks were timed although shift never selects
   them. Both are fixed in `c1af734`. The `hresetn` budget now counts from the
   mean hclk arrival, as the sdc check asks.
+- `make signoff` has not yet run end to end from a clean checkout. r07 went
+  through the stages by make up to the route, and its final stage was then run
+  on the route database with the eco stage skipped, so the eco stage and the
+  views target have not run on a routed database.
 - core_clk skew between the registers and the SRAM clock pins (1.8 ns at ss)
   is well over the planned 0.6 ns, and needs the SRAM clock pins balanced in
   the tree.
@@ -101,7 +105,7 @@ Open, with the fixes now in the flow (run r09, in progress):
   at the egress registers against the planned 2.5 ns) and hold at three
   `scan_in` chain heads (-1.551 ns at ss); the SRAM clock pins sit at 3.94 to
   4.43 ns. The egress branch must leave the tree nearer its root, and the chain
-  heads need delay cells. r09 was still routing when this was written.
+  heads need delay cells. r09 did not finish routing.
 
 Known weaknesses:
 - The RTL bench stops at the first clock edge when started from all ones
