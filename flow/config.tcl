@@ -15,8 +15,10 @@ set corners {slow ss_100C_1v60 fast ff_n40C_1v95}
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+# and2_0 broke npc.2 beside o21ai_0 and decap_12 in r07
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # constraints

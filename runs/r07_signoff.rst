@@ -97,8 +97,8 @@ Causes and fixes
   relation on D inputs fed from another clock (commit ``c1af734``).
 - sdc: ``hresetn``'s budget was set against the hclk pin; it now counts from
   the mean hclk arrival.
-- drc: three npc.2 markers. The tie cells are padded at every legalization,
-  so the cells at these places are still to be found.
+- drc: three npc.2 markers, each at an ``and2_0`` beside an ``o21ai_0`` (twice)
+  or a ``decap_12``. The flow now keeps ``and2_0`` out of the netlist.
 
 The whole run took 65 minutes on six jobs, most of it in DRC (3,918 s).
 ``runs/signoff.csv`` was written by this run's ``--record`` and holds its

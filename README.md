@@ -84,7 +84,9 @@ Open (most with a fix now in the flow, tried in run r09):
   (11.1 ns transition at ss), because the flow kept it under case analysis;
   the flow now leaves it free. SRAM read-data pins drive up to 149 fF against
   their 27.6 fF limit.
-- DRC: three npc.2 markers, whose cells are still to be found.
+- DRC: three npc.2 markers, each at an `and2_0` beside an `o21ai_0` or a
+  `decap_12`. The flow now keeps `and2_0` out of the netlist; no run has
+  tried it yet.
 - Shift-mode hold: the chain heads at `scan_in` had no hold repair, and the
   functional D inputs between clocks were timed although shift never selects
   them. Both are fixed in `c1af734`. The `hresetn` budget now counts from the
