@@ -9,6 +9,9 @@ set eco_setup_margin 0.05
 # where sign-off read 0.276 ns at tt, so clock drivers are mended where their loads see more than
 # 0.21 ns at ss
 set eco_clock_slew_slow 0.21
+# transition and load margins of the repair, in percent
+set eco_slew_margin 20
+set eco_cap_margin 20
 # repair passes, each repaired, routed and extracted at every corner before the next one judges it
 set eco_passes 3
 # routing sessions of a pass: the first repairs and routes; each later one routes the repaired
@@ -307,7 +310,12 @@ foreach inst [expr {$phase eq "clock" ? [slow_clock_drivers] : {}}] {
 }
 puts "eco: $changed_clock clock drivers mended, $splits of them split"
 
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+# with a margin, since the nets that repair changes are judged on estimates until they are routed:
+# r17's passes left 382, 191 and then 140 pins over the transition limit, on buffers that an earlier
+# pass had put in (wire22924, a clkbuf_1 driving 403 um, read 1.65 ns at ss)
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
 set setup_margin $eco_setup_margin
 if {$phase eq "timing"} { repair_setup_hold }
 unset_dont_use $registers

@@ -111,9 +111,10 @@ foreach inst [$block getInsts] {
 }
 if {!$drivers} { error "no sram address or write-mask pin found" }
 
-set sram_dout_buffer_cell sky130_fd_sc_hd__buf_4
 # sram read-data pins: their Liberty allows 27.6 fF, which r07's nets exceeded up to 149 fF, so
-# each drives one buffer beside it outside the halo, and the buffer drives the net's loads
+# each drives one buffer beside it outside the halo, and the buffer drives the net's loads;
+# r18's buf_4 buffers drove their routed nets (about 430 um to the logic) at 0.79 to 0.90 ns at ss
+set sram_dout_buffer_cell sky130_fd_sc_hd__buf_8
 set buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

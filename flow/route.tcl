@@ -12,9 +12,15 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # slew, capacitance and timing repair on the global routes: repair reroutes the nets that it
 # changes itself, and the cells that it added or resized are legalized, with the nets that
 # legalization moved routed again, as in the platform flow's global route script
+# transition and load are repaired with a margin: r18's routed nets came out with 1.13 to 1.23
+# times the wire capacitance that the estimates gave (up to 3.3 times on nets that the router
+# took round the macros), and its slowest nets read 1.0 to 1.4 ns at ss against 0.75
+set route_slew_margin 20
+set route_cap_margin 20
 proc repair_on_global_routes {} {
+  global route_slew_margin route_cap_margin
   estimate_parasitics -global_routing
-  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
@@ -44,6 +50,16 @@ report_slack global_route
 unset_dont_touch [get_nets -of_objects [get_pins {*.u_macro/dout0* *.u_macro/dout1*}]]
 unset_dont_touch [get_nets sram_pin_driver*_net]
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+# the diodes and the routes that antenna repair changed load their nets again: r18's global routes,
+# read back after routing, had nets over the transition limit at ss that the repair above had passed
+# (the sram pin nets are kept from it as before)
+set_dont_touch [get_nets -of_objects [get_pins {*.u_macro/dout0* *.u_macro/dout1*}]]
+set_dont_touch [get_nets sram_pin_driver*_net]
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 
 # decap and fill before detailed routing, where they cannot break spacing to wires
 filler_placement [concat $decap_cells $fill_cells]
