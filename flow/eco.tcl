@@ -5,10 +5,8 @@ source flow/backend.tcl
 # setup is repaired to this slack at ss; with the PDK's extraction rules the flow read r15's
 # final database within 5 ps of sign-off (-0.177 against -0.180 ns)
 set eco_setup_margin 0.05
-# clock-pin transition: the limit is 150 ps at tt; r11's clock pins read 0.40 ns at worst at ss
-# where sign-off read 0.276 ns at tt, so clock drivers are mended where their loads see more than
-# 0.21 ns at ss
-set eco_clock_slew_slow 0.21
+# clock-pin transition at tt, below sign-off's 150 ps
+set eco_clock_slew_typ 0.14
 # transition and load margins of the repair, in percent
 set eco_slew_margin 20
 set eco_cap_margin 20
@@ -52,9 +50,9 @@ proc failing_endpoints {} {
   return $count
 }
 
-# clock buffers and gates in a clock's network, and the worst transition at their loads; repair
-# also uses clkbuf cells as data buffers, which are left out (a second eco pass on r15's eco
-# database listed a data clkbuf_4 first among its slow clock drivers)
+# clock buffers and gates in a clock's network; repair also uses clkbuf cells as data buffers,
+# which are left out (a second eco pass on r15's eco database listed a data clkbuf_4 first among
+# its slow clock drivers)
 proc clock_drivers {} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -66,25 +64,32 @@ proc clock_drivers {} {
   }
   return $drivers
 }
-proc load_slew {inst} {
-  set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
-  set net [[$inst findITerm $output] getNet]
-  set worst 0.0
-  if {$net eq "NULL"} { return $worst }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
+# clock drivers whose loads are over the clock-pin transition limit at tt, where sign-off checks
+# it; r16's routed floorplan tree had no clock pin over 150 ps at tt, yet 20 of its drivers were
+# over the 0.21 ns at ss that stood in for tt before tt was timed
 proc slow_clock_drivers {} {
-  global eco_clock_slew_slow
+  global eco_clock_slew_typ
+  set drivers {}
+  foreach inst [clock_drivers] { dict set drivers [$inst getName] $inst }
+  set_max_transition $eco_clock_slew_typ -clock_path [all_clocks]
+  utl::teeStringBegin
+  report_check_types -max_slew -corner typ -violators -digits 3
+  set text [utl::teeStringEnd]
+  set_max_transition 0.75 -clock_path [all_clocks]
+  set block [ord::get_db_block]
   set slow {}
-  foreach inst [clock_drivers] {
-    if {[load_slew $inst] > $eco_clock_slew_slow} { lappend slow $inst }
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name in the transition report" }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver [[$driver getInst] getName]
+    if {[dict exists $drivers $driver] && $driver ni $slow} { lappend slow $driver }
   }
-  return $slow
+  lmap name $slow { dict get $drivers $name }
 }
 
 # nets with wires that have a met1 pin (access points on met1) across a boundary of the
