@@ -7,6 +7,10 @@ source flow/backend.tcl
 set eco_setup_margin 0.05
 # clock-pin transition at tt, below sign-off's 150 ps
 set eco_clock_slew_typ 0.14
+# core_clk skew at ss that the skew pass balances the regions to, below the specification's 0.6 ns;
+# r16's routed floorplan tree read 0.61 ns, from a few small regions on the west side that came out
+# 0.25 to 0.31 ns earlier than the placement estimates that the tree was balanced on
+set eco_skew_goal 0.45
 # transition and load margins of the repair, in percent
 set eco_slew_margin 20
 set eco_cap_margin 20
@@ -139,14 +143,57 @@ proc boundary_nets {} {
   return $nets
 }
 
+# core_clk regions: each region driver's sinks (registers and sram clock pins, through clock gates)
+# and their earliest and latest arrival at ss
+proc region_sinks {driver} {
+  set sinks {}
+  set queue [list [[$driver findITerm [expr {[$driver findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf_\d+|clkinv_\d+|clkdlybuf\w+)$} $master]} {
+        set output [$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]]
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      } elseif {[string match *sdlclkp* $master]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+proc region_spread {} {
+  set regions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_(region|split)\d+$} [$inst getName]]} continue
+    set arrivals [lmap pin [region_sinks $inst] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e3} { error "eco: no arrival at [get_full_name $pin]" }
+      set arrival
+    }]
+    if {![llength $arrivals]} continue
+    dict set regions [$inst getName] [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  if {![dict size $regions]} { error "eco: no core_clk region driver found" }
+  set earliest [tcl::mathfunc::min {*}[lmap {name range} $regions { lindex $range 0 }]]
+  set latest [tcl::mathfunc::max {*}[lmap {name range} $regions { lindex $range 1 }]]
+  dict create regions $regions earliest $earliest latest $latest
+}
+
 # violations of a routed database: failing endpoints, transition and load limits, slow clock
 # drivers, router markers and antenna violations
 proc violations {markers_file} {
+  set spread [region_spread]
   dict create failing [failing_endpoints] slews [sta::max_slew_violation_count] \
     loads [sta::max_capacitance_violation_count] clocks [llength [slow_clock_drivers]] \
-    markers [count_violations $markers_file] antennas [check_antennas]
+    markers [count_violations $markers_file] antennas [check_antennas] \
+    skew [format %.3f [expr {[dict get $spread latest] - [dict get $spread earliest]}]]
 }
-proc score {figures} { tcl::mathop::+ {*}[dict values $figures] }
+proc score {figures} { tcl::mathop::+ {*}[dict values [dict remove $figures skew]] }
 
 if {$session eq "stage"} {
   read_corner_spefs $input_base
@@ -155,10 +202,18 @@ if {$session eq "stage"} {
   puts "eco: routed database, $best"
   set best_base $input_base
   set best_markers $input_markers
-  for {set pass 1} {$pass <= $eco_passes && [score $best]} {incr pass} {
-    # a pass that mends clock drivers changes nothing else, so that timing is repaired only
-    # on clock nets that are routed and extracted
-    set phase [expr {[dict get $best clocks] && $pass == 1 ? "clock" : "timing"}]
+  set done {}
+  for {set pass 1} {$pass <= $eco_passes && ([score $best] || [dict get $best skew] > $eco_skew_goal)} {incr pass} {
+    # passes that mend clock drivers or balance the regions change nothing else, so that timing is
+    # repaired only on clock nets that are routed and extracted
+    if {[dict get $best clocks] && "clock" ni $done} {
+      set phase clock
+    } elseif {[dict get $best skew] > $eco_skew_goal && "skew" ni $done} {
+      set phase skew
+    } else {
+      set phase timing
+    }
+    lappend done $phase
     set ::env(ECO_PASS) $pass
     set ::env(ECO_PHASE) $phase
     set ::env(ECO_INPUT) $best_base
@@ -211,7 +266,11 @@ if {$session eq "stage"} {
     close $in
     puts "eco: after pass $pass ($phase), $figures"
     # a clock pass counts by its clock drivers and transitions, a timing pass by everything
-    set gained [expr {$phase eq "clock" ? [dict get $figures clocks] + [dict get $figures slews] < [dict get $best clocks] + [dict get $best slews] : [score $figures] < [score $best]}]
+    switch $phase {
+      clock { set gained [expr {[dict get $figures clocks] + [dict get $figures slews] < [dict get $best clocks] + [dict get $best slews]}] }
+      skew { set gained [expr {[dict get $figures skew] < [dict get $best skew]}] }
+      default { set gained [expr {[score $figures] < [score $best]}] }
+    }
     if {!$gained} {
       puts "eco: pass $pass gained nothing; the database before it is kept"
       break
@@ -314,6 +373,61 @@ foreach inst [expr {$phase eq "clock" ? [slow_clock_drivers] : {}}] {
   incr changed_clock
 }
 puts "eco: $changed_clock clock drivers mended, $splits of them split"
+
+# regions that start earlier than the goal allows get a delay cell in front, or a larger one,
+# on the routed arrivals, as long as their latest sink stays clear of the tree's latest
+if {$phase eq "skew"} {
+  set spread [region_spread]
+  set latest [dict get $spread latest]
+  set target [expr {$latest - $eco_skew_goal}]
+  puts [format "eco: core_clk regions %.3f to %.3f ns at ss, goal %.3f" [dict get $spread earliest] $latest $eco_skew_goal]
+  set pads 0
+  while {[$block findInst clock_pad$pads] ne "NULL"} { incr pads }
+  set balanced 0
+  dict for {name range} [dict get $spread regions] {
+    lassign $range early late
+    set deficit [expr {$target - $early}]
+    if {$deficit <= 0} continue
+    set room [expr {$latest - $late - $pad_tolerance}]
+    # the region's head: its driver, or the delay cell in front of it
+    set head [$block findInst $name]
+    while 1 {
+      set driver [[[$head findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_pad* [[$driver getInst] getName]]} break
+      set head [$driver getInst]
+    }
+    set master [[$head getMaster] getName]
+    set own [expr {[string match clock_pad* [$head getName]] ? [dict get $clock_pad_cells $master] : 0.0}]
+    # the smallest step that covers the deficit, else the largest that fits
+    set over {}
+    set under {}
+    dict for {cell delay} $clock_pad_cells {
+      set steps [list [list add $cell $delay]]
+      if {$own > 0 && $delay > $own} { lappend steps [list swap $cell [expr {$delay - $own}]] }
+      foreach step $steps {
+        set gain [lindex $step 2]
+        if {$gain > $room} continue
+        if {$gain >= $deficit && (![llength $over] || $gain < [lindex $over 2])} { set over $step }
+        if {$gain < $deficit && (![llength $under] || $gain > [lindex $under 2])} { set under $step }
+      }
+    }
+    set step [expr {[llength $over] ? $over : $under}]
+    if {![llength $step]} {
+      puts [format "eco: %s at %.3f to %.3f ns has no step within %.3f ns" $name $early $late $room]
+      continue
+    }
+    lassign $step action cell gain
+    if {$action eq "swap"} {
+      replace_master $head $cell
+    } else {
+      insert_cell $cell clock_pad$pads [[$head findITerm A] getNet] [list [$head findITerm A]] [$head getLocation]
+      incr pads
+    }
+    puts [format "eco: %s at %.3f to %.3f ns, %s %s (%.2f ns)" $name $early $late $action [string map {sky130_fd_sc_hd__ ""} $cell] $gain]
+    incr balanced
+  }
+  puts "eco: $balanced regions balanced"
+}
 
 # with a margin, since the nets that repair changes are judged on estimates until they are routed:
 # r17's passes left 382, 191 and then 140 pins over the transition limit, on buffers that an earlier
