@@ -84,7 +84,9 @@ proc slow_clock_drivers {} {
   set slow {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name pin]} continue
+    # the report prints names without the escapes that the database keeps before brackets
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
     if {$inst eq "NULL"} { error "eco: no instance $name in the transition report" }
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} continue
