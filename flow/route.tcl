@@ -60,6 +60,8 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+unset_dont_touch [get_nets -of_objects [get_pins {*.u_macro/dout0* *.u_macro/dout1*}]]
+unset_dont_touch [get_nets sram_pin_driver*_net]
 
 # decap and fill before detailed routing, where they cannot break spacing to wires
 filler_placement [concat $decap_cells $fill_cells]
