@@ -147,7 +147,7 @@ proc boundary_nets {} {
 
 # core_clk regions: each region driver's sinks (registers and sram clock pins, through clock gates)
 # and their earliest and latest arrival at ss
-proc region_sinks {driver} {
+proc region_sinks {driver clock_pins} {
   set sinks {}
   set queue [list [[$driver findITerm [expr {[$driver findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]]
   while {[llength $queue]} {
@@ -162,20 +162,25 @@ proc region_sinks {driver} {
       } elseif {[string match *sdlclkp* $master]} {
         lappend queue [[$inst findITerm GCLK] getNet]
       } else {
-        lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[dict exists $clock_pins $pin]} { lappend sinks $pin }
       }
     }
   }
   return $sinks
 }
 proc region_spread {} {
+  # the clock pins that the timing report counts, registers and srams
+  set clock_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] { dict set clock_pins $pin 1 }
+  set edge [sta::time_sta_ui [lindex [[get_clocks core_clk] waveform] 0]]
   set regions {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^clock_(region|split)\d+$} [$inst getName]]} continue
-    set arrivals [lmap pin [region_sinks $inst] {
+    set arrivals [lmap pin [region_sinks $inst $clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || abs($arrival) > 1e3} { error "eco: no arrival at [get_full_name $pin]" }
-      set arrival
+      expr {$arrival - $edge}
     }]
     if {![llength $arrivals]} continue
     dict set regions [$inst getName] [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
