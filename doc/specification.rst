@@ -512,6 +512,15 @@ between an entry's ``taken`` registers (ungated) and its ``entry`` registers
 (gated), which follow each other in the scan chains, depend on the residual
 between their regions, which the flow repairs at both corners.
 
-The balance is made on placement estimates at the slow corner only. It is not
-trimmed again after global routing, where the clock wires that detour around the
-macros are longer than their estimates.
+The balance is made on placement estimates at the slow corner only, and it is
+trimmed once more on the routed block. On the r16 second trial's routed block
+the arrivals at ss were 0.00 to 0.31 ns earlier than the estimates had put
+them, the most on the small regions on the west side (lane FIFO and slot-map
+branches), which left a spread of 0.61 ns. The eco stage's first pass
+therefore reads the routed arrivals at ss, and a region whose earliest sink is
+more than 0.45 ns before the tree's latest sink gets a delay cell in front of
+it, or a larger head cell. The step is the smallest that covers the deficit
+while the region's latest sink stays at least 0.05 ns before the tree's
+latest, so the latest sink, and with it the insertion, does not move. The
+pass is routed and extracted again, and it is kept only if the spread at ss
+comes out smaller.

@@ -14,7 +14,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # legalization moved routed again, as in the platform flow's global route script
 # transition and load are repaired with a margin: r18's routed nets came out with 1.13 to 1.23
 # times the wire capacitance that the estimates gave (up to 3.3 times on nets that the router
-# took round the macros), and its slowest nets read 1.0 to 1.4 ns at ss against 0.75
+# took round the macros), and its slowest nets read 1.0 to 1.4 ns at ss against 0.75; a second
+# repair after antenna repair stopped r19 with EST-0104 (inconsistent parasitics state)
 set route_slew_margin 20
 set route_cap_margin 20
 proc repair_on_global_routes {} {
@@ -49,19 +50,10 @@ report_slack global_route
 # must be free to put a diode on them (ODB-0373 stopped r11's first route on a read-data net)
 unset_dont_touch [get_nets -of_objects [get_pins {*.u_macro/dout0* *.u_macro/dout1*}]]
 unset_dont_touch [get_nets sram_pin_driver*_net]
+# two iterations: in r19's first route, iterations 3 to 5 put 343 diodes on the same few nets
+# and mended 5 of the 33 violations left, which is how diodes stack up on one net
+set antenna_iterations 2
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
-# the diodes and the routes that antenna repair changed load their nets again: r18's global routes,
-# read back after routing, had nets over the transition limit at ss that the repair above had passed
-# (the sram pin nets are kept from it as before)
-set_dont_touch [get_nets -of_objects [get_pins {*.u_macro/dout0* *.u_macro/dout1*}]]
-set_dont_touch [get_nets sram_pin_driver*_net]
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-unset_dont_touch [get_nets -of_objects [get_pins {*.u_macro/dout0* *.u_macro/dout1*}]]
-unset_dont_touch [get_nets sram_pin_driver*_net]
 
 # decap and fill before detailed routing, where they cannot break spacing to wires
 filler_placement [concat $decap_cells $fill_cells]
