@@ -11,6 +11,8 @@ set eco_clock_slew_typ 0.14
 # r16's routed floorplan tree read 0.61 ns, from a few small regions on the west side that came out
 # 0.25 to 0.31 ns earlier than the placement estimates that the tree was balanced on
 set eco_skew_goal 0.45
+# antenna repair in two iterations, as in the route stage
+set antenna_iterations 2
 # transition and load margins of the repair, in percent
 set eco_slew_margin 20
 set eco_cap_margin 20
