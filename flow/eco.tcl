@@ -338,6 +338,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 if {![llength $registers]} { error "eco: no register cell found" }
 set_dont_use $registers
+# nor the weakest buffers: a net that repair makes here has no parasitics until it is routed, so
+# repair sizes its buffer on pin loads alone, and the r19 trial's first pass put clkbuf_1 cells on
+# nets of 170 to 470 um that read 1.0 to 2.8 ns at ss once routed
+set weak_buffers [lmap cell {clkbuf_1 clkbuf_2 buf_1 buf_2} { string cat sky130_fd_sc_hd__ $cell }]
+set_dont_use $weak_buffers
 
 # clock drivers whose loads see too slow a transition: a stronger buffer or gate, and a
 # strongest buffer shares its loads with a second one on its input, which takes the farther half
@@ -438,7 +443,7 @@ if {$phase eq "skew"} {
   puts "eco: $balanced regions balanced"
 }
 
-# with a margin, since the nets that repair changes are judged on estimates until they are routed:
+# with a margin, since the nets that repair changes have no parasitics until they are routed:
 # r17's passes left 382, 191 and then 140 pins over the transition limit, on buffers that an earlier
 # pass had put in (wire22924, a clkbuf_1 driving 403 um, read 1.65 ns at ss)
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
@@ -447,6 +452,7 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
 set setup_margin $eco_setup_margin
 if {$phase eq "timing"} { repair_setup_hold }
 unset_dont_use $registers
+unset_dont_use $weak_buffers
 set_dont_use $dont_use
 
 set unchanged {}
