@@ -199,6 +199,17 @@ estimates.
      - 36,156
      -
      - r18_route.rst
+   * - r19
+     - 79a238b
+     - route (clean checkout, ``make signoff``, eco stage running)
+     - -0.067 (core_clk, 34 endpoints), routed
+     - -0.984
+     - +0.012 (ff), +0.091 (tt), routed
+     - 190 gcells after global route
+     - 0 router markers, 0 antenna violations
+     - 36,156
+     -
+     - r19_run.rst
 
 Function checks, through ``signoff --only``:
 

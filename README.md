@@ -128,7 +128,19 @@ Open (figures from r17 where sign-off ran on it, else r15):
   has been through neither the eco stage nor sign-off
   (runs/r16_clock_tree_trial.rst).
 - A whole run from a clean checkout with the floorplan tree and the eco loop
-  has not been made.
+  has not finished. r19 (`make signoff` from a clean checkout; its stages read
+  the files of `8063dfb`) routed with 0 router markers and 0 antenna
+  violations, setup -0.067 ns at ss on 34 packer endpoints, hold met at every
+  corner (+0.091 ns at tt, +0.012 ns at ff) and 190 gcells of overflow
+  against r18's 590; its eco stage, the final stage and sign-off were still
+  running when this was written (runs/r19_run.rst).
+- The eco stage now trims the core_clk balance on the routed arrivals at ss
+  (a skew pass ahead of the timing passes), judges clock-pin transition at tt
+  directly, repairs transition and load with 20% margins, keeps the weakest
+  buffers out of its repair and repairs antennas in two iterations. On the
+  r16 trial's routed block its skew pass took the spread at ss from 0.607 to
+  0.462 ns, and its second pass left no failing endpoint, 31 transition
+  violations and 1 load violation in the flow's count (runs/r19_run.rst).
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
