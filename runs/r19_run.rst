@@ -157,3 +157,37 @@ Its session then stopped on ``invalid command name "antenna"`` because the
 script was replaced while it ran, so the loop counted the pass as failed and
 kept pass 1. The pass's database was taken by hand for the final stage and
 for ``signoff run --only slack,clocks,electrical``.
+
+The final stage and ``signoff run --only slack,clocks,electrical`` on that
+pass-2 database (``8063dfb``'s sign-off configuration and pending list):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 19 items passed
+           fail slew/func/ss_100C_1v60: 31 pins over; worst u_ctx_hi0.u_macro/din0[11] 2.581 ns (at most 0.75), wire23361/X 1.933 ns
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst wire23361/X 104.9 fF (at most 81.49)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst u_ctx_hi0.u_macro/din0[11] 1.498 ns
+           fail slew/func/ff_n40C_1v95: 2 pins over; worst u_ctx_hi0.u_macro/din0[11] 1.019 ns
+   PASS  slack        48 of 48 items passed
+   FAIL  clocks       40 of 41 items passed
+           fail pending/slew/*: nothing fails under the pending row jojoba_hdlc:clocks:slew/*: remove the row
+
+and scripts/timing_report.sh passed every target, with the core_clk skew
+over registers and SRAM clock pins at 0.485 ns at ss and 0.207 ns at ff
+against 0.6 ns.
+
+.. code-block:: text
+
+                                        r17 (sign-off)          r16 trial + eco (sign-off)
+   setup and hold, func and shift       met                     met (48 of 48)
+   clock-pin transition at tt           233 pins, 516.4 ps      none over 150 ps
+   core_clk skew ss / ff (timing report) 3.102 / 1.094 ns       0.485 / 0.207 ns
+   transition over 0.75 ns, ss/tt/ff    140 / 23 / 0            31 / 2 / 2
+   pins over their load limit           1                       1
+
+The floorplan tree with the routed trim meets the clock targets, and clocks
+fails only on its pending row, which has nothing left to cover. The worst
+transitions are behind ``wire23361``, one of the clkbuf_1 cells that pass 1
+put in before the weakest buffers were kept out of repair. This is a trial
+on r15's placement with a tree built by hand, not a whole run; DRC, LVS and
+the other checks were not run on it.

@@ -140,7 +140,15 @@ Open (figures from r17 where sign-off ran on it, else r15):
   buffers out of its repair and repairs antennas in two iterations. On the
   r16 trial's routed block its skew pass took the spread at ss from 0.607 to
   0.462 ns, and its second pass left no failing endpoint, 31 transition
-  violations and 1 load violation in the flow's count (runs/r19_run.rst).
+  violations and 1 load violation in the flow's count. On that database,
+  `signoff run --only slack,clocks,electrical` passed slack (48 of 48) and
+  found no clock pin over 150 ps at tt (clocks failed only on its pending
+  row, which had nothing left to cover), and the timing report passed every
+  target with core_clk skew 0.485 ns at ss and 0.207 ns at ff. Electrical
+  stayed open with 31 pins over at ss, the worst (2.58 ns at an SRAM data pin)
+  behind a clkbuf_1 that the eco repair put in before the weakest buffers
+  were kept out (runs/r19_run.rst). It is a trial on r15's placement, not a
+  whole run.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
