@@ -191,3 +191,14 @@ transitions are behind ``wire23361``, one of the clkbuf_1 cells that pass 1
 put in before the weakest buffers were kept out of repair. This is a trial
 on r15's placement with a tree built by hand, not a whole run; DRC, LVS and
 the other checks were not run on it.
+
+r19's own eco stage, first pass (skew), on ``8063dfb``'s eco script:
+
+.. code-block:: text
+
+   eco: routed database, failing 53 slews 167 loads 0 clocks 0 markers 0 antennas 0 skew 0.687
+   eco: after pass 1 (skew), failing 15 slews 5 loads 0 clocks 0 markers 0 antennas 0 skew 0.566
+
+With the weakest buffers kept out, the pass's repair left 5 transition
+violations in the flow's count where the trial's first pass had left 304.
+The timing passes, the final stage and sign-off were still running.
