@@ -211,8 +211,10 @@ if {$session eq "stage"} {
   puts "eco: routed database, $best"
   set best_base $input_base
   set best_markers $input_markers
+  # the skew goal keeps the loop going only until the skew pass has run, since a timing pass does
+  # not move the regions (r19: a third pass would have been a timing pass with nothing failing)
   set done {}
-  for {set pass 1} {$pass <= $eco_passes && ([score $best] || [dict get $best skew] > $eco_skew_goal)} {incr pass} {
+  for {set pass 1} {$pass <= $eco_passes && ([score $best] || ([dict get $best skew] > $eco_skew_goal && "skew" ni $done))} {incr pass} {
     # passes that mend clock drivers or balance the regions change nothing else, so that timing is
     # repaired only on clock nets that are routed and extracted
     if {[dict get $best clocks] && "clock" ni $done} {
