@@ -210,6 +210,17 @@ estimates.
      - 36,156
      -
      - r19_run.rst
+   * - r20
+     - b8d6cf6
+     - sign-off (clean export, ``make signoff``)
+     - +0.056 (core_clk output eg_chan[3]), +0.132 internal, sign-off
+     - 0
+     - +0.056 (ff), +0.161 (tt), sign-off
+     - 190 gcells after global route
+     - DRC clean, 0 router markers, 0 antenna violations
+     - 36,146
+     - 50.0% utilization (cells and macros)
+     - r20_run.rst
 
 Function checks, through ``signoff --only``:
 

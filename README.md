@@ -12,54 +12,61 @@ sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
 ![routed layout](doc/layout.png)
 
-The routed block of run r15 (met2 to met4 only):
+The routed block of run r20 (met2 to met4 only):
 3.13 by 2.09 mm, ten SRAMs in three columns (slot maps west, context pairs in
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
 
+The block is not signed off. Run r20 misses two targets by a few pins: five
+pins at ss are over the 0.75 ns transition limit (worst 0.806 ns) and one
+clock pin is at 247.7 ps at tt against 150 ps. Every timing, clock, layout
+and project target below is met.
+
 ## Targets and results
 
-The figures come from run r15 (runs/r15_run.rst): `make signoff` from a clean
-checkout of `9416ff9`, every stage from synthesis to GDS and the whole
-`signoff` run. "Flow" figures are from the flow's own extraction and
-scripts/timing_report.sh, "sign-off" figures from `signoff`. Every figure that
-involves the SRAMs rests on their typical Liberty with a 10% derate and is an
-estimate. The last run whose misses were all on the pending list is r12
-(`2e224e4`, runs/r12_run.rst).
+The figures come from run r20 (runs/r20_run.rst): `make signoff` from a clean
+export of `b8d6cf6`, every stage from synthesis to GDS, the whole `signoff`
+run and the project's checks. "Flow" figures are from the flow's own
+extraction (the PDK's OpenRCX rules at each corner, as sign-off uses) and
+scripts/timing_report.sh, "sign-off" figures from `signoff`. Every figure
+that involves the SRAMs rests on their typical Liberty with a 10% derate and
+is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | -0.180 ns, 32 endpoints (missed); +0.091 ns on the flow's extraction | r15, sign-off |
-| egress outputs at ss | 8.7 ns outside the block | met (output_setup passes); +0.650 ns in the flow | r15 |
-| hold, func and shift, every corner | not negative | -0.069 ns at tt (12 endpoints), -0.064 ns at ff (27 endpoints) (missed); -0.091 ns at ff in the flow | r15, sign-off |
-| lane window, setup and hold | positive at both corners | +1.535 / +0.946 ns (ss), +2.214 / +0.912 ns (ff), worst lane | r15, flow |
-| core_clk insertion and skew | about 2.5 ns, skew 0.6 ns | egress registers 1.54 ns, other registers up to 4.42 ns, SRAM clock pins 1.85 to 3.78 ns; skew 2.89 ns (ss), 1.13 ns (ff) (missed) | r15, flow |
-| lane capture insertion and skew | 3.0 / 0.5 ns | 1.33 to 1.35 ns, 0.001 ns (ss) | r15, flow |
-| hclk insertion | 3.5 ns | 0.81 ns (ss) | r15, flow |
-| clock-pin transition at tt | 150 ps | 533.4 ps, 264 of 9,843 pins over (missed) | r15, sign-off |
-| transition and load | 0.75 ns; pins' own load limits | 517 pins over at ss, worst 2.465 ns; 3 pins over their load limit (missed) | r15, sign-off |
-| cells | about 34,000 planned | 36,156 synthesized | r15 |
-| utilization | 46% | 46.0% at the floorplan, 49.8% as routed (cells and macros, sign-off's count) | r15 |
-| outline | width 1.5 times height | core 3105.00 by 2069.92 um | runs/rtl_freeze.rst |
-| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r15 |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | +0.132 ns between registers, +0.056 ns at the egress outputs | r20, sign-off |
+| egress outputs at ss | 8.7 ns outside the block | met, +0.056 ns (output_setup) | r20, sign-off |
+| hold, func and shift, every corner | not negative | +0.473 ns (ss), +0.161 ns (tt), +0.056 ns (ff) | r20, sign-off |
+| lane window, setup and hold | positive at both corners | +1.452 / +0.966 ns (ss), +2.166 / +0.945 ns (ff), worst lane | r20, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.578 ns (ss), 0.229 ns (ff) over registers and SRAM clock pins; egress registers about 2.56 ns at ss | r20, flow and sign-off |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.257 to 1.336 ns, 0.001 ns (ss) | r20, flow |
+| hclk insertion | 3.5 ns | 0.964 ns (ss) | r20, flow |
+| clock-pin transition at tt | 150 ps | 247.7 ps on 1 of 9,843 pins (missed) | r20, sign-off |
+| transition and load | 0.75 ns; pins' own load limits | 5 pins over at ss, worst 0.806 ns, none at tt or ff (missed); no pin over its load limit | r20, sign-off |
+| cells | about 34,000 planned | 36,146 synthesized | r20 |
+| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r20 |
+| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r20, sign-off |
+| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r20 |
 | slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | bench, `test=capacity` |
-| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist | r15 |
-| mutants | 26 of 30, 14 of 20 in control logic | passes (2 of 2 items) | r15, sign-off |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | r15, sign-off |
-| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r15, sign-off |
-| static IR drop | 3% per rail | 0.04% (0.79 mV) on VPWR and VGND, with 123.6 mW in all | r15, sign-off |
-| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r15, sign-off |
+| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist | r20 |
+| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r20, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r20, sign-off |
+| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations, 7,185 diodes | r20, sign-off |
+| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r20, sign-off |
+| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r20, sign-off |
 
 ## Status
 
-The block is not signed off. Run r15, `make signoff` from a clean checkout
-of `9416ff9`, went from synthesis to GDS and through the whole `signoff` run
-in 4 hours 24 minutes and ended in SIGNOFF FAIL: 25 checks passed, slack
-failed on hold misses at tt and ff that were not on the pending list, and
-clocks and electrical are open. The project's checks ran in the same target.
-The pending list (signoff/pending, the project's own misses under keys
-without a colon) now gives the figures of r17 below, where setup and hold
-are met, and lists transition, load, clock-pin transition and core_clk skew.
+Run r20, `make signoff` from a clean export of `b8d6cf6`, went from
+synthesis to GDS, through the whole `signoff` run and the project's checks
+in about 2 hours 50 minutes to GDS and 40 minutes of checks on an unshared
+machine. It ended in SIGNOFF FAIL: 26 checks passed, slack passed in both
+modes at ss, tt and ff, clocks was open on its pending row, and electrical
+failed only because its load row had no miss left (that row is now
+removed). The floorplan and scan check, the four-state reset simulation, the
+scan shift simulation, the timing report, the views, the lane report and the
+Liberty check all passed on its final database. The pending list
+(signoff/pending) gives r20's figures for the two misses.
 
 Closed:
 - The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
@@ -67,88 +74,44 @@ Closed:
   the synthesized one and to the RTL (equiv, rtl) and passes structure and
   crossings (16 schemes, every crossing listed).
 - `make signoff` rebuilds every result from a clean checkout and runs the
-  whole `signoff` run and the project's checks (r12, r15). The stages repeat
-  exactly at eight threads: r12's and r13's routed databases are the same
-  file.
+  whole `signoff` run and the project's checks (r12, r15, r20). The stages
+  repeat exactly at eight threads: r20's route stage gave r19's figures
+  exactly.
+- Setup, hold, recovery and removal in both modes at ss, tt and ff (slack,
+  48 of 48 items in r20), with the flow extracting every corner with the
+  PDK's OpenRCX rules that sign-off uses.
+- The floorplan core_clk tree (`flow/clock_tree.tcl`, Specification, Clock
+  tree) with the eco stage's skew pass on the routed arrivals: core_clk skew
+  0.578 ns at ss and 0.229 ns at ff against 0.6 ns, and every clock pin but
+  one within 150 ps at tt (r20).
+- The eco stage is a loop of passes, each repaired, routed and extracted at
+  every corner before the next judges it (r20: three passes, 53 failing
+  endpoints to none, 167 flow-counted transition violations to 5).
 - Design, size, structure, equiv, antenna, grid, placement, bench, power,
   coverage, crossings, routing, macros, rtl, parasitics, corners, gatesim,
   LVS, IR drop, constrained, exceptions, sdc, mutants, DRC and goals pass in
-  r15's whole run, and the egress outputs meet their pin budget.
+  r20, and the egress outputs meet their pin budget.
 - The floorplan and scan check, the four-state reset simulation, the scan
-  shift simulation through all eight chains and the hand-off views pass on
-  r15's final database.
-- The eco stage now repairs and routes the routed block (r15): the router's
-  DRT-1231 at met1 pins across its worker boundaries no longer occurs, and
-  detailed routing and antenna repair end clean.
+  shift simulation through all eight chains, the timing report, the hand-off
+  views, the lane report and the Liberty check pass on r20's final database.
 
-Work after r15, not yet through a whole run:
-- The flow extracts every corner with the PDK's OpenRCX rules that sign-off
-  uses (max RC at ss, nominal at tt, min RC at ff) and times tt from the clock
-  tree on. On r15's final database it now reads setup -0.177 ns at ss and hold
-  -0.063 ns at ff against sign-off's -0.180 and -0.064; the pattern rules had
-  read +0.091 and -0.091 (runs/r17_eco_loop.rst).
-- The eco stage is a loop of passes, each repaired, routed and extracted at
-  every corner before the next judges it, ending when nothing fails or a pass
-  gains nothing. In r17 (r15's routed database through the eco, final and
-  whole `signoff` run of `2f00eba`) three passes left no failing endpoint, and
-  sign-off found setup and hold met in both modes at ss, tt and ff (setup
-  +0.069 ns, hold +0.050 ns). It ended in SIGNOFF FAIL only because the two
-  slack rows of the pending list had no miss left: with the pending list of
-  `ed5657f`, `signoff run --only slack,clocks,electrical` on r17's final
-  database passes slack and gives OPEN for clocks and electrical. DRC, LVS
-  and the other 22 checks passed, and so did the floorplan, four-state and
-  scan shift checks. The loop took 3.5 hours on a shared
-  machine, and its first pass's clock splits did not lower the number of
-  slow clock drivers.
-- A clock tree built from the floorplan (`flow/clock_tree.tcl`, Specification,
-  Clock tree): a clkinv_16 trunk with regions merged by parity, clock gates
-  cloned by cluster of their registers, a buffer at each SRAM clock pin and
-  balancing delay cells. At placement it reads 2.40 to 2.77 ns at ss, skew
-  0.37 ns at ss and 0.35 ns at ff, no clock pin over 150 ps at tt and egress
-  outputs +0.068 ns; at global route 2.18 to 2.87 ns at ss with 224 gcells of
-  overflow against r15's 505, and routed in detail without a router marker
-  (runs/r16_clock_tree_trial.rst). The review of its plan is in
-  doc/design_review.rst (C1 to C13).
-- r18, a clean checkout of `9ac2f75` to the route stage, routed with hold met
-  at every corner (+0.071 ns at tt, +0.017 ns at ff) with the scan order that
-  keeps a clock gate's flops together, and 6,954 antenna diodes against
-  7,197. The diodes sit on the packer's high-fanout buses, not on long nets
-  (runs/r18_route.rst).
-
-Open (figures from r17 where sign-off ran on it, else r15):
-- Electrical: 140 pins over 0.75 ns of transition at ss (worst 1.647 ns at
-  an antenna diode), 23 at tt (worst 1.035 ns at an SRAM data pin), none at
-  ff; 1 pin over its load limit (r17).
-- Clocks: clock-pin transition at tt up to 516.4 ps against 150 ps on 233 of
-  9,843 pins (r17, the tree builder's tree).
-- core_clk skew in the project's timing report: 3.102 ns at ss and 1.094 ns
-  at ff (r17, the tree builder's tree with the eco stage's splits). The
-  floorplan tree reads 2.05 to 2.88 ns at ss and 0.79 to 1.11 ns at ff once
-  routed in detail, with no clock pin over 150 ps at tt (worst 130 ps), but
-  has been through neither the eco stage nor sign-off
-  (runs/r16_clock_tree_trial.rst).
-- A whole run from a clean checkout with the floorplan tree and the eco loop
-  has not finished. r19 (`make signoff` from a clean checkout; its stages read
-  the files of `8063dfb`) routed with 0 router markers and 0 antenna
-  violations, setup -0.067 ns at ss on 34 packer endpoints, hold met at every
-  corner (+0.091 ns at tt, +0.012 ns at ff) and 190 gcells of overflow
-  against r18's 590; its eco stage, the final stage and sign-off were still
-  running when this was written (runs/r19_run.rst).
-- The eco stage now trims the core_clk balance on the routed arrivals at ss
-  (a skew pass ahead of the timing passes), judges clock-pin transition at tt
-  directly, repairs transition and load with 20% margins, keeps the weakest
-  buffers out of its repair and repairs antennas in two iterations. On the
-  r16 trial's routed block its skew pass took the spread at ss from 0.607 to
-  0.462 ns, and its second pass left no failing endpoint, 31 transition
-  violations and 1 load violation in the flow's count. On that database,
-  `signoff run --only slack,clocks,electrical` passed slack (48 of 48) and
-  found no clock pin over 150 ps at tt (clocks failed only on its pending
-  row, which had nothing left to cover), and the timing report passed every
-  target with core_clk skew 0.485 ns at ss and 0.207 ns at ff. Electrical
-  stayed open with 31 pins over at ss, the worst (2.58 ns at an SRAM data pin)
-  behind a clkbuf_1 that the eco repair put in before the weakest buffers
-  were kept out (runs/r19_run.rst). It is a trial on r15's placement, not a
-  whole run.
+Open:
+- Electrical: 5 pins over 0.75 ns of transition at ss on two nets, worst
+  0.806 ns at `wire21922/A` (a packer entry's sdfrtp_4 output driving 0.17 pF)
+  and 0.772 ns at an SRAM data pin behind a clkbuf_16 driving 540 um. The eco
+  stage's repair plans buffers on its own wire estimate for routed nets and
+  left them. A scripted buffer insertion by net geometry, routed and
+  extracted as an eco pass, has not been written yet (runs/r20_run.rst).
+- Clocks: 1 of 9,843 clock pins at 247.7 ps at tt, the only load of a clock
+  gate clone 17 um away whose routed net carries 0.08 pF of wire. The eco
+  stage's clock-pin count (`set_max_transition -clock_path` with
+  `report_check_types`) lists no pin behind a clock gate, so it read 0 here.
+- No release run yet: the release needs SIGNOFF PASS or the three-attempt
+  rule, and the figures in doc/integration.rst are still r15's.
+- `make ci` time: its last measured run (1,556 s, `22795c2`, shared machine)
+  is over the 20-minute aim. On this machine global placement took 437 s in
+  r20 against 924 to 1,174 s before, but a CI run from a fresh clone has not
+  been timed on it.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
@@ -194,23 +157,22 @@ Known weaknesses:
   creates, so a change is judged only by the next pass, after routing and
   extraction (r17: pass 2 met hold but left setup at -0.812 ns on its own
   extraction, which pass 3 repaired). A pass costs 40 to 65 minutes.
-- The core_clk tree of the latest whole run (r15) comes from the tree
-  builder, five to six clock buffers deep, and misses the specification's
-  insertion and skew. The floorplan tree that replaces it balances regions
-  in steps of the smallest delay cell (0.3 ns at ss), chooses its delay cells
-  at ss on placement estimates, loads each clock gate's enable and test nets
+- The floorplan core_clk tree balances regions in steps of the smallest
+  delay cell (0.3 ns at ss) at placement and trims them on the routed
+  arrivals in the eco stage, loads each clock gate's enable and test nets
   with about seven clone pins, and routes on the default rule, since the
   installed global router gave up a wide rule one net per restart; its
   gating checks were not read on their own (runs/r16_clock_tree_trial.rst).
+- The eco stage's clock-pin transition count misses pins behind clock gates
+  (r20), so only sign-off checks those pins.
 - The chain-head delay cells for heads on hclk or a lane clock are counted
   from an estimate (hold time 0.45 ns, port path 0.3 ns, 0.95 ns per cell at
   ss); only the shift-mode timing of the whole sign-off run checks them.
-- `make ci` is over its 20-minute aim. Run through `.ci/run` from a fresh
-  clone of `22795c2` with an empty HOME, it passed in 1,556 s, of which global
-  placement took 1,174 s (r15's took 924 s on a quiet machine); the machine
-  was shared with the end of a sign-off run. The four-state checks run beside
-  global placement, and the function checks (mutants 1,007 s) beside the
-  layout job.
+- `make ci` was last timed over its 20-minute aim: from a fresh clone of
+  `22795c2` with an empty HOME it passed in 1,556 s, of which global
+  placement took 1,174 s, on a machine shared with a sign-off run. The
+  four-state checks run beside global placement, and the function checks
+  beside the layout job.
 
 ## Use
 
@@ -231,9 +193,9 @@ check with routing required, the four-state reset simulation, the scan shift
 simulation through every chain, the clock, lane, egress and utilization report
 at both corners, the hand-off views, the lane report and the Liberty check. The project's checks run whatever the
 sign-off verdict, and the target fails if `signoff` or any check fails (a
-missed target of the timing report is printed as pending). It takes about four
-and a half hours on eight threads (r15: route 6,942 s, eco 2,962 s,
-sign-off 3,969 s).
+missed target of the timing report is printed as pending). It takes about three
+and a half hours on eight threads on an unshared machine (r20: route
+3,112 s, eco 3,585 s, sign-off 1,852 s).
 
 | target | what it does |
 |---|---|
