@@ -55,7 +55,7 @@ place: global
 BACKEND := flow/backend.tcl $(FLOW_COMMON) $(SDC_FUNC)
 STAGE ?= final
 
-.PHONY: cts route eco final picture signoff
+.PHONY: cts route eco trim final picture signoff
 
 cts: place
 	$(call run_stage,cts,flow/cts.tcl flow/clock_tree.tcl $(BACKEND) $(FLOW_DIR)/place/$(DESIGN).odb,openroad -no_init -exit flow/cts.tcl)
@@ -66,8 +66,12 @@ route: cts
 eco: route
 	$(call run_stage,eco,flow/eco.tcl $(BACKEND) $(FLOW_DIR)/route/$(DESIGN).odb,openroad -no_init -exit flow/eco.tcl)
 
-final: eco
-	$(call run_stage,final,flow/finish.tcl flow/gds.py flow/picture.py $(BACKEND) $(FLOW_DIR)/eco/$(DESIGN).odb,openroad -no_init -exit flow/finish.tcl)
+# the last slow nets and clock pins, buffered or routed again by their geometry
+trim: eco
+	$(call run_stage,trim,flow/trim.tcl $(BACKEND) $(FLOW_DIR)/eco/$(DESIGN).odb,openroad -no_init -exit flow/trim.tcl)
+
+final: trim
+	$(call run_stage,final,flow/finish.tcl flow/gds.py flow/picture.py $(BACKEND) $(FLOW_DIR)/trim/$(DESIGN).odb,openroad -no_init -exit flow/finish.tcl)
 
 picture:
 	STAGE=$(STAGE) openroad -no_init -exit flow/picture.tcl

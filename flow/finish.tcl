@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 read_kit
-read_db $build_dir/eco/$design.odb
+read_db $build_dir/trim/$design.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 

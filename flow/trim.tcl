@@ -1,0 +1,169 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+# the stage's own settings
+# transition at ss that a slow net is buffered below, under the 0.75 ns limit
+set trim_slew_limit 0.70
+# clock-pin transition at tt, under sign-off's 150 ps
+set trim_clock_slew 0.14
+set trim_buffer sky130_fd_sc_hd__buf_8
+# loads this far from the driver, in um, go to the new buffer
+set trim_far 30.0
+
+read_kit
+read_db $build_dir/eco/$design.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+read_corner_spefs $build_dir/eco/$design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# pins over a transition limit at one corner, from the violator report; the report prints
+# names without the escapes that the database keeps before brackets
+proc slow_pins {corner limit} {
+  set_max_transition $limit [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -corner $corner -violators -digits 3
+  set text [utl::teeStringEnd]
+  set_max_transition 0.75 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+proc db_net {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} {
+    # a port
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} { error "trim: no pin $pin" }
+    return [$bterm getNet]
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { error "trim: no pin $pin" }
+  return [$iterm getNet]
+}
+
+# register and sram clock pins
+set clock_pins {}
+foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
+foreach pin [get_pins -quiet *u_macro/clk*] { dict set clock_pins [get_full_name $pin] 1 }
+if {![dict size $clock_pins]} { error "trim: no clock pin found" }
+
+# slow data nets at every corner, and clock nets with a slow clock pin at tt; the eco stage's
+# count with set_max_transition -clock_path lists no pin behind a clock gate (r20)
+set data_nets {}
+foreach corner [dict keys $corners] {
+  foreach pin [slow_pins $corner $trim_slew_limit] {
+    set net [db_net $pin]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    dict set data_nets [$net getName] $net
+  }
+}
+set clock_nets {}
+foreach pin [slow_pins typ $trim_clock_slew] {
+  if {![dict exists $clock_pins $pin]} continue
+  set net [db_net $pin]
+  dict set clock_nets [$net getName] $net
+  puts "trim: clock pin $pin over $trim_clock_slew ns at tt, net [$net getName]"
+}
+puts "trim: [dict size $data_nets] data nets over $trim_slew_limit ns, [dict size $clock_nets] clock nets with a slow clock pin"
+
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+remove_fillers
+
+# a slow data net gets a buffer halfway between its driver and its far loads, which take it
+set buffers 0
+set touched {}
+dict for {name net} $data_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { puts "trim: $name has no driving cell, left"; continue }
+  lassign [[$driver getInst] getLocation] x0 y0
+  set far {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [[$iterm getInst] getLocation] ix iy
+    if {(abs($ix - $x0) + abs($iy - $y0)) < $trim_far * $dbu} continue
+    lappend far $iterm
+    incr x $ix
+    incr y $iy
+  }
+  if {![llength $far]} { puts "trim: $name has no load beyond $trim_far um, left"; continue }
+  set location [list [expr {($x0 + $x / [llength $far]) / 2}] [expr {($y0 + $y / [llength $far]) / 2}]]
+  while {[$block findInst trim_buffer$buffers] ne "NULL"} { incr buffers }
+  set cell [insert_cell $trim_buffer trim_buffer$buffers $net $far $location]
+  puts "trim: $name, [llength $far] of [expr {[llength [$net getITerms]] - 1}] loads to trim_buffer$buffers at [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}] um"
+  dict set touched $name $net
+  dict set touched [[$cell findITerm X] getNet] [[$cell findITerm X] getNet]
+  incr buffers
+}
+
+# the new buffers are legalized among cells that stay where they are
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend unchanged $inst
+}
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+
+# slow clock nets and the changed nets are routed again from new global routes
+dict for {name net} $clock_nets { dict set touched $name $net }
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "trim: $buffers buffers, [dict size $touched] nets to route again"
+file mkdir $build_dir/trim
+route_globally $build_dir/trim/congestion.rpt
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+
+set drc_file $build_dir/trim/drc.rpt
+pin_access
+detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
+set round 0
+while {[set antennas [check_antennas -report_file $build_dir/trim/antenna.rpt]] && $round < $antenna_rounds} {
+  puts "antenna round [incr round]: $antennas violating nets"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 2 -ratio_margin $antenna_margin -allow_congestion
+  filler_placement [concat $decap_cells $fill_cells]
+  global_connect
+  detailed_route -droute_end_iter $detailed_route_iterations -output_drc $drc_file -verbose 1
+}
+set violations [count_violations $drc_file]
+puts "trim: $violations router violations, $antennas antenna violations"
+if {$violations || $antennas} { error "trim: $violations router violations, $antennas antenna violations" }
+
+check_placement -verbose
+check_supplies
+save_stage trim
+extract_corners $build_dir/trim/$design.spef
+report_stage trim slow
+report_stage trim fast
+report_slack trim
+set slow_data 0
+foreach corner [dict keys $corners] { incr slow_data [llength [slow_pins $corner 0.75]] }
+set slow_clock 0
+foreach pin [slow_pins typ 0.15] { if {[dict exists $clock_pins $pin]} { incr slow_clock } }
+puts "trim: after routing, $slow_data pins over 0.75 ns over the corners, $slow_clock clock pins over 0.15 ns at tt"

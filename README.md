@@ -199,7 +199,7 @@ and a half hours on eight threads on an unshared machine (r20: route
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs has changed, and saves its database |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `route`, `eco`, `trim`, `final` | flow stages; each reruns only when the content of its inputs has changed, and saves its database |
 | `make bench` | the testbench through `signoff` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make early` | `signoff run --early` on the globally placed database |
