@@ -221,6 +221,17 @@ estimates.
      - 36,146
      - 50.0% utilization (cells and macros)
      - r20_run.rst
+   * - r21
+     - 1aeddbc
+     - sign-off (r20's stages to eco, then trim, final, ``make signoff``); SIGNOFF PASS
+     - +0.056 (core_clk output eg_chan[3]), +0.132 internal, sign-off
+     - 0
+     - +0.056 (ff), +0.161 (tt), sign-off
+     - 190 gcells after global route (r20)
+     - DRC clean, 0 router markers, 0 antenna violations
+     - 36,146
+     - 50.0% utilization (cells and macros)
+     - r21_trim.rst
 
 Function checks, through ``signoff --only``:
 

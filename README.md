@@ -12,61 +12,58 @@ sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
 ![routed layout](doc/layout.png)
 
-The routed block of run r20 (met2 to met4 only):
+The routed block of run r21 (met2 to met4 only):
 3.13 by 2.09 mm, ten SRAMs in three columns (slot maps west, context pairs in
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
 
-The block is not signed off. Run r20 misses two targets by a few pins: five
-pins at ss are over the 0.75 ns transition limit (worst 0.806 ns) and one
-clock pin is at 247.7 ps at tt against 150 ps. Every timing, clock, layout
-and project target below is met.
+Run r21 gives SIGNOFF PASS: `make signoff` with the files of `1aeddbc` ran
+the whole `signoff` run (28 checks passed, the rest not applicable) and every
+project check passed, with signoff/pending empty.
 
 ## Targets and results
 
-The figures come from run r20 (runs/r20_run.rst): `make signoff` from a clean
-export of `b8d6cf6`, every stage from synthesis to GDS, the whole `signoff`
-run and the project's checks. "Flow" figures are from the flow's own
-extraction (the PDK's OpenRCX rules at each corner, as sign-off uses) and
-scripts/timing_report.sh, "sign-off" figures from `signoff`. Every figure
-that involves the SRAMs rests on their typical Liberty with a 10% derate and
-is an estimate.
+The figures come from run r21 (runs/r21_trim.rst): the stages of `1aeddbc`
+from synthesis to GDS, of which synthesis to the eco stage were kept from
+r20 (runs/r20_run.rst, a clean export of `b8d6cf6` whose stage inputs are
+the same), the whole `signoff` run and the project's checks. "Flow" figures
+are from the flow's own extraction (the PDK's OpenRCX rules at each corner,
+as sign-off uses) and scripts/timing_report.sh, "sign-off" figures from
+`signoff`. Every figure that involves the SRAMs rests on their typical
+Liberty with a 10% derate and is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | +0.132 ns between registers, +0.056 ns at the egress outputs | r20, sign-off |
-| egress outputs at ss | 8.7 ns outside the block | met, +0.056 ns (output_setup) | r20, sign-off |
-| hold, func and shift, every corner | not negative | +0.473 ns (ss), +0.161 ns (tt), +0.056 ns (ff) | r20, sign-off |
-| lane window, setup and hold | positive at both corners | +1.452 / +0.966 ns (ss), +2.166 / +0.945 ns (ff), worst lane | r20, flow |
-| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.578 ns (ss), 0.229 ns (ff) over registers and SRAM clock pins; egress registers about 2.56 ns at ss | r20, flow and sign-off |
-| lane capture insertion and skew | 3.0 / 0.5 ns | 1.257 to 1.336 ns, 0.001 ns (ss) | r20, flow |
-| hclk insertion | 3.5 ns | 0.964 ns (ss) | r20, flow |
-| clock-pin transition at tt | 150 ps | 247.7 ps on 1 of 9,843 pins (missed) | r20, sign-off |
-| transition and load | 0.75 ns; pins' own load limits | 5 pins over at ss, worst 0.806 ns, none at tt or ff (missed); no pin over its load limit | r20, sign-off |
-| cells | about 34,000 planned | 36,146 synthesized | r20 |
-| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r20 |
-| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r20, sign-off |
-| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r20 |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | +0.132 ns between registers, +0.056 ns at the egress outputs | r21, sign-off |
+| egress outputs at ss | 8.7 ns outside the block | met, +0.056 ns (output_setup) | r21, sign-off |
+| hold, func and shift, every corner | not negative | +0.473 ns (ss), +0.161 ns (tt), +0.056 ns (ff) | r21, sign-off |
+| lane window, setup and hold | positive at both corners | +1.452 / +0.966 ns (ss), +2.166 / +0.945 ns (ff), worst lane | r21, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.481 ns (ss), 0.202 ns (ff) over registers and SRAM clock pins; egress registers about 2.56 ns at ss | r21, flow and sign-off |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.257 to 1.337 ns, 0.001 ns (ss) | r21, flow |
+| hclk insertion | 3.5 ns | 0.964 ns (ss) | r21, flow |
+| clock-pin transition at tt | 150 ps | 132.8 ps at worst, no pin over | r21, sign-off |
+| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r21, sign-off |
+| cells | about 34,000 planned | 36,146 synthesized | r21 |
+| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r21 |
+| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r21, sign-off |
+| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r21 |
 | slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | bench, `test=capacity` |
-| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist | r20 |
-| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r20, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r20, sign-off |
-| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations, 7,185 diodes | r20, sign-off |
-| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r20, sign-off |
-| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r20, sign-off |
+| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist | r21 |
+| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r21, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r21, sign-off |
+| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r21, sign-off |
+| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r21, sign-off |
+| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r21, sign-off |
 
 ## Status
 
-Run r20, `make signoff` from a clean export of `b8d6cf6`, went from
-synthesis to GDS, through the whole `signoff` run and the project's checks
-in about 2 hours 50 minutes to GDS and 40 minutes of checks on an unshared
-machine. It ended in SIGNOFF FAIL: 26 checks passed, slack passed in both
-modes at ss, tt and ff, clocks was open on its pending row, and electrical
-failed only because its load row had no miss left (that row is now
-removed). The floorplan and scan check, the four-state reset simulation, the
-scan shift simulation, the timing report, the views, the lane report and the
-Liberty check all passed on its final database. The pending list
-(signoff/pending) gives r20's figures for the two misses.
+Run r21 ended in SIGNOFF PASS (`signoff run signoff/jojoba_hdlc.toml
+--record`), and `make signoff` exited 0: the floorplan and scan check, the
+four-state reset simulation, the scan shift simulation, the timing report,
+the views, the lane report and the Liberty check all passed on its final
+database. r20, the whole run before it, had ended in SIGNOFF FAIL with five
+slow pins at ss and one slow clock pin at tt (runs/r20_run.rst); the trim
+stage after the eco stage mended both.
 
 Closed:
 - The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
@@ -78,40 +75,33 @@ Closed:
   repeat exactly at eight threads: r20's route stage gave r19's figures
   exactly.
 - Setup, hold, recovery and removal in both modes at ss, tt and ff (slack,
-  48 of 48 items in r20), with the flow extracting every corner with the
+  48 of 48 items in r21), with the flow extracting every corner with the
   PDK's OpenRCX rules that sign-off uses.
 - The floorplan core_clk tree (`flow/clock_tree.tcl`, Specification, Clock
   tree) with the eco stage's skew pass on the routed arrivals: core_clk skew
-  0.578 ns at ss and 0.229 ns at ff against 0.6 ns, and every clock pin but
-  one within 150 ps at tt (r20).
+  0.578 ns at ss and 0.229 ns at ff against 0.6 ns, and every clock pin within 150 ps at tt (r21: skew 0.481 ns at ss after the
+  trim stage).
 - The eco stage is a loop of passes, each repaired, routed and extracted at
   every corner before the next judges it (r20: three passes, 53 failing
   endpoints to none, 167 flow-counted transition violations to 5).
 - Design, size, structure, equiv, antenna, grid, placement, bench, power,
   coverage, crossings, routing, macros, rtl, parasitics, corners, gatesim,
   LVS, IR drop, constrained, exceptions, sdc, mutants, DRC and goals pass in
-  r20, and the egress outputs meet their pin budget.
+  r21, and the egress outputs meet their pin budget.
 - The floorplan and scan check, the four-state reset simulation, the scan
   shift simulation through all eight chains, the timing report, the hand-off
-  views, the lane report and the Liberty check pass on r20's final database.
+  views, the lane report and the Liberty check pass on r21's final database.
+- The trim stage buffers the last slow nets by their geometry and routes
+  again the nets of slow clock pins, counted at each register and SRAM clock
+  pin (r21: six buffers, two clock nets).
+- `make ci` from a fresh clone of `912d236` with an empty HOME passed in
+  731 s through `.ci/run` (global placement 554 s), on a machine that ran the
+  trim stage beside it.
 
 Open:
-- Electrical: 5 pins over 0.75 ns of transition at ss on two nets, worst
-  0.806 ns at `wire21922/A` (a packer entry's sdfrtp_4 output driving 0.17 pF)
-  and 0.772 ns at an SRAM data pin behind a clkbuf_16 driving 540 um. The eco
-  stage's repair plans buffers on its own wire estimate for routed nets and
-  left them. A scripted buffer insertion by net geometry, routed and
-  extracted as an eco pass, has not been written yet (runs/r20_run.rst).
-- Clocks: 1 of 9,843 clock pins at 247.7 ps at tt, the only load of a clock
-  gate clone 17 um away whose routed net carries 0.08 pF of wire. The eco
-  stage's clock-pin count (`set_max_transition -clock_path` with
-  `report_check_types`) lists no pin behind a clock gate, so it read 0 here.
-- No release run yet: the release needs SIGNOFF PASS or the three-attempt
-  rule, and the figures in doc/integration.rst are still r15's.
-- `make ci` time: its last measured run (1,556 s, `22795c2`, shared machine)
-  is over the 20-minute aim. On this machine global placement took 437 s in
-  r20 against 924 to 1,174 s before, but a CI run from a fresh clone has not
-  been timed on it.
+- doc/integration.rst still gives r15's figures; the views, lane report and
+  Liberty check of r21 passed, but their tables have not been copied in.
+- The release run (`signoff run --release`) on r21's database: see runs/r21_trim.rst.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
@@ -164,16 +154,10 @@ Known weaknesses:
   installed global router gave up a wide rule one net per restart; its
   gating checks were not read on their own (runs/r16_clock_tree_trial.rst).
 - The eco stage's clock-pin transition count misses pins behind clock gates
-  (r20), so only sign-off checks those pins.
+  (r20); the trim stage counts them at the pins.
 - The chain-head delay cells for heads on hclk or a lane clock are counted
   from an estimate (hold time 0.45 ns, port path 0.3 ns, 0.95 ns per cell at
   ss); only the shift-mode timing of the whole sign-off run checks them.
-- `make ci` was last timed over its 20-minute aim: from a fresh clone of
-  `22795c2` with an empty HOME it passed in 1,556 s, of which global
-  placement took 1,174 s, on a machine shared with a sign-off run. The
-  four-state checks run beside global placement, and the function checks
-  beside the layout job.
-
 ## Use
 
 The project's test command, which CI runs through `.ci/run`, is
