@@ -6,13 +6,14 @@ its west side and the packet buffer on its east side, with the AHB-Lite fabric
 and the clock generator to the north. It is a flat hard block with one supply
 pair and no level shifters. The die is 3125.24 by 2091.68 um.
 
-Every figure in this chapter comes from run r15, a whole run from a clean
-checkout of ``9416ff9``. The figures were read from r15's final database by
-the current report scripts (timing report, lane report, Liberty check) and
-``make views``, with parasitics extracted by the PDK's OpenRCX rules as
-sign-off extracts them (``rules.openrcx.sky130A.max.calibre`` at ss, ``nom``
-at tt, ``min`` at ff). r15 is not signed off, so the figures will be
-refreshed from the release run.
+The lane report, the Liberty check and the wire capacitance of each corner
+come from run r21, the signed-off run (``1aeddbc``), read from its final
+database by the report scripts and ``make views`` with parasitics extracted
+by the PDK's OpenRCX rules as sign-off extracts them
+(``rules.openrcx.sky130A.max.calibre`` at ss, ``nom`` at tt, ``min`` at ff).
+The pin positions, the strap centres and the clock insertion table are
+still those of run r15 (``9416ff9``) and have not been read again from
+r21.
 
 Hand-off views
 --------------
@@ -54,13 +55,13 @@ came from and the generator's commit.
      - timing model
    * - ``jojoba_hdlc_ss_100C_1v60.spef``
      - ss, max RC
-     - parasitics, 738.1 pF of wire in r15
+     - parasitics, 730.9 pF of wire in r21 (sign-off)
    * - ``jojoba_hdlc_tt_025C_1v80.spef``
      - tt, nominal RC
-     - parasitics, 677.9 pF of wire in r15
+     - parasitics, 670.8 pF of wire in r21 (sign-off)
    * - ``jojoba_hdlc_ff_n40C_1v95.spef``
      - ff, min RC
-     - parasitics, 602.7 pF of wire in r15
+     - parasitics, 596.3 pF of wire in r21 (sign-off)
    * - ``jojoba_hdlc_func.sdc``
      - ``func``
      - constraints as committed
@@ -81,7 +82,7 @@ on the lane inputs at ss). The models have no on-chip-variation derate, since
 the generator sets the derates aside. They carry one clock-to-output per edge,
 the late one, with no separate early value. The chip's timing must therefore
 apply the block's 5% derate to the model's arcs itself. The SRAMs have only a
-typical Liberty view, and in r15 no worst port path passes through an SRAM,
+typical Liberty view, and in r15 (not read again for r21) no worst port path passes through an SRAM,
 so the port figures do not rest on it. The SDC files source the sign-off tool's
 ``sdc.tcl`` for the ``hresetn`` budget (``at_mean_arrival``), which a chip
 flow must provide or replace by the figure given under Port timing.
@@ -93,7 +94,7 @@ both come from the same extraction and constraints and differ only by the
 Liberty's rounding. A clock-to-output must agree within 20 ps, because the
 model shifts the output driver's load table by the driver's delay into the
 block's own wire and so leaves out the driver's resistance into that wire
-(r15 read up to 10 ps less in the model). In r15 every group passes at ss
+(r21 read up to 13 ps less in the model). In r21 every group passes at ss
 and ff. The tt model is checked only by the views' own checks. The largest
 requirement of each group, in ns, is:
 
@@ -109,52 +110,52 @@ requirement of each group, in ns, is:
      - ff, derated
    * - lane inputs
      - setup
-     - 1.393
-     - 1.491
-     - 0.376
-     - 0.410
+     - 1.454
+     - 1.550
+     - 0.393
+     - 0.426
    * - lane inputs
      - hold
-     - -0.777
-     - -0.685
-     - -0.242
-     - -0.208
+     - -0.838
+     - -0.749
+     - -0.260
+     - -0.227
    * - ``eg_ready``
      - setup
-     - 3.570
-     - 3.832
-     - 1.086
-     - 1.176
+     - 3.798
+     - 4.191
+     - 1.045
+     - 1.182
    * - ``eg_ready``
      - hold
-     - -1.547
-     - -1.229
-     - -0.482
-     - -0.366
+     - -1.425
+     - -1.119
+     - -0.380
+     - -0.271
    * - ``eg_*`` outputs
      - clock-to-output
-     - 3.133
-     - 3.295
-     - 1.066
-     - 1.121
+     - 3.813
+     - 4.008
+     - 1.383
+     - 1.454
    * - AHB-Lite inputs
      - setup
-     - 4.471
-     - 4.716
-     - 1.277
-     - 1.353
+     - 4.182
+     - 4.442
+     - 1.166
+     - 1.248
    * - AHB-Lite inputs
      - hold
-     - -0.192
-     - -0.096
-     - -0.091
-     - -0.055
+     - 0.102
+     - 0.213
+     - 0.022
+     - 0.063
    * - AHB-Lite outputs
      - clock-to-output
-     - 2.012
-     - 2.118
-     - 0.675
-     - 0.711
+     - 2.300
+     - 2.420
+     - 0.784
+     - 0.826
 
 The derated columns are the database timed with the constraints' derates, as
 sign-off times it, and show by how much the models understate the block
@@ -432,7 +433,7 @@ capture flip-flops (``u_lane_rxN.capture_*``), and each lane is timed at ss,
 tt and ff in a session of its own. The report fails when a lane has no
 positive slack, or when the input delays do not state the window.
 
-Lane report of r15, in ns. Insertion is the late arrival at the capture
+Lane report of r21, in ns. Insertion is the late arrival at the capture
 flip-flops as constrained, data minus clock is the late data against the
 early clock, each from its pin, over the eleven flip-flops, and "at pins" is
 the slack against the window at the pins.
@@ -452,116 +453,116 @@ the slack against the window at the pins.
      - hold at pins
    * - ss
      - 0
-     - 1.347
-     - 0.599 to 0.611
+     - 1.283
+     - 0.652 to 0.664
      - 0.012
-     - 1.548
-     - 0.943
-     - 1.140
-     - 1.382
+     - 1.471
+     - 1.016
+     - 1.068
+     - 1.452
    * - ss
      - 1
-     - 1.350
-     - 0.619 to 0.629
-     - 0.011
-     - 1.550
-     - 0.945
-     - 1.121
-     - 1.395
+     - 1.337
+     - 0.639 to 0.647
+     - 0.008
+     - 1.527
+     - 0.966
+     - 1.090
+     - 1.437
    * - ss
      - 2
-     - 1.374
-     - 0.591 to 0.601
+     - 1.308
+     - 0.643 to 0.651
+     - 0.008
+     - 1.502
+     - 0.993
+     - 1.085
+     - 1.441
+   * - ss
+     - 3
+     - 1.257
+     - 0.664 to 0.673
      - 0.009
-     - 1.576
-     - 0.920
-     - 1.152
-     - 1.377
-   * - ss
-     - 3
-     - 1.373
-     - 0.599 to 0.606
-     - 0.007
-     - 1.576
-     - 0.922
-     - 1.147
-     - 1.385
+     - 1.452
+     - 1.047
+     - 1.062
+     - 1.465
    * - tt
      - 0
-     - 0.739
-     - 0.273 to 0.278
+     - 0.711
+     - 0.301 to 0.306
      - 0.005
-     - 2.067
-     - 0.892
-     - 1.824
-     - 1.153
+     - 2.033
+     - 0.924
+     - 1.787
+     - 1.187
    * - tt
      - 1
-     - 0.737
-     - 0.287 to 0.293
-     - 0.005
-     - 2.064
-     - 0.897
-     - 1.809
-     - 1.160
+     - 0.732
+     - 0.299 to 0.303
+     - 0.004
+     - 2.054
+     - 0.904
+     - 1.791
+     - 1.185
    * - tt
      - 2
-     - 0.754
-     - 0.270 to 0.275
-     - 0.005
-     - 2.082
-     - 0.878
-     - 1.828
-     - 1.151
+     - 0.718
+     - 0.299 to 0.303
+     - 0.004
+     - 2.042
+     - 0.918
+     - 1.791
+     - 1.184
    * - tt
      - 3
-     - 0.753
-     - 0.276 to 0.279
-     - 0.003
-     - 2.081
-     - 0.881
-     - 1.824
-     - 1.156
+     - 0.695
+     - 0.305 to 0.310
+     - 0.004
+     - 2.019
+     - 0.942
+     - 1.785
+     - 1.192
    * - ff
      - 0
-     - 0.476
-     - 0.193 to 0.196
+     - 0.459
+     - 0.212 to 0.215
      - 0.003
-     - 2.194
-     - 0.938
-     - 2.028
-     - 1.115
+     - 2.177
+     - 0.955
+     - 2.009
+     - 1.135
    * - ff
      - 1
-     - 0.476
-     - 0.203 to 0.206
+     - 0.468
+     - 0.212 to 0.215
      - 0.003
-     - 2.193
-     - 0.939
-     - 2.018
-     - 1.119
+     - 2.187
+     - 0.945
+     - 2.009
+     - 1.134
    * - ff
      - 2
-     - 0.489
-     - 0.192 to 0.194
-     - 0.003
-     - 2.206
-     - 0.926
-     - 2.030
-     - 1.114
-   * - ff
-     - 3
-     - 0.489
-     - 0.195 to 0.197
+     - 0.462
+     - 0.211 to 0.214
      - 0.002
-     - 2.206
-     - 0.926
-     - 2.028
-     - 1.117
+     - 2.182
+     - 0.951
+     - 2.011
+     - 1.133
+   * - ff
+     - 3
+     - 0.445
+     - 0.215 to 0.217
+     - 0.003
+     - 2.166
+     - 0.968
+     - 2.007
+     - 1.137
 
 The chip's routing of a lane group adds its own skew to the spread, and the
-sum must stay within the slack at the pins. The lowest slack is 0.878 ns of hold at
-tt (lane 2) as constrained, and 1.114 ns of hold at ff (lane 2) at the pins.
+sum must stay within the slack at the pins. The lowest slack is 0.904 ns of hold at
+tt (lane 1) as constrained, and 1.133 ns of hold at ff (lane 2) at the pins.
 
 Timing exceptions
 -----------------

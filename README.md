@@ -99,8 +99,9 @@ Closed:
   trim stage beside it.
 
 Open:
-- doc/integration.rst still gives r15's figures; the views, lane report and
-  Liberty check of r21 passed, but their tables have not been copied in.
+- doc/integration.rst gives r21's lane report, Liberty check and wire
+  capacitance, but still r15's pin positions, strap centres and clock
+  insertion table.
 - The release run (`signoff run --release`) on r21's database: see runs/r21_trim.rst.
 
 Known weaknesses:
