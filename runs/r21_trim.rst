@@ -87,6 +87,23 @@ beside it; the release run below compares it.
 The core_clk spread fell because the rerouted clock net had carried the
 latest sink.
 
+Release run
+-----------
+
+``signoff run signoff/jojoba_hdlc.toml --release -j 6`` on the same build, with
+the locked limits beside the project so that the lock check compares them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jojoba_hdlc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+r21 is the release run of 1.0. Its stages up to the eco stage were built in
+r20's export of ``b8d6cf6`` and kept because their inputs are the same at
+``1aeddbc``; one end-to-end ``make signoff`` from a clean checkout of the
+release commit has not been run.
+
 CI time
 -------
 

@@ -17,9 +17,10 @@ The routed block of run r21 (met2 to met4 only):
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
 
-Run r21 gives SIGNOFF PASS: `make signoff` with the files of `1aeddbc` ran
-the whole `signoff` run (28 checks passed, the rest not applicable) and every
-project check passed, with signoff/pending empty.
+Release 1.0 is signed off. Run r21 gives SIGNOFF PASS: `make signoff` with
+the files of `1aeddbc` ran the whole `signoff` run (28 checks passed, the
+rest not applicable) and every project check passed, with signoff/pending
+empty, and `signoff run --release` on the same database passed 30 checks.
 
 ## Targets and results
 
@@ -102,7 +103,11 @@ Open:
 - doc/integration.rst gives r21's lane report, Liberty check and wire
   capacitance, but still r15's pin positions, strap centres and clock
   insertion table.
-- The release run (`signoff run --release`) on r21's database: see runs/r21_trim.rst.
+- r21 is release 1.0: `signoff run --release` on its database gave SIGNOFF
+  PASS (30 checks passed, lock and record included). Its stages up to the
+  eco stage were built in r20's export of `b8d6cf6` and kept because their
+  inputs are the same at `1aeddbc`; one end-to-end `make signoff` from a
+  clean checkout of the release commit has not been run.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
