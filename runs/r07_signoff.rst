@@ -12,7 +12,7 @@ compare (N/A).
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not compared: no copy of the locked limits beside the build)
    PASS  design       14 of 14 items passed, 5 s
    PASS  size         2 of 2 items passed, 10 s
    ERROR gatesim      0 of 2 items passed, 45 s
