@@ -161,6 +161,10 @@ Known weaknesses:
   gating checks were not read on their own (runs/r16_clock_tree_trial.rst).
 - The eco stage's clock-pin transition count misses pins behind clock gates
   (r20); the trim stage counts them at the pins.
+- The trim stage places each buffer at the midpoint of its net without
+  looking at the macros, so legalization can move it far (r21: one buffer
+  228.6 um, from inside an SRAM), and it only reroutes a slow clock net,
+  with no further step if rerouting does not help.
 - The chain-head delay cells for heads on hclk or a lane clock are counted
   from an estimate (hold time 0.45 ns, port path 0.3 ns, 0.95 ns per cell at
   ss); only the shift-mode timing of the whole sign-off run checks them.
