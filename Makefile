@@ -149,6 +149,7 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 RCX_RULES := $(foreach rc,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
 
 .PHONY: reports test-timing-report lane-report test-lane-report views test-views check-liberty test-check-liberty
+.PHONY: integration-tables test-integration-tables
 
 # the lane report is a hand-off figure, so a lane without positive slack fails here
 reports: final
@@ -171,6 +172,13 @@ views: final
 
 test-views: views
 	scripts/test_views.sh
+
+# the integration notes' tables of pins, supply straps and clock insertion, from the final database
+integration-tables: final
+	scripts/integration_tables.sh $(if $(TABLES_LABEL),--label "$(TABLES_LABEL)") $(FINAL_DB)
+
+test-integration-tables: final
+	scripts/test_integration_tables.sh $(FINAL_DB) $(FLOW_DIR)/cts/$(DESIGN).odb
 
 check-liberty: views
 	scripts/check_liberty.sh $(FINAL_DB)

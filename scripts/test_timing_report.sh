@@ -69,6 +69,8 @@ sed -E '/^hclk insertion/s/[0-9]+\.[0-9]{3}(  <=)/  n\/a\1/' "$good" > "$out/no_
 expect no_figure 2 "cannot parse target line: hclk insertion" --check "$out/no_figure.rpt"
 sed '/^egress outputs/d' "$good" > "$out/no_section.rpt"
 expect no_section 2 "has no egress outputs section" --check "$out/no_section.rpt"
+sed '/^clock gates/d' "$good" > "$out/no_gate_section.rpt"
+expect no_gate_section 2 "has no clock gates section" --check "$out/no_gate_section.rpt"
 
 if [ $failures -ne 0 ]; then
   echo "timing_report self-test: FAIL, $failures cases"

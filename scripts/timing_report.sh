@@ -9,7 +9,7 @@ fail() { echo "timing_report: $*" >&2; exit 2; }
 # every target line is read back and its verdict worked out again from figure and limit
 check_report() {
   local report=$1
-  for section in "clock insertion" "lane capture" "egress outputs" "all paths" "utilization" "targets" "verdict:"; do
+  for section in "clock insertion" "lane capture" "egress outputs" "clock gates" "all paths" "utilization" "targets" "verdict:"; do
     grep -q "^$section" "$report" || { echo "$report has no $section section"; return 1; }
   done
   awk '

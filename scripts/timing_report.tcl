@@ -246,6 +246,23 @@ foreach {check delay} {setup max hold min} {
   lappend lines [format "%-8s %8d %8.3f" $check [llength $outputs] $slack]
 }
 
+# clock gates: the enable's setup and hold at each gate's GATE pin, which the
+# gate's early clock (it leads its registers) makes the tightest of its paths
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set pin [sta::find_pin [$inst getName]/GATE]
+  if {$pin eq "NULL" || $pin eq ""} { error "no pin [$inst getName]/GATE" }
+  lappend gate_pins $pin
+}
+if {![llength $gate_pins]} { error "no clock gates" }
+lappend lines "" "clock gates (ns), enable at the GATE pins" [format "%-8s %8s %8s" check gates slack]
+foreach {check delay} {setup max hold min} {
+  set slack [worst_slack "clock gate $check" $delay -to $gate_pins]
+  dict set figures gates $check $slack
+  lappend lines [format "%-8s %8d %8.3f" $check [llength $gate_pins] $slack]
+}
+
 lappend lines "" "all paths (ns)" [format "%-8s %8s" check slack]
 foreach {check delay} {setup max hold min} {
   set slack [worst_slack "all paths $check" $delay]
@@ -289,9 +306,9 @@ foreach lane $lanes {
     target "lane $lane $check slack" [dict get $figures lane$lane $check] >= [dict get $targets slack]
   }
 }
-foreach group {egress all} {
+foreach group {egress gates all} {
   foreach check {setup hold} {
-    target "[expr {$group eq "all" ? "all paths" : "egress"}] $check slack" [dict get $figures $group $check] >= [dict get $targets slack]
+    target "[dict get {egress egress gates "clock gate" all "all paths"} $group] $check slack" [dict get $figures $group $check] >= [dict get $targets slack]
   }
 }
 lappend lines "" "targets" [format "%-40s %8s  %s %7s  %s" target figure "  " limit verdict] {*}$target_lines
