@@ -65,7 +65,7 @@ foreach lane {0 1 2 3} {
   }
   lappend rows $row
 }
-lappend lines "Lane pin centres, y from the die's south edge:" ""
+lappend lines ".. begin pins" "" "Lane pin centres, y from the die's south edge:" ""
 lappend lines {*}[table "16 28 28 28" {lane ``laneN_data[0]`` ``lane_clkN`` ``laneN_data[7]``} $rows]
 
 # pin groups: edge, layer, shape and extent
@@ -150,7 +150,7 @@ foreach net_name {VPWR VGND} {
   lappend rows [list "``$net_name``" [llength $centres] "[fmt $width] um" \
     "y = [fmt [um [expr {[lindex $centres 0] - [$die yMin]}]]] um + k x [fmt [um $pitch]] um, up to [fmt [um [expr {[lindex $centres end] - [$die yMin]}]]] um"]
 }
-lappend lines "Full-width met5 straps:" ""
+lappend lines ".. end pins" "" ".. begin power" "" "Full-width met5 straps:" ""
 lappend lines {*}[table "14 10 10 66" {net straps width "strap centres"} $rows]
 if {[llength $pieces]} {
   lappend lines "met5 pieces that span less than the die's width:" ""
@@ -203,8 +203,8 @@ foreach {clock group label} $groups {
   }
   lappend rows $row
 }
-lappend lines "Clock insertion, late arrival of the rising edge at the clock pins in ns, as constrained:" ""
-lappend lines {*}[table "34 22 22 22" {clock ss tt ff} $rows]
+lappend lines ".. end power" "" ".. begin clocks" "" "Clock insertion, late arrival of the rising edge at the clock pins in ns, as constrained:" ""
+lappend lines {*}[table "34 22 22 22" {clock ss tt ff} $rows] ".. end clocks"
 
 set out [open $out_file w]
 puts $out [join $lines \n]

@@ -48,7 +48,7 @@ done
 expect no_insertion_section "does not read back|no clock insertion section" --reports "$out/no_insertion" "$final"
 
 # a database before the power grid has no straps
-expect no_straps "full-width met5 straps|pin shapes" --reports "$reports" "${FLOW_DIR:-build/flow}/floorplan/jojoba_hdlc.odb"
+expect no_straps "no net VPWR|full-width met5 straps|pin shapes" --reports "$reports" "${FLOW_DIR:-build/flow}/floorplan/jojoba_hdlc.odb"
 
 if [ $failures -ne 0 ]; then
   echo "integration tables self-test: FAIL, $failures cases"

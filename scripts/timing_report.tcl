@@ -9,6 +9,7 @@ set report_file $::env(REPORT_FILE)
 
 # targets in ns
 set targets {
+  core_clk_insertion 3.0
   core_clk_skew 0.6
   hclk_insertion 3.5
   lane_insertion 3.0
@@ -295,6 +296,7 @@ foreach {label parts} {"cells and macros" {cells macros} "cells and macros, taps
 }
 
 # targets
+target "core_clk insertion, registers and srams" [lindex [dict get $figures core_clk "registers and srams"] 1] <= [dict get $targets core_clk_insertion]
 target "core_clk skew, registers and srams" [lindex [dict get $figures core_clk "registers and srams"] 3] <= [dict get $targets core_clk_skew]
 target "hclk insertion" [lindex [dict get $figures hclk registers] 1] <= [dict get $targets hclk_insertion]
 foreach lane $lanes {
