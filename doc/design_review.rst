@@ -227,8 +227,11 @@ was cut short in the review's report and is not recorded here.
        region driver, and show the latest sink at ss under 3.0 ns with margin,
        with a shared buffered trunk if the star cannot reach.
      - Taken in: an inverter trunk (clkinv_16) with regions merged by parity.
-       Latest core_clk sink 2.88 ns at ss once routed in detail (r16,
-       detailed route of the second tree); open until sign-off reads it.
+       Latest core_clk sink 2.953 ns at ss on the routed and extracted block
+       of a whole run (r22 route stage, the same database as r20's), judged
+       by the timing report's 3.0 ns target; the eco stage's skew pass does
+       not move the latest sink. Closed at the route stage; the final
+       database's figure was not read.
    * - C2
      - No row covers a gated register behind a relay, which sums to 2.87 ns at
        ss against the 2.7 ns target, and the target leaves 50 ps of margin.
@@ -236,8 +239,9 @@ was cut short in the review's report and is not recorded here.
      - Keep every gated region within reach of a spoke without a relay, or
        re-plan the target; report the latest sink of every kind at ss and ff.
      - Taken in: clock gates cloned by cluster, no relay on gated branches.
-       Latest sink 2.88 ns at ss once routed (r16); open until sign-off reads
-       it.
+       Latest sink of any kind 2.953 ns at ss, SRAM clock pins 2.311 to
+       2.772 ns, egress registers 2.590 to 2.637 ns (r22 route stage). Closed
+       as C1.
    * - C3
      - A clock gate's load is under-estimated. An entry's 22 registers span
        about 600 um, so a gate drives 0.1 to 0.15 pF, not 0.05 pF, and its
@@ -253,9 +257,11 @@ was cut short in the review's report and is not recorded here.
      - major
      - Add the derate term and margin, share more trunk between regions, cut
        the egress offset.
-     - Partly taken in: skew 0.369 ns at ss and 0.348 ns at ff at placement
-       (r16, second trial). The derate term is not in the plan's budget;
-       open.
+     - Taken in on the routed block rather than in the plan's budget: the
+       timing report reads the skew with the 5% derate applied, and the eco
+       stage's skew pass trims regions on the routed arrivals. Skew 0.481 ns
+       at ss and 0.202 ns at ff in r21's final database against 0.6 ns.
+       The derate term was not added to the plan's budget table.
    * - C5
      - Parallel spokes from the clock pin need 40 to 80 met4 tracks in the
        pin's channel, and the port net drives 20 to 40 clkbuf_16 inputs.
@@ -283,9 +289,9 @@ was cut short in the review's report and is not recorded here.
      - minor
      - Place the region at the east edge within reach of the pin and cut the
        offset to what the outputs need.
-     - Taken in: the egress register drives its port buffer alone; egress
-       setup +0.068 ns at ss at placement (r16, second trial). Thin margin;
-       open until a routed run.
+     - Taken in: the egress register drives its port buffer alone. Egress
+       setup +0.056 ns at ss in sign-off of r21 (``output_setup``), the
+       block's worst endpoint. Closed, with a thin margin.
    * - C8
      - Hold between a ``taken`` register and an ``entry`` register is the
        residual plus both regions' spread plus derate, about 0.3 ns at ff.
@@ -293,14 +299,17 @@ was cut short in the review's report and is not recorded here.
      - Keep each clock gate's registers together in the scan chains and
        repair hold at every corner.
      - Taken in: the scan order keeps a clock net's flops together
-       (``flow/scan.tcl``); hold at ff +0.051 ns at global route in r18. Open
-       until a routed run with the new tree.
+       (``flow/scan.tcl``). Hold in sign-off of r21 with the floorplan tree:
+       +0.161 ns at tt and +0.056 ns at ff, func and shift. Closed.
    * - C9
      - A gate's clock arrives about 0.9 ns before its registers, which the
        enable's gating check loses.
      - minor
      - Budget the loss and report gating slack at both corners.
-     - Not done: the gating checks were not read on their own; open.
+     - Taken in: the timing report reads the enable's setup and hold at the
+       GATE pins of all 1,915 gates. On r22's routed block: setup 4.471 ns at
+       ss, hold 0.630 ns at ff (worst of the corners). Read at the route
+       stage, not yet from a final database.
    * - C10
      - SRAM clock pins joined to a leaf after the tree is built are outside
        its balance.
@@ -314,16 +323,19 @@ was cut short in the review's report and is not recorded here.
      - minor
      - Read transitions at ss and tt from Liberty with extracted wire and set
        spoke and relay loads from the rule.
-     - Taken in: clock-pin transition at tt worst 130 ps, none of 11,753
-       clock pins over 150 ps, once routed in detail (r16, detailed route of
-       the second tree); open until sign-off reads it.
+     - Taken in: clock-pin transition at tt worst 132.8 ps, no pin over
+       150 ps, in sign-off of r21 (clocks, 40 of 40 items). Closed.
    * - C12
      - Delay cells are trimmed at ss on estimates only, and cell types scale
        differently to ff.
      - minor
      - Trim again after global route at both corners and report the
        residual per region.
-     - Not done: delay cells are chosen at ss on placement estimates; open.
+     - Partly taken in: delay cells are chosen at ss on placement
+       estimates, and the eco stage's skew pass trims regions again on the
+       routed arrivals at ss (r20: spread 0.687 to 0.566 ns). The residual
+       per region is not reported at ff; the skew at ff is 0.202 ns in r21.
+       Open in part.
    * - C13
      - The flow steps for a hand-built tree are not given (rebuffering of the
        trunk, non-default rules in repair, clock wire estimates, legalization

@@ -232,6 +232,17 @@ estimates.
      - 36,146
      - 50.0% utilization (cells and macros)
      - r21_trim.rst
+   * - r22
+     - 03449e1, clean checkout
+     - eco stage running when recorded (``make signoff``); route stage equal to r19's and r20's
+     - -0.067 (core_clk, 34 endpoints), routed
+     - -0.984
+     - +0.012 (ff), +0.091 (tt), routed
+     - 190 gcells after global route
+     - 0 router markers, 0 antenna violations
+     - 36,156 synthesized
+     -
+     - r22_run.rst
 
 Function checks, through ``signoff --only``:
 
