@@ -36,11 +36,15 @@ The route stage gave r19's and r20's figures exactly, for the third time:
    route: 0 router violations, 0 antenna violations
    global route overflow 190 gcells, 4,959,588 um
 
-and the eco stage began from r20's counts:
+and the eco stage's passes gave r20's counts:
 
 .. code-block:: text
 
    eco: routed database, failing 53 slews 167 loads 0 clocks 0 markers 0 antennas 0 skew 0.687
+   eco: after pass 1 (skew), failing 15 slews 5 loads 0 clocks 0 markers 0 antennas 0 skew 0.566
+   eco: after pass 2 (timing), failing 4 slews 5 loads 0 clocks 0 markers 0 antennas 0 skew 0.588
+
+Each pass took about an hour here.
 
 Reports on the route-stage database
 -----------------------------------
@@ -61,7 +65,8 @@ read in this run.
 Not run
 -------
 
-The eco stage was still running when this record was written. The trim and
+The eco stage's third pass was still running when this record was
+written. The trim and
 final stages, the ``signoff`` run, the project's checks on the final database
 and the release run have not been run on r22, so r21 remains a result built
 in two build folders (runs/r21_trim.rst) and the end-to-end confirmation is

@@ -234,7 +234,7 @@ estimates.
      - r21_trim.rst
    * - r22
      - 03449e1, clean checkout
-     - eco stage running when recorded (``make signoff``); route stage equal to r19's and r20's
+     - eco stage's third pass running when recorded (``make signoff``); route stage and eco passes 1 and 2 equal to r20's
      - -0.067 (core_clk, 34 endpoints), routed
      - -0.984
      - +0.012 (ff), +0.091 (tt), routed

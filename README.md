@@ -116,7 +116,7 @@ Open:
   eco stage's skew pass (skew 0.687 ns at ss there, 0.481 ns in r21's final
   database). The models' clock pin loads are still r15's.
 - Run r22, `make signoff` from a clean checkout of `03449e1`, repeated r19's
-  and r20's route stage exactly and began the eco stage from the same counts
+  and r20's route stage exactly, and r20's first two eco passes
   (runs/r22_run.rst). On this machine, about three times slower than r20's,
   the whole target takes about ten hours, and r22 had not reached sign-off
   when this status was written.
