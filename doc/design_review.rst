@@ -227,11 +227,9 @@ was cut short in the review's report and is not recorded here.
        region driver, and show the latest sink at ss under 3.0 ns with margin,
        with a shared buffered trunk if the star cannot reach.
      - Taken in: an inverter trunk (clkinv_16) with regions merged by parity.
-       Latest core_clk sink 2.953 ns at ss on the routed and extracted block
-       of a whole run (r22 route stage, the same database as r20's), judged
-       by the timing report's 3.0 ns target; the eco stage's skew pass does
-       not move the latest sink. Closed at the route stage; the final
-       database's figure was not read.
+       Latest core_clk sink 2.893 ns at ss on the final database of a whole
+       run (r22, whose stages repeat r21's), judged by the timing report's
+       3.0 ns target. Closed.
    * - C2
      - No row covers a gated register behind a relay, which sums to 2.87 ns at
        ss against the 2.7 ns target, and the target leaves 50 ps of margin.
@@ -239,9 +237,9 @@ was cut short in the review's report and is not recorded here.
      - Keep every gated region within reach of a spoke without a relay, or
        re-plan the target; report the latest sink of every kind at ss and ff.
      - Taken in: clock gates cloned by cluster, no relay on gated branches.
-       Latest sink of any kind 2.953 ns at ss, SRAM clock pins 2.311 to
-       2.772 ns, egress registers 2.590 to 2.637 ns (r22 route stage). Closed
-       as C1.
+       Latest sink of any kind 2.893 ns at ss, SRAM clock pins 2.483 to
+       2.813 ns, egress registers 2.606 to 2.652 ns (r22 final database).
+       Closed as C1.
    * - C3
      - A clock gate's load is under-estimated. An entry's 22 registers span
        about 600 um, so a gate drives 0.1 to 0.15 pF, not 0.05 pF, and its
@@ -307,9 +305,9 @@ was cut short in the review's report and is not recorded here.
      - minor
      - Budget the loss and report gating slack at both corners.
      - Taken in: the timing report reads the enable's setup and hold at the
-       GATE pins of all 1,915 gates. On r22's routed block: setup 4.471 ns at
-       ss, hold 0.630 ns at ff (worst of the corners). Read at the route
-       stage, not yet from a final database.
+       GATE pins of all 1,915 gates, with targets. On r22's final database:
+       setup 5.711 ns at ss, hold 0.619 ns at ff (worst of the corners).
+       Closed.
    * - C10
      - SRAM clock pins joined to a leaf after the tree is built are outside
        its balance.

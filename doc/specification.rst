@@ -505,13 +505,12 @@ current flow, placement estimates, one corner a session, 5% late derate), the
      - 1.05 to 1.32
      -
 
-On the routed block of a whole run, extracted with the PDK's rules (r22's
-route stage, the same database as r20's, timing report with the 5% late
-derate), the ``core_clk`` sinks are at 2.266 to 2.953 ns at ss and 0.870 to
-1.143 ns at ff, the SRAM clock pins at 2.311 to 2.772 ns at ss and the
-egress registers at 2.590 to 2.637 ns at ss. After the eco stage's skew pass
-and the trim stage the skew is 0.481 ns at ss and 0.202 ns at ff (r21's final
-database).
+On the final database of a whole run, extracted with the PDK's rules (r22,
+whose stages repeat r21's; timing report with the 5% late derate), the
+``core_clk`` sinks are at 2.412 to 2.893 ns at ss and 0.930 to 1.132 ns at
+ff, a skew of 0.481 and 0.202 ns, the SRAM clock pins at 2.483 to 2.813 ns
+at ss and the egress registers at 2.606 to 2.652 ns at ss. Before the eco
+stage's skew pass, on the routed tree, the spread at ss was 0.687 ns.
 
 The skew is read as the spread of late arrivals over all ``core_clk`` register
 and SRAM clock pins at one corner. The clock gates' own clock pins are about

@@ -58,23 +58,17 @@ insertion target (``scripts/timing_report.sh``, from ``123bf60``):
 
 .. code-block:: text
 
-                                   r15            r16 trial 2     r22 route stage   r21 final
-                                   (flow)         (placement)     (flow, routed)    (sign-off; flow)
-   core_clk latest sink at ss      4.42 ns        2.769 ns        2.953 ns          not read
-   core_clk latest sink at ff      -              1.320 ns        1.143 ns          not read
-   skew at ss / ff                 2.89 / 1.13    0.369 / 0.348   0.687 / 0.273     0.481 / 0.202 ns
-   clock pins over 150 ps at tt    264 (533 ps)   0 (124 ps)      -                 0 (132.8 ps worst)
+                                   r15            r16 trial 2     r22 route stage   r22 final         r21 final
+                                   (flow)         (placement)     (flow, routed)    (flow)            (sign-off)
+   core_clk latest sink at ss      4.42 ns        2.769 ns        2.953 ns          2.893 ns          -
+   core_clk latest sink at ff      -              1.320 ns        1.143 ns          1.132 ns          -
+   skew at ss / ff                 2.89 / 1.13    0.369 / 0.348   0.687 / 0.273     0.481 / 0.202     -
+   clock pins over 150 ps at tt    264 (533 ps)   0 (124 ps)      -                 0 (trim count)    0 (132.8 ps worst)
 
-r22's route-stage database is the same as r19's and r20's (runs/r22_run.rst).
-The eco stage's skew pass puts delay only ahead of regions that are more than
-0.45 ns early and keeps each region's latest sink at least 0.05 ns before
-the tree's latest, so it does not move the latest sink; the trim stage's
-reroute in r21 took one late clock pin earlier. The insertion of r21's final
-database is therefore expected near the route stage's 2.953 ns, but the eco
-passes' rerouting also changes the tree's wires, it was not read from that
-database, and r22 had not reached its final stage when this record was
-written. Until it is read, R2's insertion figure rests on the route stage. At the route stage the
-insertion target holds at ss with 0.047 ns of margin.
+r22's stages repeat r20's and r21's figures exactly (runs/r22_run.rst), so
+its final database stands for r21's. Its timing report meets the 3.0 ns
+insertion target with 0.107 ns of margin at ss. SRAM clock pins are at 2.483
+to 2.813 ns and egress registers at 2.606 to 2.652 ns at ss.
 
 R3: hold between gated and ungated packer flops
 -----------------------------------------------

@@ -16,10 +16,13 @@ The machine had been replaced before the run, and this one is slower:
    place          81       158
    cts           257       622
    route       3,112     9,311
+   eco         3,585     9,324
+   trim          508       962
+   final         148       247
 
-At about three times r20's stage times the whole target takes about ten
-hours here, longer than a working session, so r22 did not reach sign-off in
-the session that started it.
+At two to three times r20's stage times the whole target takes about nine
+hours here, longer than the session that started it, which could not wait
+for sign-off to end.
 
 Repeatability
 -------------
@@ -43,31 +46,55 @@ and the eco stage's passes gave r20's counts:
    eco: routed database, failing 53 slews 167 loads 0 clocks 0 markers 0 antennas 0 skew 0.687
    eco: after pass 1 (skew), failing 15 slews 5 loads 0 clocks 0 markers 0 antennas 0 skew 0.566
    eco: after pass 2 (timing), failing 4 slews 5 loads 0 clocks 0 markers 0 antennas 0 skew 0.588
+   eco: after pass 3 (timing), failing 0 slews 5 loads 0 clocks 0 markers 0 antennas 0 skew 0.578
+   eco: kept build/flow/eco/pass3, failing 0 slews 5 loads 0 clocks 0 markers 0 antennas 0 skew 0.578
 
-Each pass took about an hour here.
-
-Reports on the route-stage database
------------------------------------
-
-The timing report of ``123bf60`` on r22's route-stage database, at ss, tt and
-ff on the stage's own extractions (``scripts/integration_tables.sh``):
+and the trim stage gave r21's:
 
 .. code-block:: text
 
-   core_clk insertion, registers and srams     2.953  <=   3.000  PASS   (ss)
-   core_clk skew, registers and srams          0.687  <=   0.600  MISS   (ss; the eco stage's skew pass follows)
-   core_clk, registers and srams at ff         0.870 to 1.143 ns, skew 0.273
-   clock gates, enable at 1,915 GATE pins      setup 4.471 (ss), hold 0.630 (ff, worst of the corners)
+   trim: 6 data nets over 0.70 ns, 2 clock nets with a slow clock pin
+   trim: 6 buffers, 20 nets to route again
+   trim: 0 router violations, 0 antenna violations
+   trim: after routing, 0 pins over 0.75 ns over the corners, 0 clock pins over 0.15 ns at tt
 
-These are the figures before the eco stage; the final database's were not
-read in this run.
+   corner  check   wns (ns)   tns (ns)  failing
+   slow    setup     0.060      0.000        0
+   slow    hold      0.356      0.000        0
+   typ     hold      0.165      0.000        0
+   fast    hold      0.059      0.000        0
+
+Timing report of the final database
+-----------------------------------
+
+The timing report of ``123bf60`` on r22's final database, each corner on the
+final stage's own extraction, as ``scripts/integration_tables.sh`` runs it
+(excerpt; verdict PASS at ss, tt and ff):
+
+.. code-block:: text
+
+   clock      pins                  count      min      max     mean     skew     (ss)
+   core_clk   registers              8828    2.412    2.893    2.685    0.481
+   core_clk   srams                    20    2.483    2.813    2.637    0.329
+   core_clk   egress registers         50    2.606    2.652    2.630    0.046
+   hclk       registers               119    0.909    0.964    0.934    0.055
+
+   core_clk insertion, registers and srams     2.893  <=   3.000  PASS     (ss; 1.132 at ff)
+   core_clk skew, registers and srams          0.481  <=   0.600  PASS     (ss; 0.202 at ff)
+   clock gate setup slack                      5.711  >=   0.000  PASS     (ss)
+   clock gate hold slack                       2.077  >=   0.000  PASS     (ss; 1.019 at tt, 0.619 at ff)
+   egress setup slack                          0.060  >=   0.000  PASS
+   all paths hold slack                        0.356  >=   0.000  PASS     (ss; 0.059 at ff)
+
+On the route-stage database the same report read 2.953 ns of insertion and
+0.687 ns of skew at ss, before the eco stage's skew pass.
 
 Not run
 -------
 
-The eco stage's third pass was still running when this record was
-written. The trim and
-final stages, the ``signoff`` run, the project's checks on the final database
-and the release run have not been run on r22, so r21 remains a result built
-in two build folders (runs/r21_trim.rst) and the end-to-end confirmation is
-open.
+``make signoff`` went on into the ``signoff`` run on the final database
+(antenna and placement had passed) when this record was written; its
+verdict, the project's checks on the final database and the release run
+were not reached in the session. The end-to-end confirmation of r21 is
+therefore open in sign-off, though every flow stage repeated r21's figures
+from a clean checkout.

@@ -234,10 +234,10 @@ estimates.
      - r21_trim.rst
    * - r22
      - 03449e1, clean checkout
-     - eco stage's third pass running when recorded (``make signoff``); route stage and eco passes 1 and 2 equal to r20's
-     - -0.067 (core_clk, 34 endpoints), routed
-     - -0.984
-     - +0.012 (ff), +0.091 (tt), routed
+     - final stage (``make signoff``, sign-off running when recorded); every stage equal to r20's and r21's
+     - +0.060 (egress), flow, final; -0.067 (34 endpoints) at the route stage
+     - 0
+     - +0.059 (ff), +0.165 (tt), flow, final
      - 190 gcells after global route
      - 0 router markers, 0 antenna violations
      - 36,156 synthesized

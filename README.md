@@ -39,7 +39,7 @@ Liberty with a 10% derate and is an estimate.
 | egress outputs at ss | 8.7 ns outside the block | met, +0.056 ns (output_setup) | r21, sign-off |
 | hold, func and shift, every corner | not negative | +0.473 ns (ss), +0.161 ns (tt), +0.056 ns (ff) | r21, sign-off |
 | lane window, setup and hold | positive at both corners | +1.452 / +0.966 ns (ss), +2.166 / +0.945 ns (ff), worst lane | r21, flow |
-| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.481 ns (ss), 0.202 ns (ff) over registers and SRAM clock pins; egress registers about 2.56 ns at ss (r21); latest sink 2.953 ns at ss and 1.143 ns at ff on the routed tree before the eco stage (r22 route stage, the same database as r20's) | r21 and r22, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.481 ns (ss), 0.202 ns (ff) over registers and SRAM clock pins; egress registers about 2.56 ns at ss (r21); latest sink 2.893 ns at ss and 1.132 ns at ff (r22 final database, whose stages repeat r21's) | r21 and r22, flow |
 | lane capture insertion and skew | 3.0 / 0.5 ns | 1.257 to 1.337 ns, 0.001 ns (ss) | r21, flow |
 | hclk insertion | 3.5 ns | 0.964 ns (ss) | r21, flow |
 | clock-pin transition at tt | 150 ps | 132.8 ps at worst, no pin over | r21, sign-off |
@@ -99,8 +99,9 @@ Closed:
   runs/closure_findings.rst. The diode count fell only from 7,614 to 7,185;
   the transitions that the finding tied to the diodes are met.
 - The timing report judges core_clk insertion against 3.0 ns and reads the
-  enable's setup and hold at every clock gate's GATE pin (r22 route stage:
-  4.471 ns setup at ss, 0.630 ns hold at ff).
+  enable's setup and hold at every clock gate's GATE pin (r22 final
+  database: core_clk insertion 2.893 ns at ss; gates 5.711 ns setup at ss,
+  0.619 ns hold at ff).
 - The trim stage buffers the last slow nets by their geometry and routes
   again the nets of slow clock pins, counted at each register and SRAM clock
   pin (r21: six buffers, two clock nets).
@@ -111,14 +112,13 @@ Closed:
 Open:
 - doc/integration.rst gives r21's lane report, Liberty check and wire
   capacitance. Its pin positions, strap centres and clock insertion table
-  are generated (scripts/integration_tables.sh) from r22's route-stage
-  database: pins and straps are final, but the clock insertion is before the
-  eco stage's skew pass (skew 0.687 ns at ss there, 0.481 ns in r21's final
-  database). The models' clock pin loads are still r15's.
-- Run r22, `make signoff` from a clean checkout of `03449e1`, repeated r19's
-  and r20's route stage exactly, and r20's first two eco passes
+  are generated (scripts/integration_tables.sh) from r22's final database.
+  The models' clock pin loads are still r15's.
+- Run r22, `make signoff` from a clean checkout of `03449e1`, repeated r20's
+  and r21's stages exactly through the final stage (route, the three eco
+  passes, the trim stage's six buffers, the same slack)
   (runs/r22_run.rst). On this machine, about three times slower than r20's,
-  the whole target takes about ten hours, and r22 had not reached sign-off
+  the whole target takes about nine hours, and r22's sign-off had not ended
   when this status was written.
 - r21 is release 1.0: `signoff run --release` on its database gave SIGNOFF
   PASS (30 checks passed, lock and record included). Its stages up to the
