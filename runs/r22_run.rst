@@ -89,6 +89,14 @@ final stage's own extraction, as ``scripts/integration_tables.sh`` runs it
 On the route-stage database the same report read 2.953 ns of insertion and
 0.687 ns of skew at ss, before the eco stage's skew pass.
 
+Views
+-----
+
+``flow/views.tcl`` of ``03449e1`` run on r22's final database into a folder of
+its own gave ``views: PASS``, with the same wire capacitance as r21's
+(730.9, 670.8 and 596.3 pF at ss, tt and ff) and ``eg_valid``
+clock-to-output of 3.461, 1.895 and 1.271 ns.
+
 Not run
 -------
 

@@ -112,8 +112,8 @@ Closed:
 Open:
 - doc/integration.rst gives r21's lane report, Liberty check and wire
   capacitance. Its pin positions, strap centres and clock insertion table
-  are generated (scripts/integration_tables.sh) from r22's final database.
-  The models' clock pin loads are still r15's.
+  are generated (scripts/integration_tables.sh) from r22's final database,
+  and its clock pin loads come from views written from that database.
 - Run r22, `make signoff` from a clean checkout of `03449e1`, repeated r20's
   and r21's stages exactly through the final stage (route, the three eco
   passes, the trim stage's six buffers, the same slack)
