@@ -100,20 +100,9 @@ clock-to-output of 3.461, 1.895 and 1.271 ns.
 Not run
 -------
 
-``make signoff`` went on into the ``signoff`` run on the final database, with
-the locked limits beside the build so that lock compares them. When this
-record was written every check but drc had reported, and all had passed:
-
-.. code-block:: text
-
-   PASS  lock 2/2, design 14/14, size 2/2, structure 7/7, equiv 6/6, crossings 16/16,
-         antenna 1/1, placement 4/4, bench 20/20, coverage 3/3, parasitics 3/3,
-         electrical 19/19, slack 48/48, corners 12/12, constrained 19/19, clocks 40/40,
-         exceptions 3/3, sdc 27/27, grid 7/7, power 8/8, routing 6/6, rtl 6/6, ir 2/2,
-         macros 11/11, gatesim 24/24, mutants 2/2, lvs 11/11 (lvs at 2,562 s)
-
-The drc check (1,879 s in r21 on the faster machine), the verdict, the
-project's checks on the final database and the release run were not reached
-in the session. The end-to-end confirmation of r21 is
-therefore open in sign-off, though every flow stage repeated r21's figures
-from a clean checkout.
+The project's checks that ``make signoff`` runs after ``signoff`` (floorplan
+and scan, four-state reset, scan shift, timing report, views, lane report,
+Liberty check) were still running when this record was written, and the
+release run after them was not reached in the session. On the same final
+database the timing report at ss, tt and ff (above) and the views (above)
+passed when run on their own.

@@ -118,9 +118,12 @@ Open:
   and r21's stages exactly through the final stage (route, the three eco
   passes, the trim stage's six buffers, the same slack)
   (runs/r22_run.rst). On this machine, about three times slower than r20's,
-  the whole target takes about nine hours. r22's `signoff` run had passed
-  every check but drc, which had not ended, when this status was written;
-  its verdict and the project's checks after it are not recorded.
+  the whole target takes about nine hours. r22's `signoff` run gave
+  SIGNOFF PASS (29 checks passed, lock included, signoff/pending empty): the
+  end-to-end confirmation of r21 from a clean checkout. The project's checks
+  after it in the same target had not ended when this status was written,
+  though the timing report and the views passed on the same database when
+  run on their own.
 - r21 is release 1.0: `signoff run --release` on its database gave SIGNOFF
   PASS (30 checks passed, lock and record included). Its stages up to the
   eco stage were built in r20's export of `b8d6cf6` and kept because their
