@@ -127,8 +127,8 @@ Open:
 - r21 is release 1.0: `signoff run --release` on its database gave SIGNOFF
   PASS (30 checks passed, lock and record included). Its stages up to the
   eco stage were built in r20's export of `b8d6cf6` and kept because their
-  inputs are the same at `1aeddbc`; one end-to-end `make signoff` from a
-  clean checkout of the release commit has not been run.
+  inputs are the same at `1aeddbc`; r22 above is the end-to-end `make signoff`
+  from a clean checkout that confirms it (SIGNOFF PASS).
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
