@@ -97,12 +97,27 @@ its own gave ``views: PASS``, with the same wire capacitance as r21's
 (730.9, 670.8 and 596.3 pF at ss, tt and ff) and ``eg_valid``
 clock-to-output of 3.461, 1.895 and 1.271 ns.
 
+Project checks
+--------------
+
+The project's checks in the same target then passed on the final database,
+and ``make signoff`` exited 0 after 26,726 s:
+
+.. code-block:: text
+
+   floorplan check: PASS
+   scan_shift: PASS   (1,456 shift cycles, eight chains of 1,229 to 1,230 flops)
+   timing report: PASS
+   views: PASS        (304 s)
+   lane report: PASS
+   liberty check: PASS
+   make signoff exit 0 after 26726 s
+
+and the four-state reset simulation, whose failure would have failed the
+target.
+
 Not run
 -------
 
-The project's checks that ``make signoff`` runs after ``signoff`` (floorplan
-and scan, four-state reset, scan shift, timing report, views, lane report,
-Liberty check) were still running when this record was written, and the
-release run after them was not reached in the session. On the same final
-database the timing report at ss, tt and ff (above) and the views (above)
-passed when run on their own.
+The release run (``signoff run --release``) that followed in the same script
+was not reached before the session ended; r21's release run stands.

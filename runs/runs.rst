@@ -234,7 +234,7 @@ estimates.
      - r21_trim.rst
    * - r22
      - 03449e1, clean checkout
-     - whole ``make signoff``, SIGNOFF PASS (29 passed, lock included); every stage equal to r20's and r21's; the project's checks after sign-off not ended when recorded
+     - whole ``make signoff``, SIGNOFF PASS (29 passed, lock included); every stage equal to r20's and r21's; every project check passed, exit 0
      - +0.060 (egress), flow, final; -0.067 (34 endpoints) at the route stage
      - 0
      - +0.059 (ff), +0.165 (tt), flow, final

@@ -120,10 +120,8 @@ Open:
   (runs/r22_run.rst). On this machine, about three times slower than r20's,
   the whole target takes about nine hours. r22's `signoff` run gave
   SIGNOFF PASS (29 checks passed, lock included, signoff/pending empty): the
-  end-to-end confirmation of r21 from a clean checkout. The project's checks
-  after it in the same target had not ended when this status was written,
-  though the timing report and the views passed on the same database when
-  run on their own.
+  end-to-end confirmation of r21 from a clean checkout. Every project check
+  after it passed, and `make signoff` exited 0 after 26,726 s.
 - r21 is release 1.0: `signoff run --release` on its database gave SIGNOFF
   PASS (30 checks passed, lock and record included). Its stages up to the
   eco stage were built in r20's export of `b8d6cf6` and kept because their
