@@ -118,7 +118,7 @@ Open:
   and r21's stages exactly through the final stage (route, the three eco
   passes, the trim stage's six buffers, the same slack)
   (runs/r22_run.rst). On this machine, about three times slower than r20's,
-  the whole target takes about nine hours. r22's `signoff` run gave
+  the whole target took 26,726 s (7.4 hours). r22's `signoff` run gave
   SIGNOFF PASS (29 checks passed, lock included, signoff/pending empty): the
   end-to-end confirmation of r21 from a clean checkout. Every project check
   after it passed, and `make signoff` exited 0 after 26,726 s.
