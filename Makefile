@@ -5,7 +5,7 @@ DESIGN := jojoba_hdlc
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 # one thread count for every run, since placement repeats exactly only at a fixed count
-THREADS := 8
+THREADS := 12
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export FLOW_DIR THREADS RTL_FILES
 

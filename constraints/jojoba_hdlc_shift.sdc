@@ -40,10 +40,45 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
+# the latest arrival of a pin-timed input counts from its clock's arrival at the first cell past the
+# clock port, so that the port's driving cell and pin wire delay the window as they delay the clock.
+# the port budgets read the earliest arrival against the ideal edge, so it is brought back by that
+# cell's late clock arrival, which leaves hold harsher than at the pins by the clock driver's delay.
+# before the tree the clocks are ideal and both count from the edge.
+proc clock_pin_reference {clock_port} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return {} }
+  set net [get_nets -quiet $clock_port]
+  if {![llength $net] || [get_full_name [get_ports -of_objects $net]] ne $clock_port} {
+    error "no net of the clock port $clock_port"
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "DIODE"} continue
+    lappend loads [get_full_name $pin]
+  }
+  if {![llength $loads]} { error "clock port $clock_port drives no cell" }
+  return [get_pins [lindex [lsort $loads] 0]]
+}
+
+proc pin_timed_input_delay {clock_port earliest latest inputs} {
+  set reference [clock_pin_reference $clock_port]
+  if {$reference eq ""} {
+    set_input_delay -clock $clock_port -min $earliest $inputs
+    set_input_delay -clock $clock_port -max $latest -add_delay $inputs
+    return
+  }
+  sta::worst_slack_cmd max
+  set arrival [get_property $reference arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < 0 || $arrival > 5} {
+    error "no clock arrival at [get_full_name $reference]"
+  }
+  set_input_delay -clock $clock_port -reference_pin $reference -min [expr {$earliest - $arrival}] $inputs
+  set_input_delay -clock $clock_port -reference_pin $reference -max $latest -add_delay $inputs
+}
+
 # scan ports
 set scan_inputs [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock core_clk -max 16.0 $scan_inputs
-set_input_delay -clock core_clk -min 0.0 $scan_inputs
+pin_timed_input_delay core_clk 0.0 16.0 $scan_inputs
 set_output_delay -clock core_clk -max 16.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 

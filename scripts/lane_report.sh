@@ -9,7 +9,7 @@ fail() { echo "lane_report: $*" >&2; exit 2; }
 # the verdict of every target and window line is worked out again from the figures
 check_report() {
   local report=$1
-  for section in "window" "lane capture" "targets" "verdict:"; do
+  for section in "window" "lane capture" "agreement (ns)" "targets" "verdict:" "agreement:"; do
     grep -q "^$section" "$report" || { echo "$report has no $section section"; return 1; }
   done
   awk '
@@ -20,6 +20,24 @@ check_report() {
       lanes++
       if ($NF == "WRONG") wrong++
     }
+    /^agreement \(ns\)/ {
+      agreement = 1; limit_agreement = $NF
+      if (limit_agreement !~ /^[0-9]+\.[0-9]+$/) { print "cannot parse agreement header: " $0; bad = 1 }
+      getline; next
+    }
+    agreement && /^$/ { agreement = 0; next }
+    agreement {
+      number = "^-?[0-9]+\\.[0-9][0-9][0-9]$"
+      if (NF != 4 || $2 !~ number || $3 !~ number || ($4 != "within" && $4 != "OVER")) {
+        print "cannot parse agreement line: " $0; bad = 1; next
+      }
+      setup = $2 < 0 ? -$2 : $2; hold = $3 < 0 ? -$3 : $3
+      within = setup <= limit_agreement + 0 && hold <= limit_agreement + 0
+      if ((within && $4 != "within") || (!within && $4 != "OVER")) { print "wrong agreement verdict: " $0; bad = 1 }
+      agreed++
+      if (within) inside++
+    }
+    /^agreement: / { stated_agreement = $0 }
     /^targets$/ { block = 1; getline; next }
     block && /^$/ { block = 0; next }
     block {
@@ -38,6 +56,10 @@ check_report() {
       if (bad) exit 1
       if (lanes != 4) { print lanes + 0 " window lines, not 4"; exit 1 }
       if (count != 16) { print count + 0 " target lines, not 16"; exit 1 }
+      if (agreed != 4) { print agreed + 0 " agreement lines, not 4"; exit 1 }
+      if (stated_agreement != "agreement: " inside + 0 " of 4 lanes within " limit_agreement) {
+        print "agreement line \"" stated_agreement "\" does not match its " agreed " lanes"; exit 1
+      }
       expected = wrong ? "verdict: WRONG WINDOW, " wrong " lanes" : missed ? "verdict: MISS, " missed " targets missed" : "verdict: PASS"
       if (stated != expected) { print "verdict line \"" stated "\" does not match its window and " count " targets"; exit 1 }
     }

@@ -71,9 +71,10 @@ if {$extract} {
   set parasitics "$spef_file, read as given"
 }
 
+# parasitics first, since the constraints time the clock ports to set the earliest input arrivals
 set ::clock_tree_built 1
-without_warnings $sdc_file { read_sdc $sdc_file }
 without_warnings $spef_file { read_spef $spef_file }
+without_warnings $sdc_file { read_sdc $sdc_file }
 
 # every driver with a load has parasitics
 set annotation [without_warnings "parasitic annotation" { report_parasitic_annotation -report_unannotated }]
@@ -92,7 +93,22 @@ set lines [list "$design lane report at $corner ($library)" \
   "constraints  $sdc_file, propagated clocks" \
   "unannotated  $unannotated drivers, none with a load" ""]
 
-# the input delays must give the window at the ideal clock edge
+# the first cell past the clock port, which the constraints take as the reference of the input delays
+proc clock_pin_load {clock_port} {
+  set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "DIODE"} continue
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {![llength $loads]} { error "$clock_port drives no cell" }
+  return [sta::find_pin [lindex [lsort $loads] 0]]
+}
+
+# the input delays must give the window, the latest arrival against the clock at its pin and the
+# earliest against the ideal edge, as the constraints state them
+# port arrivals that count from a reference pin stay unset until the timing is updated
+sta::find_timing 1
 lappend lines "window (ns), input delays of the lane inputs against the specification's window" \
   [format "%-5s %6s %8s %8s %8s %8s  %s" lane inputs period "-max" "-min" before/after verdict]
 set window_errors 0
@@ -111,11 +127,15 @@ foreach lane $lanes {
       lappend early [pin_time $pin arrival_min_$edge]
     }
   }
-  set max_delay [tcl::mathfunc::min {*}$late]
-  set min_delay [tcl::mathfunc::max {*}$early]
+  set reference [clock_pin_load lane_clk$lane]
+  set max_delay [expr {[tcl::mathfunc::min {*}$late] - [pin_time $reference arrival_max_rise]}]
+  # the earliest arrival is stated against the ideal edge, less the clock's spread at the reference
+  set spread [expr {[pin_time $reference arrival_max_rise] - [pin_time $reference arrival_min_rise]}]
+  set min_delay [expr {[tcl::mathfunc::max {*}$early] + $spread}]
   set before [expr {$period - $max_delay}]
   set after $min_delay
-  set exact [expr {abs([tcl::mathfunc::max {*}$late] - $max_delay) < 1e-4 && abs([tcl::mathfunc::min {*}$early] - $min_delay) < 1e-4
+  set exact [expr {abs([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]) < 1e-4
+    && abs([tcl::mathfunc::min {*}$early] - [tcl::mathfunc::max {*}$early]) < 1e-4
     && abs($before - $valid_before) < 1e-3 && abs($after - $valid_after) < 1e-3}]
   if {!$exact} { incr window_errors }
   lappend lines [format "%-5s %6d %8.3f %8.3f %8.3f %4.3f/%.3f  %s" $lane [llength $inputs] $period $max_delay $min_delay \
@@ -127,7 +147,8 @@ set columns [format "%-5s %5s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s" \
   lane flops ins-min ins-max clk-e clk-l d-c-min d-c-max spread dat-l setup hold setup@p hold@p]
 lappend lines "" "lane capture (ns)" \
   "ins: late clock arrival at the capture flops from the ideal edge" \
-  "clk-e, clk-l, dat-l: early and late delay of the driving cell and pin wire to the first load" \
+  "clk-e, clk-l: early and late delay of the driving cell and pin wire to the capture clock's first cell" \
+  "dat-l: late delay of the driving cell and pin wire to the data pin's first load" \
   "d-c: late data minus early clock, each from its pin" \
   "setup, hold: slack as constrained; setup@p, hold@p: slack against the window at the pins" \
   $columns
@@ -143,20 +164,16 @@ foreach lane $lanes {
 
   # insertion at the capture flops
   set edge [ns [lindex [[get_clocks $clock] waveform] 0]]
+  set period [ns [[get_clocks $clock] period]]
   set insertion [lmap pin $clock_pins {
     set found [lmap item [get_property $pin clocks] {get_name $item}]
     if {$found ne [list $clock]} { error "[get_full_name $pin] is clocked by {$found}, not by $clock" }
     expr {[pin_time $pin arrival_max_rise] - $edge}
   }]
 
-  # clock pin delay over every load of the pin's net; early the latest, late the earliest, the pessimistic pair
-  set net [[[ord::get_db_block] findBTerm $clock] getNet]
-  set loads [lmap iterm [$net getITerms] {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  if {![llength $loads]} { error "$clock drives no pin" }
-  set clock_pin_early [tcl::mathfunc::max {*}[lmap pin $loads {expr {[pin_time $pin arrival_min_rise] - $edge}}]]
-  set clock_pin_late [tcl::mathfunc::min {*}[lmap pin $loads {expr {[pin_time $pin arrival_max_rise] - $edge}}]]
-
   set rows {}
+  set clock_early {}
+  set clock_late {}
   foreach data_pin $data_pins {
     set row {}
     foreach {check delay} {setup max hold min} {
@@ -169,18 +186,33 @@ foreach lane $lanes {
       set arrival [ns [$path arrival]]
       set first_load [lindex [$path pins] end-1]
       set target_clock [ns [$end target_clk_delay]]
+      set required [ns [$end data_required_time]]
       set slack [ns [$end slack]]
+      set clock_load [lindex [[$end target_clk_path] pins] end-1]
+      if {abs($slack) > 1e3} { error "lane $lane $check: [get_full_name $data_pin] is unconstrained" }
+
       # the pessimistic edge at the data pin's first load
-      set arrivals [lmap edge {rise fall} {pin_time $first_load arrival_${delay}_$edge}]
+      set arrivals [lmap transition {rise fall} {pin_time $first_load arrival_${delay}_$transition}]
       set data_pin_delay [expr {($delay eq "max" ? [tcl::mathfunc::min {*}$arrivals] : [tcl::mathfunc::max {*}$arrivals]) - $start}]
       set data [expr {$arrival - $start - $data_pin_delay}]
-      set clock_delay [expr {$target_clock - ($delay eq "max" ? $clock_pin_early : $clock_pin_late)}]
-      if {abs($slack) > 1e3} { error "lane $lane $check: [get_full_name $data_pin] is unconstrained" }
-      set pin_slack [expr {$delay eq "max" ? $slack + $data_pin_delay - $clock_pin_early : $slack - $data_pin_delay + $clock_pin_late}]
+
+      # the capture clock at the first cell past the clock pin, early for setup and late for hold
+      set clock_pin_delay [expr {[pin_time $clock_load arrival_[expr {$delay eq "max" ? "min" : "max"}]_rise] - $edge}]
+      set clock_delay [expr {$target_clock - $clock_pin_delay}]
+      lappend [expr {$delay eq "max" ? "clock_early" : "clock_late"}] $clock_pin_delay
+
+      # the window at the pins against the clock edge at its pin
+      if {$delay eq "max"} {
+        set pin_slack [expr {$required - $clock_pin_delay - ($edge + $period - $valid_before + $data)}]
+      } else {
+        set pin_slack [expr {($edge + $valid_after + $data) - ($required - $clock_pin_delay)}]
+      }
       dict set row $check [list $slack $pin_slack [expr {$data - $clock_delay}] $data_pin_delay]
     }
     lappend rows $row
   }
+  set clock_pin_early [tcl::mathfunc::min {*}$clock_early]
+  set clock_pin_late [tcl::mathfunc::max {*}$clock_late]
 
   set setup_margin [lmap row $rows {lindex [dict get $row setup] 2}]
   set setup [tcl::mathfunc::min {*}[lmap row $rows {lindex [dict get $row setup] 0}]]
@@ -194,6 +226,20 @@ foreach lane $lanes {
     $lane [llength $data_pins] [tcl::mathfunc::min {*}$insertion] [tcl::mathfunc::max {*}$insertion] \
     $clock_pin_early $clock_pin_late $low $high [expr {$high - $low}] $data_pin $setup $hold $setup_pin $hold_pin]
   dict set figures $lane [list $setup $hold $setup_pin $hold_pin]
+}
+
+# constrained slack against slack at the pins, which differ by the derates on the port drivers
+set agreement_limit 0.030
+lappend lines "" "agreement (ns), slack as constrained minus slack at the pins, within $agreement_limit" \
+  [format "%-5s %8s %8s  %s" lane setup hold verdict]
+set disagreements 0
+foreach lane $lanes {
+  lassign [dict get $figures $lane] setup hold setup_pin hold_pin
+  set setup_difference [format %.3f [expr {$setup - $setup_pin}]]
+  set hold_difference [format %.3f [expr {$hold - $hold_pin}]]
+  set within [expr {abs($setup_difference) <= $agreement_limit && abs($hold_difference) <= $agreement_limit}]
+  if {!$within} { incr disagreements }
+  lappend lines [format "%-5s %8s %8s  %s" $lane $setup_difference $hold_difference [expr {$within ? "within" : "OVER"}]]
 }
 
 # judged on the printed figure, so that the verdict can be checked from the report
@@ -210,7 +256,7 @@ foreach lane $lanes {
 lappend lines "" "targets" [format "%-40s %8s  %s %7s  %s" target figure " " limit verdict] {*}$target_lines
 set verdict [expr {$missed ? "MISS, $missed targets missed" : "PASS"}]
 if {$window_errors} { set verdict "WRONG WINDOW, $window_errors lanes" }
-lappend lines "" "verdict: $verdict"
+lappend lines "" "verdict: $verdict" "agreement: [expr {4 - $disagreements}] of 4 lanes within $agreement_limit"
 
 file mkdir [file dirname $report_file]
 set out [open $report_file w]

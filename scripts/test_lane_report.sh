@@ -40,18 +40,25 @@ expect good 0 "^lane report: PASS" $status
 good_report=$out/good/lane_report_slow.rpt
 
 # lane 2's data valid only 0.94 ns before the edge
-sed '/^foreach lane \$lanes {$/,/^}$/s/-max 47.94 \$inputs/-max [expr {$lane == 2 ? 50.5 : 47.94}] $inputs/' \
+sed 's/pin_timed_input_delay lane_clk\$lane 1.0 47.94 \$inputs/pin_timed_input_delay lane_clk$lane 1.0 [expr {$lane == 2 ? 50.5 : 47.94}] $inputs/' \
   constraints/jojoba_hdlc_func.sdc > "$out/window_late.sdc"
 status=0
 run window_late --sdc "$out/window_late.sdc" || status=$?
 expect window_late 1 "lane 2 setup slack +-[0-9.]+ +> +0.000 +MISS" $status
 
 # lane 1's hold window cut to 0.5 ns: the delays no longer state the specification's window
-sed '/^foreach lane \$lanes {$/,/^}$/s/-min 1.0 \$inputs/-min [expr {$lane == 1 ? 0.5 : 1.0}] $inputs/' \
+sed 's/pin_timed_input_delay lane_clk\$lane 1.0 47.94 \$inputs/pin_timed_input_delay lane_clk$lane [expr {$lane == 1 ? 0.5 : 1.0}] 47.94 $inputs/' \
   constraints/jojoba_hdlc_func.sdc > "$out/window_short.sdc"
 status=0
 run window_short --sdc "$out/window_short.sdc" || status=$?
 expect window_short 1 "verdict: WRONG WINDOW, 1 lanes" $status
+
+# every delay from the ideal edge, as release 1.0 stated them
+sed 's/pin_timed_input_delay lane_clk\$lane 1.0 47.94 \$inputs/set_input_delay -clock lane_clk$lane -max 47.94 $inputs; set_input_delay -clock lane_clk$lane -min 1.0 $inputs/' \
+  constraints/jojoba_hdlc_func.sdc > "$out/ideal_edge.sdc"
+status=0
+run ideal_edge --sdc "$out/ideal_edge.sdc" || status=$?
+expect ideal_edge 1 "verdict: WRONG WINDOW, 4 lanes" $status
 
 # no parasitics
 status=0
@@ -64,6 +71,14 @@ sed '0,/^lane 0 setup slack  /s/^\(lane 0 setup slack  *\)[0-9.]*/\1-0.100/' "$g
 status=0
 scripts/lane_report.sh --check "$out/edited/lane_report_slow.rpt" > "$out/edited.log" 2>&1 || status=$?
 expect edited 2 "wrong verdict: lane 0 setup slack" $status
+
+# a report whose agreement verdict was edited
+mkdir -p "$out/agreement"
+awk '/^agreement \(ns\)/ { section = 1 } section && /^0 / { sub(/(within|OVER)$/, $NF == "OVER" ? "within" : "OVER") } /^$/ { section = 0 } { print }' \
+  "$good_report" > "$out/agreement/lane_report_slow.rpt"
+status=0
+scripts/lane_report.sh --check "$out/agreement/lane_report_slow.rpt" > "$out/agreement.log" 2>&1 || status=$?
+expect agreement 2 "wrong agreement verdict: 0 " $status
 
 # a report that lost its window section
 mkdir -p "$out/truncated"
