@@ -329,11 +329,17 @@ was cut short in the review's report and is not recorded here.
      - minor
      - Trim again after global route at both corners and report the
        residual per region.
-     - Partly taken in: delay cells are chosen at ss on placement
-       estimates, and the eco stage's skew pass trims regions again on the
-       routed arrivals at ss (r20: spread 0.687 to 0.566 ns). The residual
-       per region is not reported at ff; the skew at ff is 0.202 ns in r21.
-       Open in part.
+     - Taken in: delay cells are chosen at ss on placement estimates, and
+       the eco stage's skew pass trims regions again on the routed arrivals
+       at ss (r20: spread 0.687 to 0.566 ns). The timing report lists the
+       residual of every region at ss and ff, as the time by which its
+       latest sink trails the latest region's, judged against the 0.6 ns
+       skew. On r22's final database the largest residual is 0.429 ns at
+       ss, 0.257 ns at tt and 0.190 ns at ff, in the same region at each
+       corner. At ff every residual is under 0.2 ns, so no trim is needed
+       there. At ss 27 of the 291 regions trail by more than the 0.3 ns
+       that the specification's Clock tree section expects the balance to
+       leave on placement estimates. Closed.
    * - C13
      - The flow steps for a hand-built tree are not given (rebuffering of the
        trunk, non-default rules in repair, clock wire estimates, legalization

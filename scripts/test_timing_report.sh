@@ -40,7 +40,8 @@ fi
 
 expect missing_spef 2 "cannot read .*missing\.spef" --corner slow --spef "$out/missing.spef" "$final"
 
-expect no_clock_tree 2 "no clock tree on" --corner slow --estimate-parasitics "$placed"
+# the constraints or the report refuse a database without a tree
+expect no_clock_tree 2 "no clock tree on|no clock arrival at" --corner slow --estimate-parasitics "$placed"
 
 # parasitics for only the first 1000 nets
 awk '/^\*D_NET/ { nets++ } nets <= 1000' "$spef" > "$out/partial.spef"
@@ -58,8 +59,14 @@ fi
 sed '/lane_clk/d' constraints/jojoba_hdlc_func.sdc > "$out/no_lane_clocks.sdc"
 expect lane_clocks_removed 2 "defines no clock lane_clk0" --corner slow --sdc "$out/no_lane_clocks.sdc" "$final"
 
-echo "dict set targets hclk_insertion 0.1" > "$out/tight.tcl"
+printf "dict set targets hclk_insertion 0.1\ndict set targets core_clk_residual 0.1\n" > "$out/tight.tcl"
 expect target_missed 1 "^hclk insertion .* MISS$" --corner slow --targets "$out/tight.tcl" "$final"
+if grep -Eq "^core_clk residual between regions .* MISS$" "$out/target_missed.log"; then
+  echo "pass  residual_missed: $(grep -m1 '^core_clk residual between regions' "$out/target_missed.log")"
+else
+  echo "FAIL  residual_missed: no missed residual line in $out/target_missed.log"
+  failures=$((failures + 1))
+fi
 
 # reports read back with a line spoiled
 good=$out/good/timing_report_slow.rpt
@@ -71,6 +78,14 @@ sed '/^egress outputs/d' "$good" > "$out/no_section.rpt"
 expect no_section 2 "has no egress outputs section" --check "$out/no_section.rpt"
 sed '/^clock gates/d' "$good" > "$out/no_gate_section.rpt"
 expect no_gate_section 2 "has no clock gates section" --check "$out/no_gate_section.rpt"
+sed '/^core_clk regions/d' "$good" > "$out/no_region_section.rpt"
+expect no_region_section 2 "has no core_clk regions section" --check "$out/no_region_section.rpt"
+
+# the region with the largest residual, its residual spoiled or the whole line gone
+awk '/^core_clk regions/ { header = NR + 1 } header && NR == header + 1 { $NF = "0.000" } 1' "$good" > "$out/wrong_residual.rpt"
+expect wrong_residual 2 "wrong residual, [0-9.]+ expected: clock_" --check "$out/wrong_residual.rpt"
+awk '/^core_clk regions/ { header = NR + 1 } !(header && NR == header + 1)' "$good" > "$out/missing_region.rpt"
+expect missing_region 2 "the regions hold [0-9]+ sinks, the insertion table [0-9]+" --check "$out/missing_region.rpt"
 
 if [ $failures -ne 0 ]; then
   echo "timing_report self-test: FAIL, $failures cases"

@@ -6,18 +6,35 @@ usage="usage: scripts/timing_report.sh [--spef FILE | --estimate-parasitics] [--
 exit status 0 when every target is met, 1 when a target is missed, 2 when no report is made"
 fail() { echo "timing_report: $*" >&2; exit 2; }
 
-# every target line is read back and its verdict worked out again from figure and limit
+# every target line is read back and its verdict worked out again from figure and limit,
+# and each region's residual again from the latest region
 check_report() {
   local report=$1
-  for section in "clock insertion" "lane capture" "egress outputs" "clock gates" "all paths" "utilization" "targets" "verdict:"; do
+  for section in "clock insertion" "core_clk regions" "lane capture" "egress outputs" "clock gates" "all paths" "utilization" "targets" "verdict:"; do
     grep -q "^$section" "$report" || { echo "$report has no $section section"; return 1; }
   done
   awk '
+    BEGIN { number = "^-?[0-9]+\\.[0-9][0-9][0-9]$" }
+    /^core_clk +registers and srams / { pins = $(NF - 4); earliest = $(NF - 3); latest = $(NF - 2) }
+
+    /^core_clk regions/ { regions = 1; getline; next }
+    regions && /^$/ { regions = 0; next }
+    regions {
+      if (NF != 6 || $3 !~ /^[0-9]+$/ || $4 !~ number || $5 !~ number || $6 !~ number) {
+        print "cannot parse region line: " $0; bad = 1; next
+      }
+      count_regions++
+      line[count_regions] = $0; late[count_regions] = $5; residual[count_regions] = $6
+      sinks += $3
+      if (count_regions == 1 || $4 + 0 < first + 0) first = $4
+      if (count_regions == 1 || $5 + 0 > last + 0) last = $5
+      next
+    }
+
     /^targets$/ { block = 1; getline; next }
     block && /^$/ { block = 0; next }
     block {
       figure = $(NF - 3); relation = $(NF - 2); limit = $(NF - 1); verdict = $NF
-      number = "^-?[0-9]+\\.[0-9][0-9][0-9]$"
       if (NF < 5 || figure !~ number || limit !~ number || (relation != "<=" && relation != ">=") || (verdict != "PASS" && verdict != "MISS")) {
         print "cannot parse target line: " $0; bad = 1; next
       }
@@ -25,10 +42,21 @@ check_report() {
       if ((pass && verdict != "PASS") || (!pass && verdict != "MISS")) { print "wrong verdict: " $0; bad = 1 }
       count++
       if (!pass) missed++
+      if ($0 ~ /^core_clk residual between regions /) { stated_residual = figure; residual_line = 1 }
     }
     /^verdict: / { stated = $0 }
     END {
       if (bad) exit 1
+      if (!count_regions) { print "no region lines"; exit 1 }
+      largest = ""
+      for (i = 1; i <= count_regions; i++) {
+        expected = sprintf("%.3f", last - late[i])
+        if (residual[i] != expected) { print "wrong residual, " expected " expected: " line[i]; exit 1 }
+        if (largest == "" || residual[i] + 0 > largest + 0) largest = residual[i]
+      }
+      if (sinks != pins) { print "the regions hold " sinks " sinks, the insertion table " pins " registers and srams"; exit 1 }
+      if (first != earliest || last != latest) { print "the regions span " first " to " last " ns, the insertion table " earliest " to " latest; exit 1 }
+      if (!residual_line || stated_residual != largest) { print "largest residual " largest " has no matching target line"; exit 1 }
       if (!count) { print "no target lines"; exit 1 }
       expected = missed ? "verdict: MISS, " missed " targets missed" : "verdict: PASS"
       if (stated != expected) { print "verdict line \"" stated "\" does not match its " count " targets"; exit 1 }

@@ -11,6 +11,7 @@ set report_file $::env(REPORT_FILE)
 set targets {
   core_clk_insertion 3.0
   core_clk_skew 0.6
+  core_clk_residual 0.6
   hclk_insertion 3.5
   lane_insertion 3.0
   lane_skew 0.5
@@ -90,6 +91,37 @@ proc insertion {clock pins} {
   }
 }
 
+# core_clk sinks below a region driver, through buffers, inverters, delay cells and clock gates,
+# with the region's kind: gate, egress or register (leaves and sram buffers)
+proc region_sinks {driver sinks egress} {
+  set found {}
+  set kind register
+  set output [$driver findITerm [expr {[$driver findITerm X] ne "NULL" ? "X" : "Y"}]]
+  set queue [list [$output getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf_\d+|clkinv_\d+|clkdlybuf\w+)$} $master]} {
+        set next [[$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]] getNet]
+        if {$next ne "NULL"} { lappend queue $next }
+      } elseif {[string match *sdlclkp* $master]} {
+        if {$net eq [$output getNet]} { set kind gate }
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } else {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[dict exists $sinks $pin]} { lappend found $pin }
+      }
+    }
+  }
+  foreach pin $found {
+    if {[dict exists $egress $pin]} { set kind egress }
+  }
+  list $kind $found
+}
+
 # min max mean spread count
 proc spread {values} {
   set low [tcl::mathfunc::min {*}$values]
@@ -125,17 +157,11 @@ read_kit
 read_db $db_file
 set block [ord::get_db_block]
 
-# the constraints as written, scan_en held at 0
+# the constraints as written, scan_en held at 0, after the parasitics, since the constraints
+# time the clock ports to set the earliest input arrivals
 set ::clock_tree_built 1
-without_warnings $sdc_file { read_sdc $sdc_file }
-foreach name $clock_names {
-  set clock [get_clocks -quiet $name]
-  if {$clock eq ""} { error "$sdc_file defines no clock $name" }
-  if {![$clock is_propagated]} { error "clock $name is not propagated" }
-}
-if {[sta::pin_case_logic_value [sta::find_pin scan_en]] ne "0"} { error "scan_en is not held at 0 by case analysis" }
-
 if {$spef_file eq ""} {
+  without_warnings $sdc_file { read_sdc $sdc_file }
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3
   estimate_parasitics -placement
@@ -144,6 +170,13 @@ if {$spef_file eq ""} {
   without_warnings $spef_file { read_spef $spef_file }
   set parasitics $spef_file
 }
+without_warnings $sdc_file { read_sdc $sdc_file }
+foreach name $clock_names {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} { error "$sdc_file defines no clock $name" }
+  if {![$clock is_propagated]} { error "clock $name is not propagated" }
+}
+if {[sta::pin_case_logic_value [sta::find_pin scan_en]] ne "0"} { error "scan_en is not held at 0 by case analysis" }
 
 # every driver with a load has parasitics
 set annotation [without_warnings "parasitic annotation" { report_parasitic_annotation -report_unannotated }]
@@ -191,8 +224,10 @@ foreach name $clock_names {
   lappend insertion_rows $name registers $values
   if {$name eq "core_clk"} {
     set sram_values [insertion $name $sram_pins]
+    set core_pins [concat $registers $sram_pins]
+    set core_values [concat $values $sram_values]
     lappend insertion_rows $name srams $sram_values
-    lappend insertion_rows $name "registers and srams" [concat $values $sram_values]
+    lappend insertion_rows $name "registers and srams" $core_values
     lappend insertion_rows $name "egress registers" [insertion $name $egress_pins]
   }
 }
@@ -200,6 +235,42 @@ foreach {name group values} $insertion_rows {
   lassign [spread $values] low high mean skew count
   dict set figures $name $group [list $low $high $mean $skew]
   lappend lines [format "%-10s %-20s %6d %8.3f %8.3f %8.3f %8.3f" $name $group $count $low $high $mean $skew]
+}
+
+# core_clk regions: the residual is how far a region's latest sink lies before the latest
+# region's, which the balance leaves where no delay cell fits the deficit. the specification
+# sets it no limit of its own, so it is held to the skew's
+set arrival_of {}
+set egress_of {}
+foreach pin $core_pins value $core_values { dict set arrival_of $pin $value }
+foreach pin $egress_pins { dict set egress_of $pin 1 }
+set regions {}
+set owner {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(region|split)\d+$} [$inst getName]]} continue
+  lassign [region_sinks $inst $arrival_of $egress_of] kind pins
+  if {![llength $pins]} continue
+  foreach pin $pins {
+    if {[dict exists $owner $pin]} { error "[get_full_name $pin] is below both [dict get $owner $pin] and [$inst getName]" }
+    dict set owner $pin [$inst getName]
+  }
+  lassign [spread [lmap pin $pins {dict get $arrival_of $pin}]] low high
+  lappend regions [list [$inst getName] $kind [llength $pins] [format %.3f $low] [format %.3f $high]]
+}
+if {![llength $regions]} { error "no core_clk region driver found" }
+if {[dict size $owner] != [llength $core_pins]} {
+  error "[expr {[llength $core_pins] - [dict size $owner]}] core_clk registers and srams are below no region driver"
+}
+
+# residuals from the printed figures, so that the check can work them out again
+set latest_region [tcl::mathfunc::max {*}[lmap region $regions {lindex $region 4}]]
+set regions [lmap region $regions {linsert $region end [format %.3f [expr {$latest_region - [lindex $region 4]}]]}]
+set regions [lsort -decreasing -real -index 5 [lsort -dictionary -index 0 $regions]]
+dict set figures core_clk residual [lindex $regions 0 5]
+lappend lines "" "core_clk regions (ns), late arrival at each region's registers and srams, residual behind the latest region" \
+  [format "%-18s %-9s %6s %9s %8s %9s" region kind sinks earliest latest residual]
+foreach region $regions {
+  lappend lines [format "%-18s %-9s %6d %9s %8s %9s" {*}$region]
 }
 
 # lanes
@@ -298,6 +369,7 @@ foreach {label parts} {"cells and macros" {cells macros} "cells and macros, taps
 # targets
 target "core_clk insertion, registers and srams" [lindex [dict get $figures core_clk "registers and srams"] 1] <= [dict get $targets core_clk_insertion]
 target "core_clk skew, registers and srams" [lindex [dict get $figures core_clk "registers and srams"] 3] <= [dict get $targets core_clk_skew]
+target "core_clk residual between regions" [dict get $figures core_clk residual] <= [dict get $targets core_clk_residual]
 target "hclk insertion" [lindex [dict get $figures hclk registers] 1] <= [dict get $targets hclk_insertion]
 foreach lane $lanes {
   target "lane $lane capture insertion" [dict get $figures lane$lane insertion] <= [dict get $targets lane_insertion]
