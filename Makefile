@@ -90,6 +90,8 @@ signoff: final
 	echo $$status > $(FLOW_DIR)/signoff.status
 	$(MAKE) views
 	@status=$$(cat $(FLOW_DIR)/signoff.status); \
+	scripts/check_lef.sh $(FLOW_DIR)/views/$(DESIGN).lef || status=1; \
+	scripts/check_view_sdc.sh || status=1; \
 	scripts/lane_report.sh $(FINAL_DB) || status=1; \
 	scripts/check_liberty.sh $(FINAL_DB) || status=1; \
 	echo $$status > $(FLOW_DIR)/signoff.status; exit $$status
@@ -168,10 +170,25 @@ test-lane-report: final
 	scripts/test_lane_report.sh $(FINAL_DB)
 
 views: final
-	$(call run_stage,views,flow/views.tcl flow/backend.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(KIT_FILES) $(RCX_RULES) $(FINAL_DB) $(FLOW_DIR)/final/$(DESIGN).v $(FLOW_DIR)/final/$(DESIGN).gds,openroad -no_init -exit flow/views.tcl)
+	$(call run_stage,views,flow/views.tcl flow/backend.tcl scripts/check_lef.sh scripts/check_lef.py $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(KIT_FILES) $(RCX_RULES) $(FINAL_DB) $(FLOW_DIR)/final/$(DESIGN).v $(FLOW_DIR)/final/$(DESIGN).gds,openroad -no_init -exit flow/views.tcl)
 
 test-views: views
 	scripts/test_views.sh
+
+.PHONY: check-lef test-check-lef check-view-sdc test-check-view-sdc
+
+check-lef: views
+	scripts/check_lef.sh $(FLOW_DIR)/views/$(DESIGN).lef
+
+test-check-lef: views
+	scripts/test_check_lef.sh $(FLOW_DIR)/views/$(DESIGN).lef
+
+# each view SDC against the committed one, timed on the views at ss and ff
+check-view-sdc: views
+	scripts/check_view_sdc.sh
+
+test-check-view-sdc: views
+	scripts/test_check_view_sdc.sh
 
 # the integration notes' tables of pins, supply straps and clock insertion, from the final database
 integration-tables: final

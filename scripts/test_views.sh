@@ -52,6 +52,9 @@ fi
 slow=${design}_ss_100C_1v60
 typical=${design}_tt_025C_1v80
 fast=${design}_ff_n40C_1v95
+ss=${slow#${design}_}
+tt=${typical#${design}_}
+ff=${fast#${design}_}
 
 make_case lef_pin_missing $design.lef sed '/^  PIN eg_valid$/,/^  END eg_valid$/d' &&
   expect_error lef_pin_missing "no pin for port eg_valid"
@@ -73,10 +76,23 @@ make_case netlist_unpowered $design.pwr.v cat "$views/$design.v" &&
   expect_error netlist_unpowered "$design.pwr.v: 0 power pin connections"
 make_case netlist_powered $design.v cat "$views/$design.pwr.v" &&
   expect_error netlist_powered "$design.v has [0-9]+ power pin connections"
-make_case sdc_shift_edited ${design}_shift.sdc sed 's/-period 40.0/-period 20.0/' &&
-  expect_error sdc_shift_edited "${design}_shift.sdc differs from constraints"
-make_case sdc_empty ${design}_func.sdc true &&
-  expect_error sdc_empty "view ${design}_func.sdc is missing or empty"
+make_case lef_first_row $design.lef awk '
+    /^  SIZE / { width = $2; height = $4 }
+    /^  OBS$/ { obs = 1 }
+    obs && /^    LAYER / { layer = $2 }
+    obs && /^     RECT / { if (!done[layer]++) print "     RECT  0 9.675 " width " " height " ;"; next }
+    { print }' &&
+  expect_error lef_first_row "li1 open from \(0.000, 0.000\) to \([0-9.]+, 9.675\)"
+make_case sdc_shift_edited ${design}_shift_$ss.sdc sed 's/-period 40.0/-period 20.0/' &&
+  expect_error sdc_shift_edited "${design}_shift_$ss.sdc differs from constraints/${design}_shift.sdc"
+make_case sdc_figure_edited ${design}_func_$ff.sdc sed '/get_ports hresetn\]$/s/-max [0-9.]*/-max 9.500/' &&
+  expect_error sdc_figure_edited "${design}_func_$ff.sdc differs from constraints/${design}_func.sdc"
+make_case sdc_helper ${design}_func_$tt.sdc sed '$a source /opt/signoff/sdc.tcl' &&
+  expect_error sdc_helper "${design}_func_$tt.sdc needs the sign-off tool's sdc.tcl"
+make_case sdc_fast_from_slow ${design}_shift_$ff.sdc sed "s/ns early at $ss,/ns early at $ff,/; s/pin-timed clock at $ss,/pin-timed clock at $ff,/" "$views/${design}_shift_$ss.sdc" &&
+  expect_error sdc_fast_from_slow "shift: the hclk arrival does not fall from slow to typ to fast"
+make_case sdc_empty ${design}_func_$ss.sdc true &&
+  expect_error sdc_empty "view ${design}_func_$ss.sdc is missing or empty"
 make_case gds_empty $design.gds true &&
   expect_error gds_empty "view $design.gds is missing or empty"
 
