@@ -144,6 +144,12 @@ gate-sim: final
 test-gate-sim: final
 	scripts/gate_sim_test.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/gate_sim_cases
 
+.PHONY: test-trim-placement
+
+# the trim stage's buffer placement, and its stop on a buffer that legalization moves far
+test-trim-placement: eco
+	scripts/test_trim_placement.sh $(FLOW_DIR)
+
 # reports and hand-off views on the final database; a missed timing-report target is listed as
 # pending, and a report that cannot be made fails
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb

@@ -9,6 +9,8 @@ set trim_clock_slew 0.14
 set trim_buffer sky130_fd_sc_hd__buf_8
 # loads this far from the driver, in um, go to the new buffer
 set trim_far 30.0
+# three rows; a new buffer that legalization moves further stops the stage
+set trim_move_limit 8.16
 
 read_kit
 read_db $build_dir/eco/$design.odb
@@ -81,7 +83,83 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 remove_fillers
 
-# a slow data net gets a buffer halfway between its driver and its far loads, which take it
+# sites taken by cells, macros with their halos, and blockages, by row from the lowest
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+}
+set row_base [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken {}
+proc take {x0 y0 x1 y1} {
+  global taken row_base row_height
+  for {set index [expr {($y0 - $row_base) / $row_height}]} {$row_base + $index * $row_height < $y1} {incr index} {
+    dict lappend taken $index [list $x0 $x1]
+  }
+}
+set site_width [lindex $rows 0 4]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    take [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+  } elseif {[[$inst getMaster] isBlock]} {
+    # the macros carry no halo in the database, where the floorplan's halo only cut the rows
+    set margin [expr {round($macro_halo * $dbu)}]
+    take [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  } elseif {[[$inst getMaster] getName] eq $tie_cell} {
+    # with the padding of one site
+    take [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]
+  } else {
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# the free site nearest to a point, searched row by row outwards, as x y orient
+proc free_site {x y width} {
+  global rows taken row_base row_height
+  set best {}
+  set best_distance inf
+  foreach row [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $y)}] {*}$row}]] {
+    lassign $row dy row_y x0 x1 orient step
+    if {$dy >= $best_distance} break
+    set index [expr {($row_y - $row_base) / $row_height}]
+    set spans [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]
+    set start $x0
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list $x1 $x1]]] {
+      # sites in the gap before this span
+      lassign $span left right
+      set left [expr {min($left, $x1)}]
+      set low [expr {$x0 - (($x0 - $start) / $step) * $step}]
+      set high [expr {$x0 + (($left - $width - $x0) / $step) * $step}]
+      if {$low <= $high} {
+        set site_x [expr {$x0 + round(double($x - $x0) / $step) * $step}]
+        set site_x [expr {min(max($site_x, $low), $high)}]
+        set distance [expr {abs($site_x - $x) + $dy}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $site_x $row_y $orient]
+        }
+      }
+      set start [expr {max($start, $right)}]
+      if {$start >= $x1} break
+    }
+  }
+  return $best
+}
+
+# a slow data net gets a buffer halfway between its driver and its far loads, which take it,
+# on the free site nearest to that point
+set buffer_width [[[ord::get_db] findMaster $trim_buffer] getWidth]
+set planned {}
 set buffers 0
 set touched {}
 dict for {name net} $data_nets {
@@ -102,8 +180,17 @@ dict for {name net} $data_nets {
   if {![llength $far]} { puts "trim: $name has no load beyond $trim_far um, left"; continue }
   set location [list [expr {($x0 + $x / [llength $far]) / 2}] [expr {($y0 + $y / [llength $far]) / 2}]]
   while {[$block findInst trim_buffer$buffers] ne "NULL"} { incr buffers }
-  set cell [insert_cell $trim_buffer trim_buffer$buffers $net $far $location]
-  puts "trim: $name, [llength $far] of [expr {[llength [$net getITerms]] - 1}] loads to trim_buffer$buffers at [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}] um"
+  set site [free_site {*}$location $buffer_width]
+  if {![llength $site]} { error "trim: no free site for trim_buffer$buffers" }
+  lassign $site site_x site_y orient
+  set cell [insert_cell $trim_buffer trim_buffer$buffers $net $far [list $site_x $site_y]]
+  $cell setOrient $orient
+  $cell setLocation $site_x $site_y
+  set box [$cell getBBox]
+  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  dict set planned trim_buffer$buffers [$cell getLocation]
+  puts "trim: $name, [llength $far] of [expr {[llength [$net getITerms]] - 1}] loads to trim_buffer$buffers at [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}] um,\
+    free site [format "%.2f %.2f" [expr {double($site_x) / $dbu}] [expr {double($site_y) / $dbu}]] um"
   dict set touched $name $net
   dict set touched [[$cell findITerm X] getNet] [[$cell findITerm X] getNet]
   incr buffers
@@ -118,6 +205,30 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
+
+# largest legalization move of the new buffers
+set largest {}
+set largest_move -1
+dict for {name point} $planned {
+  lassign $point x y
+  lassign [[$block findInst $name] getLocation] final_x final_y
+  set move [expr {abs($final_x - $x) + abs($final_y - $y)}]
+  if {$move > $largest_move} {
+    set largest_move $move
+    set largest [list $name $x $y $final_x $final_y]
+  }
+}
+if {[llength $largest]} {
+  lassign $largest name x y final_x final_y
+  set move [expr {double($largest_move) / $dbu}]
+  puts [format "trim: largest legalization move %s, planned %.2f %.2f um, placed %.2f %.2f um, %.2f um" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($final_x) / $dbu}] [expr {double($final_y) / $dbu}] $move]
+  if {$move > $trim_move_limit} {
+    error [format "trim: legalization moved %s %.2f um, over the limit of %.2f um" $name $move $trim_move_limit]
+  }
+}
+
+# nets of the new and moved cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
