@@ -62,6 +62,111 @@ cell (0.017 ns at ss), and the pin wire to the reference cell (up to
 The finding's agreement within 0.03 ns is not met, and the constrained
 checks are the harsher at every corner.
 
+H2: abstract LEF over the whole outline
+---------------------------------------
+
+Finding: the abstract left a 9.675 um strip along the south edge open, and
+the integration notes asked the chip floorplan for a keep-out.
+
+Cause: ``write_abstract_lef -bloat_occupied_layers`` blocks the bounding
+box of the block's own shapes. The rows begin 10.88 um above the south
+edge, and the lowest shape, a signal wire below the first row, ends at
+9.675 um.
+
+Fix: the views stage replaces the abstract's obstructions by the whole die
+on every layer (nwell, pwell, li1, met1 to met5), with each pin shape cut
+out exactly on its own layer. ``scripts/check_lef.sh`` reads the abstract
+back and fails where a part of the outline on li1 to met5 is neither
+blocked nor a pin shape.
+
+Checked on views written from r22's final database:
+
+.. code-block:: text
+
+   r22's LEF (release 1.0 form), exit 1
+   check_lef: li1 open from (0.000, 0.000) to (3125.240, 9.675) um, 30236.697 um2 there, 30236.697 um2 in 1 area on the layer
+   check_lef: FAIL, jojoba_hdlc leaves its outline open on li1 met1 met2 met3 met4 met5
+   new LEF, exit 0
+   check_lef: PASS, jojoba_hdlc blocks its 3125.24 by 2091.68 um outline on li1 met1 met2 met3 met4 met5, with 677 pin shapes
+
+The self-test (``make test-check-lef``) passes 8 cases, among them a
+rectangle and a whole layer removed. Exact cut-outs were chosen because a
+cut-out with a spacing of clearance around each pin left part of the
+outline open, which is what the check forbids.
+
+H3: view SDCs with no file of the sign-off tool
+-----------------------------------------------
+
+Finding: the hand-off SDCs sourced the sign-off tool's ``sdc.tcl`` for the
+``hresetn`` budget.
+
+Fix: ``make views`` writes one SDC per mode and corner. Each is the
+committed SDC without that file, with the ``hresetn`` delays raised by the
+arrival at the register that ``at_mean_arrival`` chose in that corner's
+session, and with the pin-timed inputs' reference pin arrivals of H1 as
+figures (``pin_references``), since the committed SDC times them while it is
+read. ``scripts/check_view_sdc.sh`` reads each view SDC with the views'
+netlist and SPEF and the kit's Liberty, in a session that refuses any file
+under the sign-off tool, and compares its worst slacks with the same
+session reading the committed SDC.
+
+Checked on views written from r22's final database with the constraints of
+release 1.1: every figure agrees within 0.3 ps (the figures' rounding), in
+ns:
+
+.. code-block:: text
+
+   mode   corner  ports        check    view    committed
+   func   ss      hresetn      setup    8.0967  8.0965
+   func   ss      hresetn      hold     0.5252  0.5253
+   func   ss      ahb_inputs   setup    5.9803  5.9803
+   func   ss      lane_inputs  hold     0.9183  0.9183
+   func   ss      eg_ready     setup    0.0848  0.0848
+   func   ff      hresetn      hold     0.1954  0.1952
+   func   ff      ahb_inputs   hold     0.0747  0.0748
+   func   ff      eg_ready     hold     0.1529  0.1530
+   shift  ss      hresetn      setup   28.0967 28.0965
+
+The full table (40 rows, both modes at ss and ff) is printed by
+``make check-view-sdc``. Its self-test passes 6 cases. Besides the good
+views, they are the ss figures in the ff SDC (``hresetn`` setup 0.573 ns
+below the committed SDC's), the lane clocks' reference arrivals left out
+(lane hold 0.502 ns kinder), a view that sources the sign-off file,
+``hresetn`` without a delay, and a missing view.
+Before the change, r22's views had no per-corner SDC, and its SDCs under the
+new names failed as needing ``sdc.tcl``.
+
+H4: trim buffers outside the macros
+-----------------------------------
+
+Finding: the trim stage placed each buffer at the midpoint of its net, and
+legalization moved one of r21's six buffers 228.6 um from inside an SRAM.
+
+Fix: the stage records the sites taken by cells, macros with their halo,
+tie cells with their padding and blockages, puts each buffer on the free
+site nearest its planned point, prints the largest legalization move and
+stops when it is over three rows (8.16 um).
+
+Checked by the trim stage on r22's eco database: the same six nets are
+buffered, all six planned points lay inside SRAMs, and the largest move is
+0.00 um. Slack equals r22's trim stage (setup +0.060 ns at ss, hold
++0.059 ns at ff, 0 router markers). One buffer's new site made a met2 wire
+too long for its antenna ratio (437 against 400), which the stage's antenna
+round mended with one diode. ``make test-trim-placement`` forces the
+buffers into ``u_slot_map2`` with the search turned off, and the stage
+stops with ``trim: legalization moved trim_buffer5 229.22 um, over the
+limit of 8.16 um``.
+
+H5: releases named in words, and worst figures over both modes
+--------------------------------------------------------------
+
+The README has a release table naming release 1.0's commit (``15508f0``)
+and the run that signed it off (r21), and release 1.1's state. The runs
+table marks r21 as release 1.0 and r23 as release 1.1's build. The target
+table's setup and hold rows give the worst figure over both modes, with the
+mode named: hold at ss is func's +0.356 ns (shift +0.473 ns), from
+sign-off of r22's database, which repeats r21's.
+
 H6: core_clk residual per region, and sign-off's clock skew figure
 ------------------------------------------------------------------
 

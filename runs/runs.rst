@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of synthesis alone. Slack is at
+Each row is one run of the flow or of synthesis alone. A release run is
+marked with its release: release 1.0 is commit ``15508f0``, signed off by
+r21. Slack is at
 ss_100C_1v60 for setup (worst of ``core_clk``, ``hclk`` and the lane clocks,
 with the clock named) and at ff_n40C_1v95 for hold, with 5% derates and the
 specification's uncertainty. Before the clock tree, clocks are ideal. Cells
@@ -221,7 +223,7 @@ estimates.
      - 36,146
      - 50.0% utilization (cells and macros)
      - r20_run.rst
-   * - r21
+   * - r21, release 1.0
      - 1aeddbc
      - sign-off (r20's stages to eco, then trim, final, ``make signoff``); SIGNOFF PASS
      - +0.056 (core_clk output eg_chan[3]), +0.132 internal, sign-off
@@ -243,6 +245,17 @@ estimates.
      - 36,156 synthesized
      -
      - r22_run.rst
+   * - r23, release 1.1 build
+     - a65ad95, clean checkout; later halves at the release commit
+     - route done, eco running at the end of the first half; no sign-off yet
+     - -0.093 (18 endpoints), flow, route stage
+     - -0.497
+     - +0.019 (ff), flow, route stage
+     - 188 gcells after global route
+     - 0 router markers, 1 antenna violation left by the route stage
+     -
+     -
+     - r23_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -1,0 +1,88 @@
+r23: release 1.1 build, split at a stage boundary
+=================================================
+
+Run r23 is the build of release 1.1 in one build folder,
+``/var/cache/jojoba/build/r23/src/build``, made from clean checkouts of
+the committed files. A whole ``make signoff`` takes about 7.5 hours on this
+machine (r22: 26,726 s at eight threads), more than one working session, so
+the run is split at stage boundaries. The first half is ``make eco`` in a
+fresh clone of ``a65ad95``, the first commit with the new constraints. The
+later halves check out the release commit in the same clone and run
+``make signoff``, in which every stage whose inputs are unchanged is
+skipped by its checksum. No commit after ``a65ad95`` changes an input of
+the stages up to eco.
+
+The flow runs on twelve threads from this run on (``THREADS`` in the
+Makefile), since the machine has 15 cores and the route and eco stages set
+the length of a run. Placement repeats exactly only at a fixed thread
+count, so r23's figures are not r22's.
+
+What changed against r21 and r22
+--------------------------------
+
+- The pin-timed inputs' latest arrival counts from their clock's arrival at
+  the first cell past the clock port (runs/release_1_1_findings.rst, H1).
+  Every stage from the floorplan on reads the constraints, so all of them
+  ran again.
+- The trim stage places its buffers on free sites outside the macros and
+  their halos (H4).
+- The views stage writes an abstract that blocks the whole outline and one
+  SDC per mode and corner, and ``make signoff`` runs the LEF and view SDC
+  checks (H2, H3).
+
+First half
+----------
+
+.. code-block:: text
+
+   stage       r22 (s, 8 threads)   r23 (s, 12 threads)
+   synth          77                  113
+   floorplan      12                   19
+   pdn            24                   28
+   global      1,132                1,493
+   place         158                  202
+   cts           622                  782
+
+Global placement ran beside three other jobs of two threads each and was
+slower than r22's. After the tree the flow's slack matched r22's at ss
+(setup +0.068 ns, hold +0.353 ns) and differed only at tt and ff, where
+the lane and ``eg_ready`` setup now counts from the clock at the pin.
+Global routing left 188 gcells of overflow (r22: 190), and before repair
+on the global routes setup was -0.139 ns on 30 endpoints at ss, led by
+``ctx_lo_din[7]`` and the egress registers.
+
+The route stage took 8,700 s (r22: 9,311 s at eight threads). It ended
+with 0 router markers and one antenna violation left after three antenna
+rounds, 188 gcells of global-route overflow and the flow's own extraction
+at every corner:
+
+.. code-block:: text
+
+   corner  check   wns (ns)   tns (ns)  failing      r22 route stage
+   slow    setup    -0.093     -0.497       18       -0.067   34 failing
+   slow    hold      0.353      0.000        0        0.355
+   typ     hold      0.104      0.000        0        0.091
+   fast    hold      0.019      0.000        0        0.012
+
+The worst setup endpoints are packer 1's entry flags
+(``u_packer1.r1_meta[5]``, ``u_packer1.g_entry[3].taken[1]``), not the
+egress registers. The eco stage started at once on the routed database:
+
+.. code-block:: text
+
+   eco: routed database, failing 59 slews 161 loads 0 clocks 0 markers 0 antennas 1 skew 0.570
+   eco: after pass 1 (skew), failing 25 slews 8 loads 0 clocks 0 markers 0 antennas 0 skew 0.477
+
+against r22's 53 failing endpoints and 15 after its first pass.
+
+State at the end of this session
+--------------------------------
+
+The eco stage was still running when the session's records were written.
+A stop ends the run, and an eco stage cut off in a pass leaves no
+``inputs.md5``, so it runs again from the route stage's database in the
+next half. The trim stage's placement (``0212d04``) and the views and
+checks were committed after the first half began. They are inputs of the
+trim, final and views stages only, which the next half runs from a clean
+checkout of the release commit in the same clone. No sign-off figure of
+r23 exists yet.

@@ -17,10 +17,19 @@ The routed block of run r21 (met2 to met4 only):
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
 
-Release 1.0 is signed off. Run r21 gives SIGNOFF PASS: `make signoff` with
-the files of `1aeddbc` ran the whole `signoff` run (28 checks passed, the
-rest not applicable) and every project check passed, with signoff/pending
-empty, and `signoff run --release` on the same database passed 30 checks.
+## Releases
+
+| release | commit | signed off by | status |
+|---|---|---|---|
+| 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
+| 1.1 | not yet made | run r23, `make signoff` from clean checkouts in one build folder, split at stage boundaries (runs/r23_run.rst) | in progress: the route stage is done, no sign-off yet |
+
+Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
+with the files of `1aeddbc` (the commits after it change only records), and
+run r22 repeated it from a clean checkout of `03449e1` with the same figures
+and SIGNOFF PASS. Release 1.1 changes the constraints of the pin-timed
+inputs, the trim stage's buffer placement and the hand-off views, and closes
+the six hand-off findings of runs/release_1_1_findings.rst.
 
 ## Targets and results
 
@@ -35,9 +44,9 @@ Liberty with a 10% derate and is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | +0.132 ns between registers, +0.056 ns at the egress outputs | r21, sign-off |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.056 ns (func, at the egress outputs; +0.132 ns between registers; shift +1.708 ns) | r21 and r22, sign-off |
 | egress outputs at ss | 8.7 ns outside the block | met, +0.056 ns (output_setup) | r21, sign-off |
-| hold, func and shift, every corner | not negative | +0.473 ns (ss), +0.161 ns (tt), +0.056 ns (ff) | r21, sign-off |
+| hold, func and shift, every corner | not negative | worst over both modes: +0.356 ns at ss (func; shift +0.473 ns), +0.161 ns at tt and +0.056 ns at ff (both modes alike) | r21 and r22, sign-off |
 | lane window, setup and hold | positive at both corners | +1.452 / +0.966 ns (ss), +2.166 / +0.945 ns (ff), worst lane | r21, flow |
 | core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.481 ns (ss), 0.202 ns (ff) over registers and SRAM clock pins; egress registers about 2.56 ns at ss (r21); latest sink 2.893 ns at ss and 1.132 ns at ff (r22 final database, whose stages repeat r21's) | r21 and r22, flow |
 | lane capture insertion and skew | 3.0 / 0.5 ns | 1.257 to 1.337 ns, 0.001 ns (ss) | r21, flow |
@@ -55,6 +64,18 @@ Liberty with a 10% derate and is an estimate.
 | routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r21, sign-off |
 | static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r21, sign-off |
 | DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r21, sign-off |
+
+The specification's 0.6 ns core_clk skew is the timing report's figure, the
+spread of late arrivals over every core_clk register and SRAM clock pin:
+0.481 ns at ss and 0.202 ns at ff on r22's final database. Sign-off's
+`clock_skew_ns` (0.707 ns on the same database) spans something else. It
+is the largest spread of any one clock's register arrivals, taken midway
+between early and late, at any corner and mode, with SRAM clock pins and
+clock gates left out. On r22 it is lane_clk0 at ss, whose capture flops sit
+on a short branch from the pin at 1.221 ns while its other registers reach
+1.928 ns. The specification holds the lane clocks to 0.5 ns at the capture
+flops only, where the spread is 0.001 ns, and sign-off's own core_clk spread
+at ss is 0.456 ns.
 
 ## Status
 
@@ -110,6 +131,23 @@ Closed:
   trim stage beside it.
 
 Open:
+- Release 1.1 is not made. Its changes are committed: the pin-timed
+  inputs' constraints (`a65ad95`), the core_clk residual per region
+  (`335ef59`), the abstract and view SDCs with their checks (`abe10b6`) and
+  the trim stage's placement (`0212d04`). Run r23 ran the stages from a
+  clean checkout of `a65ad95` through the route stage (setup -0.093 ns on
+  18 endpoints and 188 gcells of overflow before the eco stage, as in r22);
+  the eco stage, trim, final, the whole `signoff` run, `--release` and the
+  project checks are still to run. Every target figure below is still
+  release 1.0's.
+- The lane window (runs/release_1_1_findings.rst, H1): setup now counts from
+  the clock at the pin, but hold cannot, since sign-off's port budget reads
+  the earliest arrival against the ideal edge and the timer keeps one
+  reference pin for both delays. Hold is checked 0.44 to 0.52 ns harsher
+  than at the pins at ss, and setup 0.031 to 0.079 ns harsher (the derates
+  on the clock port's driving cell and the data pin's own driving cell), so
+  the constrained and at-pin slacks do not agree within 0.03 ns at any
+  corner. Both differences are on the safe side.
 - doc/integration.rst gives r21's lane report, Liberty check and wire
   capacitance. Its pin positions, strap centres and clock insertion table
   are generated (scripts/integration_tables.sh) from r22's final database,
@@ -149,18 +187,17 @@ Known weaknesses:
   packer's assertion is not in the netlists. No SDF simulation at ss or ff was
   run: the bench does not compile in Icarus Verilog, Verilator reads no SDF,
   and the flow writes none.
-- The lane window in the functional SDC is stated at the clock pin, while the
-  clkbuf_4 driving cell set on each lane clock port adds 0.42 to 0.48 ns at
-  ss ahead of the tree, so the constrained setup check at the lane inputs is
-  about 0.4 ns optimistic and hold as much pessimistic. The lane report also
-  gives the slack against the window at the pins with the driving cells
-  taken out of both sides (doc/integration.rst).
-- The Liberty views carry no derates and only the late clock-to-output, data
-  inputs keep their driving cell (counted again at the chip level), the
-  abstract LEF leaves a 9.675 um strip along the south edge unblocked, and the
-  hand-off SDCs source the sign-off tool's `sdc.tcl` for `hresetn`. The
+- The Liberty views carry no derates and only the late clock-to-output, and
+  data inputs keep their driving cell (counted again at the chip level). The
   Liberty check compares ss and ff only, not tt, resets other than `hresetn`
-  or the scan ports.
+  or the scan ports. The abstract now blocks the whole outline and the view
+  SDCs need no file of the sign-off tool (`abe10b6`), checked on views from
+  r22's database, not yet on a release 1.1 database.
+- The flow's stages read the constraints before their parasitics, so the
+  earliest arrival of the pin-timed inputs, which the constraints take from
+  the clock port's first cell while they are read, is set on estimated or no
+  wires in the flow (up to 0.4 ns kinder hold on the lanes than sign-off
+  sees). The reports and views read the parasitics first.
 - The core_reset runs use test mode (`scan_mode` high, all clocks stopped) to
   catch lost resets, so that part of the bench rests on the test-mode reset
   path.
@@ -180,10 +217,13 @@ Known weaknesses:
   gating checks were not read on their own (runs/r16_clock_tree_trial.rst).
 - The eco stage's clock-pin transition count misses pins behind clock gates
   (r20); the trim stage counts them at the pins.
-- The trim stage places each buffer at the midpoint of its net without
-  looking at the macros, so legalization can move it far (r21: one buffer
-  228.6 um, from inside an SRAM), and it only reroutes a slow clock net,
-  with no further step if rerouting does not help.
+- The trim stage puts each buffer on the free site nearest the midpoint
+  of its net, outside the macros and their halos, and stops when
+  legalization moves one more than three rows (on r22's eco database every
+  move is 0.00 um, against 228.6 um before). It takes the nearest site by
+  distance alone, not along the wire, so one of r22's six buffers needed an
+  antenna diode and a further detailed route. It only reroutes a slow clock
+  net, with no further step if rerouting does not help.
 - The chain-head delay cells for heads on hclk or a lane clock are counted
   from an estimate (hold time 0.45 ns, port path 0.3 ns, 0.95 ns per cell at
   ss); only the shift-mode timing of the whole sign-off run checks them.
@@ -204,12 +244,13 @@ rebuilds the block from synthesis to GDS and runs the whole `signoff` run,
 then the project's own checks on the final database: the floorplan and scan
 check with routing required, the four-state reset simulation, the scan shift
 simulation through every chain, the clock, lane, egress and utilization report
-at both corners, the hand-off views, the lane report and the Liberty check. The project's checks run whatever the
+at both corners, the hand-off views, the abstract and view SDC checks, the
+lane report and the Liberty check. The project's checks run whatever the
 sign-off verdict, and the target fails if `signoff` or any check fails (a
 missed target of the timing report is printed as pending). It takes about three
 and a half hours on eight threads on an unshared machine (r20: route
 3,112 s, eco 3,585 s, sign-off 1,852 s), and about three times as long on a
-slower one (r22: route 9,311 s).
+slower one (r22: route 9,311 s; r23 on twelve threads: route 8,700 s).
 
 | target | what it does |
 |---|---|
@@ -219,13 +260,14 @@ slower one (r22: route 9,311 s).
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan`, `make fourstate`, `make scan-shift` | the project's own checks, with `test-` targets (also for the lane report, the views, the Liberty check and gate simulation) that show them failing on bad inputs |
 | `make reports` | clock insertion and skew, the lane report, egress slack and utilization on the final database, one corner a session; a missed target is printed as pending |
-| `make views` | GDS, netlists with and without power pins, abstract LEF, Liberty and SPEF at ss, tt and ff (each corner in a session of its own), and the SDC of both modes, in `build/flow/views` |
+| `make views` | GDS, netlists with and without power pins, an abstract LEF that blocks the whole outline, Liberty and SPEF at ss, tt and ff (each corner in a session of its own), and the SDC of each mode at each corner, with no file of the sign-off tool, in `build/flow/views` |
+| `make check-lef`, `make check-view-sdc` | the abstract read back against the outline, and each view SDC timed on the views alone against the committed SDC at ss and ff |
 | `make lane-report` | each lane's capture-flop insertion, data-minus-clock spread and window slack at ss, tt and ff; fails on a lane without positive slack |
 | `make check-liberty` | the Liberty views' port timing against the final database, within 2 ps on constraints and 20 ps on clock-to-output |
 | `make gate-sim` | the bench's workload run and a core reset from all ones on the final netlist, without timing |
 | `make picture STAGE=...` | a picture of a stage's database |
 
-The flow runs on eight threads (`THREADS`), fixed so that placement repeats
+The flow runs on twelve threads (`THREADS`, eight up to r22), fixed so that placement repeats
 exactly, in `FLOW_DIR` (default `build/flow`).
 
 ## Tools
