@@ -75,13 +75,24 @@ egress registers. The eco stage started at once on the routed database:
 
 against r22's 53 failing endpoints and 15 after its first pass.
 
+The eco stage ended after 8,182 s (``make eco`` exit 0 after 19,522 s in
+all). Pass 2 met timing, and pass 3 gained nothing, so pass 2's database
+is kept with 8 slow pins left for the trim stage:
+
+.. code-block:: text
+
+   eco: after pass 2 (timing), failing 0 slews 8 loads 0 clocks 0 markers 0 antennas 0 skew 0.528
+   corner  check   wns (ns)   tns (ns)  failing
+   slow    setup     0.053      0.000        0
+   slow    hold      0.356      0.000        0
+   typ     hold      0.175      0.000        0
+   fast    hold      0.069      0.000        0
+
 State at the end of this session
 --------------------------------
 
-The eco stage was still running when the session's records were written.
-A stop ends the run, and an eco stage cut off in a pass leaves no
-``inputs.md5``, so it runs again from the route stage's database in the
-next half. The trim stage's placement (``0212d04``) and the views and
+The first half ends at the eco stage's boundary, with its ``inputs.md5``
+written. The trim stage's placement (``0212d04``) and the views and
 checks were committed after the first half began. They are inputs of the
 trim, final and views stages only, which the next half runs from a clean
 checkout of the release commit in the same clone. No sign-off figure of

@@ -247,10 +247,10 @@ estimates.
      - r22_run.rst
    * - r23, release 1.1 build
      - a65ad95, clean checkout; later halves at the release commit
-     - route done, eco running at the end of the first half; no sign-off yet
-     - -0.093 (18 endpoints), flow, route stage
-     - -0.497
-     - +0.019 (ff), flow, route stage
+     - eco stage (first half); no sign-off yet
+     - +0.053, flow, eco stage; -0.093 (18 endpoints) at the route stage
+     - 0
+     - +0.069 (ff), flow, eco stage
      - 188 gcells after global route
      - 0 router markers, 1 antenna violation left by the route stage
      -
