@@ -46,7 +46,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw
 # clock port, so that the port's driving cell and pin wire delay the window as they delay the clock.
 # the port budgets read the earliest arrival against the ideal edge, so it is brought back by that
 # cell's late clock arrival, which leaves hold harsher than at the pins by the clock driver's delay.
-# before the tree the clocks are ideal and both count from the edge.
+# before the tree the clocks are ideal and both count from the edge. the tree is there when the flow
+# says so and the clock port drives only buffers and inverters (antenna diodes aside); sign-off's
+# check of the constraints before routing says so on a placed database whose port drives registers.
 proc clock_pin_reference {clock_port} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return {} }
   set net [get_nets -quiet $clock_port]
@@ -54,11 +56,18 @@ proc clock_pin_reference {clock_port} {
     error "no net of the clock port $clock_port"
   }
   set loads {}
+  set untreed {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "DIODE"} continue
     lappend loads [get_full_name $pin]
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} { lappend untreed [get_full_name $pin] }
   }
   if {![llength $loads]} { error "clock port $clock_port drives no cell" }
+  if {[llength $untreed]} {
+    puts "clock_pin_reference: $clock_port drives [llength $untreed] of [llength $loads] cells other than a buffer or inverter, first [lindex [lsort $untreed] 0]: no tree, inputs count from the edge"
+    return {}
+  }
   return [get_pins [lindex [lsort $loads] 0]]
 }
 
