@@ -1,5 +1,10 @@
-r23: release 1.1 build, split at a stage boundary
-=================================================
+r23: first release 1.1 build, replaced by r24
+=============================================
+
+Run r23 was to be the build of release 1.1. It is not: CI on ``d762a77``,
+the commit that recorded its first half, failed in sign-off's early check,
+and the fix changes an input of every stage, so the release build starts
+again as r24 (runs/r24_run.rst). See "Outcome" at the end.
 
 Run r23 is the build of release 1.1 in one build folder,
 ``/var/cache/jojoba/build/r23/src/build``, made from clean checkouts of
@@ -97,3 +102,32 @@ checks were committed after the first half began. They are inputs of the
 trim, final and views stages only, which the next half runs from a clean
 checkout of the release commit in the same clone. No sign-off figure of
 r23 exists yet.
+
+Outcome
+-------
+
+CI on ``d762a77`` ran ``make ci``, whose ``make early`` runs
+``signoff run --early`` on the globally placed database. That check reads
+both SDCs with ``clock_tree_built`` set to 1 on a database with no clock
+tree, and ``clock_pin_reference`` then took a register's clock pin as the
+reference and stopped on its arrival::
+
+   ERROR exceptions   0 of 1 items passed, 24 s
+           error run: openroad exited with 1: Error: constraints/jojoba_hdlc_func.sdc:88: no clock arrival at cmd_data[0]$_DFFE_PN0P_/CLK
+
+``5f63f9c`` makes ``clock_pin_reference`` count from the edge while the
+clock port drives any cell other than a buffer or an inverter (antenna
+diodes aside), and print that it does so. On r23's globally placed
+database the early check then passed (lock, constrained 19 of 19,
+exceptions 3 of 3, sdc 27 of 27, placement 2 of 2; SIGNOFF PARTIAL, the
+best verdict of an early run), and every clock printed that it drives
+registers directly (core_clk 3,472 cells, hclk 119, each lane clock 224).
+On r23's eco database the new procedure picks the same reference pins as
+before (``clock_trunk67/A``, ``clkbuf_0_hclk/A``, ``clkbuf_0_lane_clkN/A``),
+so the stages' timing does not change, but both SDCs are inputs of every
+stage from the floorplan on.
+
+r23's second half ran anyway, at ``d762a77`` in the same clone and at low
+priority beside r24, to try the trim stage's placement, the views and their
+checks, and the whole sign-off run on a release 1.1 database before r24
+reaches them. Its figures are not release figures.

@@ -33,6 +33,16 @@ the port budget reads as 1.0 ns less half the clock's early-to-late spread
 at that pin. Hold stays harsher than at the pins by the clock driver's
 delay, and no budget is eased.
 
+Before the tree, ``clock_pin_reference`` gives no reference pin, and both
+delays count from the edge. At first it judged that by the flow's
+``clock_tree_built`` alone. Sign-off's early check sets that variable on a
+placed database with no tree, where the procedure took a register's clock
+pin and stopped on its arrival, and CI failed (runs/r23_run.rst, Outcome).
+Since ``5f63f9c`` the procedure also counts from the edge while the clock
+port drives any cell other than a buffer or an inverter, and prints so; the
+early check on r23's globally placed database then passed, and on its eco
+database the reference pins are the same as before.
+
 Checked on r22's final database with sign-off's parasitics (the lane
 report; ``signoff run --only sdc,slack,constrained,exceptions``, all four
 passed, sdc 27 of 27 items). Both rows come from the current lane report,
@@ -162,7 +172,8 @@ H5: releases named in words, and worst figures over both modes
 
 The README has a release table naming release 1.0's commit (``15508f0``)
 and the run that signed it off (r21), and release 1.1's state. The runs
-table marks r21 as release 1.0 and r23 as release 1.1's build. The target
+table marks r21 as release 1.0 and r24 as release 1.1's build (r23, the
+first try, was replaced). The target
 table's setup and hold rows give the worst figure over both modes, with the
 mode named: hold at ss is func's +0.356 ns (shift +0.473 ns), from
 sign-off of r22's database, which repeats r21's.

@@ -245,9 +245,9 @@ estimates.
      - 36,156 synthesized
      -
      - r22_run.rst
-   * - r23, release 1.1 build
-     - a65ad95, clean checkout; later halves at the release commit
-     - eco stage (first half); no sign-off yet
+   * - r23, first release 1.1 build, replaced by r24
+     - a65ad95, clean checkout; second half at d762a77
+     - eco stage (first half); its constraints failed sign-off's early check in CI
      - +0.053, flow, eco stage; -0.093 (18 endpoints) at the route stage
      - 0
      - +0.069 (ff), flow, eco stage
@@ -256,6 +256,17 @@ estimates.
      -
      -
      - r23_run.rst
+   * - r24, release 1.1 build
+     - 5f63f9c, clean checkout; later half at the release commit
+     - running: ``make eco`` (first half)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r24_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -1,0 +1,39 @@
+r24: release 1.1 build, split at a stage boundary
+=================================================
+
+Run r24 is the build of release 1.1 in one build folder,
+``/var/cache/jojoba/build/r24/src/build``, made from clean checkouts of the
+committed files. It replaces r23, whose constraints stopped sign-off's
+early check in CI (runs/r23_run.rst, Outcome). A whole ``make signoff``
+takes about 7.5 hours on this machine, more than one working session, so
+the run is split at a stage boundary. The first half is ``make eco`` in a
+fresh clone of ``5f63f9c``. The later half checks out the release commit in
+the same clone and runs ``make signoff``, in which every stage whose inputs
+are unchanged is skipped by its checksum. No commit after ``5f63f9c`` may
+change an input of the stages up to eco.
+
+The flow runs on twelve threads, as r23 did. Between ``a65ad95`` (r23) and
+``5f63f9c`` the only change to a stage input is ``clock_pin_reference`` in
+both SDCs, which returns the same pins once the tree is built and is not
+called before it. r24's stages are therefore expected to repeat r23's
+figures exactly, and each stage below is compared with r23's.
+
+What changed against release 1.0 (r21)
+--------------------------------------
+
+- The pin-timed inputs' latest arrival counts from their clock's arrival at
+  the first cell past the clock port, once the tree is built
+  (runs/release_1_1_findings.rst, H1).
+- The trim stage places its buffers on free sites outside the macros and
+  their halos (H4).
+- The views stage writes an abstract that blocks the whole outline and one
+  SDC per mode and corner, and ``make signoff`` runs the LEF and view SDC
+  checks (H2, H3).
+- The timing report lists the core_clk residual of every region (H6).
+- Twelve flow threads in place of eight, so placement differs from r21's.
+
+First half
+----------
+
+``make eco`` started at 13:32 UTC on 2026-12-23 from a clean clone of
+``5f63f9c``.

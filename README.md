@@ -22,7 +22,7 @@ the context and packing columns and the engines' logic in the channels.
 | release | commit | signed off by | status |
 |---|---|---|---|
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
-| 1.1 | not yet made | run r23, `make signoff` from clean checkouts in one build folder, split at stage boundaries (runs/r23_run.rst) | in progress: the eco stage is done, no sign-off yet |
+| 1.1 | not yet made | run r24, `make signoff` from clean checkouts in one build folder, split at a stage boundary (runs/r24_run.rst) | in progress: the first half (`make eco`) is running, no sign-off yet |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -132,14 +132,16 @@ Closed:
 
 Open:
 - Release 1.1 is not made. Its changes are committed: the pin-timed
-  inputs' constraints (`a65ad95`), the core_clk residual per region
-  (`335ef59`), the abstract and view SDCs with their checks (`abe10b6`) and
-  the trim stage's placement (`0212d04`). Run r23 ran the stages from a
-  clean checkout of `a65ad95` through the eco stage (flow figures: setup
-  +0.053 ns at ss, hold +0.069 ns at ff, 8 slow pins left for the trim
-  stage); trim, final, the whole `signoff` run, `--release` and the project
-  checks are still to run. Every target figure below is still
-  release 1.0's.
+  inputs' constraints (`a65ad95`, and `5f63f9c` for databases with no
+  tree), the core_clk residual per region (`335ef59`), the abstract and
+  view SDCs with their checks (`abe10b6`) and the trim stage's placement
+  (`0212d04`). Run r23 ran the stages from a clean checkout of `a65ad95`
+  through the eco stage, but CI on `d762a77` failed: sign-off's early check
+  reads the SDCs with `clock_tree_built` set on a placed database, and the
+  constraints stopped there (runs/r23_run.rst, Outcome). `5f63f9c` fixes
+  that and changes an input of every stage, so run r24 builds release 1.1
+  again from a clean checkout of `5f63f9c` (runs/r24_run.rst). Every target
+  figure below is still release 1.0's.
 - The lane window (runs/release_1_1_findings.rst, H1): setup now counts from
   the clock at the pin, but hold cannot, since sign-off's port budget reads
   the earliest arrival against the ideal edge and the timer keeps one
