@@ -9,8 +9,10 @@ set trim_clock_slew 0.14
 set trim_buffer sky130_fd_sc_hd__buf_8
 # loads this far from the driver, in um, go to the new buffer
 set trim_far 30.0
-# three rows; a new buffer that legalization moves further stops the stage
+# three rows; a new buffer placed further from its planned point stops the stage
 set trim_move_limit 8.16
+# grid step, in um, of the path that a net takes around the macros
+set trim_grid 10.0
 
 read_kit
 read_db $build_dir/eco/$design.odb
@@ -156,8 +158,88 @@ proc free_site {x y width} {
   return $best
 }
 
+# signal routes go around the macros, so a net whose midpoint lies inside one runs along a
+# detour (r23: 1,121 um of met1 and met2 round the west side of u_slot_map0 for 430 um of height),
+# and a buffer on the free site nearest to that midpoint, at the macro's edge beside the driver or
+# the loads, leaves the whole detour on one side. such a net's buffer goes halfway along the
+# shortest path round the macros instead, found on a grid whose cells inside a macro are closed.
+set grid_step [expr {round($trim_grid * $dbu)}]
+set die [$block getDieArea]
+set grid_x0 [$die xMin]
+set grid_y0 [$die yMin]
+set grid_columns [expr {[$die dx] / $grid_step + 1}]
+set grid_rows [expr {[$die dy] / $grid_step + 1}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {![llength $macro_boxes]} { error "trim: no macro found" }
+array set closed {}
+foreach macro $macro_boxes {
+  lassign $macro - x0 y0 x1 y1
+  for {set i [expr {max(0, ($x0 - $grid_x0) / $grid_step)}]} {$i < $grid_columns} {incr i} {
+    set cx [expr {$grid_x0 + $i * $grid_step + $grid_step / 2}]
+    if {$cx >= $x1} break
+    if {$cx <= $x0} continue
+    for {set j [expr {max(0, ($y0 - $grid_y0) / $grid_step)}]} {$j < $grid_rows} {incr j} {
+      set cy [expr {$grid_y0 + $j * $grid_step + $grid_step / 2}]
+      if {$cy >= $y1} break
+      if {$cy > $y0} { set closed($i,$j) 1 }
+    }
+  }
+}
+
+# the macro whose outline holds a point, or empty
+proc macro_at {x y} {
+  global macro_boxes
+  foreach macro $macro_boxes {
+    lassign $macro name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $name }
+  }
+  return {}
+}
+
+# the point halfway along the shortest grid path between two points that avoids the macros,
+# and the path's length in dbu; the end cells may lie in a macro
+proc path_midpoint {from to} {
+  global closed grid_step grid_x0 grid_y0 grid_columns grid_rows
+  set ends {}
+  foreach point [list $from $to] {
+    lassign $point x y
+    lappend ends "[expr {min(max(($x - $grid_x0) / $grid_step, 0), $grid_columns - 1)}],[expr {min(max(($y - $grid_y0) / $grid_step, 0), $grid_rows - 1)}]"
+  }
+  lassign $ends start goal
+  array set parent [list $start {}]
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set here [lindex $queue $head]
+    incr head
+    if {$here eq $goal} break
+    lassign [split $here ,] i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $grid_columns || $nj >= $grid_rows} continue
+      set next $ni,$nj
+      if {[info exists parent($next)] || ([info exists closed($next)] && $next ne $goal)} continue
+      set parent($next) $here
+      lappend queue $next
+    }
+  }
+  if {![info exists parent($goal)]} { error "trim: no path round the macros from $from to $to" }
+  set path {}
+  for {set here $goal} {$here ne ""} {set here $parent($here)} { lappend path $here }
+  lassign [split [lindex $path [expr {[llength $path] / 2}]] ,] i j
+  list [expr {$grid_x0 + $i * $grid_step + $grid_step / 2}] [expr {$grid_y0 + $j * $grid_step + $grid_step / 2}] \
+    [expr {([llength $path] - 1) * $grid_step}]
+}
+
 # a slow data net gets a buffer halfway between its driver and its far loads, which take it,
-# on the free site nearest to that point
+# on the free site nearest to that point; where that point lies inside a macro, halfway along
+# the path round the macros to the far load nearest to the loads' centre
 set buffer_width [[[ord::get_db] findMaster $trim_buffer] getWidth]
 set planned {}
 set buffers 0
@@ -178,7 +260,26 @@ dict for {name net} $data_nets {
     incr y $iy
   }
   if {![llength $far]} { puts "trim: $name has no load beyond $trim_far um, left"; continue }
+  set load_count [expr {[llength [$net getITerms]] - 1}]
   set location [list [expr {($x0 + $x / [llength $far]) / 2}] [expr {($y0 + $y / [llength $far]) / 2}]]
+  set around ""
+  set macro [macro_at {*}$location]
+  if {$macro ne ""} {
+    set centre [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+    set nearest {}
+    set nearest_distance inf
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set distance [expr {abs($ix - [lindex $centre 0]) + abs($iy - [lindex $centre 1])}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest [list $ix $iy]
+      }
+    }
+    lassign [path_midpoint [list $x0 $y0] $nearest] mid_x mid_y length
+    set around [format ", in %s, so halfway along %.0f um round the macros" $macro [expr {double($length) / $dbu}]]
+    set location [list $mid_x $mid_y]
+  }
   while {[$block findInst trim_buffer$buffers] ne "NULL"} { incr buffers }
   set site [free_site {*}$location $buffer_width]
   if {![llength $site]} { error "trim: no free site for trim_buffer$buffers" }
@@ -188,8 +289,8 @@ dict for {name net} $data_nets {
   $cell setLocation $site_x $site_y
   set box [$cell getBBox]
   take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  dict set planned trim_buffer$buffers [$cell getLocation]
-  puts "trim: $name, [llength $far] of [expr {[llength [$net getITerms]] - 1}] loads to trim_buffer$buffers at [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}] um,\
+  dict set planned trim_buffer$buffers $location
+  puts "trim: $name, [llength $far] of $load_count loads to trim_buffer$buffers$around at [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}] um,\
     free site [format "%.2f %.2f" [expr {double($site_x) / $dbu}] [expr {double($site_y) / $dbu}]] um"
   dict set touched $name $net
   dict set touched [[$cell findITerm X] getNet] [[$cell findITerm X] getNet]
@@ -206,7 +307,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
-# largest legalization move of the new buffers
+# largest move of the new buffers from their planned points, by the free site and legalization
 set largest {}
 set largest_move -1
 dict for {name point} $planned {
@@ -221,10 +322,10 @@ dict for {name point} $planned {
 if {[llength $largest]} {
   lassign $largest name x y final_x final_y
   set move [expr {double($largest_move) / $dbu}]
-  puts [format "trim: largest legalization move %s, planned %.2f %.2f um, placed %.2f %.2f um, %.2f um" $name \
+  puts [format "trim: largest move from a planned point %s, planned %.2f %.2f um, placed %.2f %.2f um, %.2f um" $name \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($final_x) / $dbu}] [expr {double($final_y) / $dbu}] $move]
   if {$move > $trim_move_limit} {
-    error [format "trim: legalization moved %s %.2f um, over the limit of %.2f um" $name $move $trim_move_limit]
+    error [format "trim: %s placed %.2f um from its planned point, over the limit of %.2f um" $name $move $trim_move_limit]
   }
 }
 

@@ -27,10 +27,10 @@ run_stage() {
 }
 
 # the stage as it is must place its buffers within the limit
-if run_stage good flow/trim.tcl && grep -q "^trim: largest legalization move " $out/good.log; then
-  echo "pass  good: $(grep -m1 '^trim: largest legalization move ' $out/good.log | cut -c7-)"
+if run_stage good flow/trim.tcl && grep -q "^trim: largest move from a planned point " $out/good.log; then
+  echo "pass  good: $(grep -m1 '^trim: largest move from a planned point ' $out/good.log | cut -c7-)"
 else
-  echo "FAIL  good: $(grep -m1 'ERROR\|^FAIL' $out/good.log || echo 'no largest legalization move printed')"
+  echo "FAIL  good: $(grep -m1 'ERROR\|^FAIL' $out/good.log || echo 'no largest move printed')"
   failures=$((failures + 1))
 fi
 
