@@ -127,7 +127,45 @@ before (``clock_trunk67/A``, ``clkbuf_0_hclk/A``, ``clkbuf_0_lane_clkN/A``),
 so the stages' timing does not change, but both SDCs are inputs of every
 stage from the floorplan on.
 
-r23's second half ran anyway, at ``d762a77`` in the same clone and at low
-priority beside r24, to try the trim stage's placement, the views and their
-checks, and the whole sign-off run on a release 1.1 database before r24
-reaches them. Its figures are not release figures.
+Second half, at ``d762a77``
+---------------------------
+
+r23's second half ran anyway, as ``make signoff`` at ``d762a77`` in the same
+clone, at the lowest priority beside r24, to try the trim stage's placement,
+the views and their checks, and the whole sign-off run on a release 1.1
+database before r24 reaches them. Its figures are not release figures.
+Every stage up to eco was skipped by its checksum. ``make signoff`` exited 2
+after 7,597 s: trim 2,090 s, final 339 s, then sign-off (drc the longest
+at 4,033 s) and the project checks.
+
+The trim stage found 11 data nets over 0.70 ns and one clock net with
+slow pins, placed 11 buffers (largest legalization move 0.00 um) and
+routed 34 nets again with 0 router markers and 0 antenna violations, but
+left 9 pins over 0.75 ns at ss: ``sram_dout_buffer206_net``'s buffer stood
+at the SRAM's south edge beside its driver, and the net, routed 1,121 um
+round the SRAM's west side, rose from 0.714 to 0.782 ns
+(runs/release_1_1_findings.rst, H4).
+
+.. code-block:: text
+
+   SIGNOFF FAIL jojoba_hdlc (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+   electrical  slew/func/ss_100C_1v60: 9 pins over; worst ANTENNA_917/DIODE 0.7822 ns (at most 0.75) (and shift alike)
+   record      excepted_endpoints: 20035, recorded as 20091 (within 0.02)
+   figures     setup_slack_ns 0.047723, hold_slack_ns 0.066473 (func ff), hold at ss 0.355665 (func),
+               clock_skew_ns 0.643, clock_latency_ns 2.545, power_mw 122.16
+
+The ``record`` miss is a figure that moved with the new constraints, which
+a run with ``--record`` writes. Every project check after sign-off passed:
+floorplan and scan, four-state reset, scan shift (1,456 cycles), the timing
+report (core_clk insertion 2.933 ns, skew and largest region residual
+0.528 ns at ss), the views with the abstract and view SDC checks (every
+figure within 0.005 ns of the committed constraints), the lane report
+(agreement within 0.030 ns for 0 of 4 lanes, as H1 records) and the Liberty
+check.
+
+The trim stage was then changed (``7532602``) and run again on r23's eco
+database in a scratch folder on twelve threads (1,867 s): the ten buffers
+whose nets' midpoints lie in a slot-map SRAM go halfway along the path round
+it, 3.6 um beside its west or east edge, and after routing no pin is over
+0.75 ns at any corner, with the flow's slack unchanged (setup +0.053 ns at
+ss, hold +0.356 / +0.175 / +0.069 ns at ss, tt and ff).

@@ -25,7 +25,9 @@ What changed against release 1.0 (r21)
   the first cell past the clock port, once the tree is built
   (runs/release_1_1_findings.rst, H1).
 - The trim stage places its buffers on free sites outside the macros and
-  their halos (H4).
+  their halos, and a buffer whose net's midpoint lies inside a macro halfway
+  along the path round the macros (H4; the second rule, ``7532602``, came
+  after r24's first half began and is an input of the trim stage only).
 - The views stage writes an abstract that blocks the whole outline and one
   SDC per mode and corner, and ``make signoff`` runs the LEF and view SDC
   checks (H2, H3).

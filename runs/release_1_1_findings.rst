@@ -162,10 +162,36 @@ buffered, all six planned points lay inside SRAMs, and the largest move is
 0.00 um. Slack equals r22's trim stage (setup +0.060 ns at ss, hold
 +0.059 ns at ff, 0 router markers). One buffer's new site made a met2 wire
 too long for its antenna ratio (437 against 400), which the stage's antenna
-round mended with one diode. ``make test-trim-placement`` forces the
+round mended with one diode. ``make test-trim-placement`` forced the
 buffers into ``u_slot_map2`` with the search turned off, and the stage
-stops with ``trim: legalization moved trim_buffer5 229.22 um, over the
+stopped with ``trim: legalization moved trim_buffer5 229.22 um, over the
 limit of 8.16 um``.
+
+r23's eco database showed that this was not enough. Ten of its eleven slow
+nets run from an SRAM's south edge to logic north of it, and their midpoints
+lie inside the SRAM. The nearest free site was at the SRAM's edge, up to
+211 um from the midpoint and beside the driver or the loads, while the
+route goes round the SRAM's west side (1,121 um of met1 and met2 for
+``sram_dout_buffer206_net``). The buffer then split nothing: that net rose
+from 0.714 to 0.782 ns at ss, and sign-off's ``electrical`` check of r23's
+second half failed with 9 pins over 0.75 ns (one net and its 8 antenna
+diodes). The legalization move that the stage printed was 0.00 um, since
+it was counted from the free site.
+
+Since ``7532602``, a buffer whose planned midpoint lies inside a macro goes
+halfway along the shortest path round the macros to the far load nearest
+the loads' centre, found on a 10 um grid whose cells inside a macro are
+closed, and the move is counted from the planned point to the placed
+buffer. On r23's eco database, in a scratch run of the stage on twelve
+threads: the ten buffers sit 3.6 um west or east of the slot-map SRAMs,
+halfway along paths of 970 to 1,110 um; after routing no pin is over 0.75 ns at any corner, with
+setup +0.053 ns at ss and hold +0.069 ns at ff, as before. That run began before
+the move was counted from the planned point; the self-test's run of the
+stage as committed places the same buffers, with a largest move of 6.56 um
+(``trim_buffer10``). The self-test passes three cases: the stage as it is,
+the buffers forced into
+``u_slot_map2`` (stops at 1,772.09 um) and the path rule turned off (stops
+at 221.72 um, ``trim_buffer1``).
 
 H5: releases named in words, and worst figures over both modes
 --------------------------------------------------------------

@@ -220,12 +220,15 @@ Known weaknesses:
 - The eco stage's clock-pin transition count misses pins behind clock gates
   (r20); the trim stage counts them at the pins.
 - The trim stage puts each buffer on the free site nearest the midpoint
-  of its net, outside the macros and their halos, and stops when
-  legalization moves one more than three rows (on r22's eco database every
-  move is 0.00 um, against 228.6 um before). It takes the nearest site by
-  distance alone, not along the wire, so one of r22's six buffers needed an
-  antenna diode and a further detailed route. It only reroutes a slow clock
-  net, with no further step if rerouting does not help.
+  of its net, outside the macros and their halos. Where that midpoint lies
+  inside a macro, it takes the point halfway along the shortest path round
+  the macros on a 10 um grid instead (`7532602`), since signal routes go
+  round the SRAMs: on r23's eco database the old rule left one net at
+  0.782 ns at ss, against the 0.75 ns limit, and the new one left none
+  (runs/r23_run.rst). The grid path is not the router's path, and the
+  stage stops when a buffer lands more than three rows from its planned
+  point. It only reroutes a slow clock net, with no further step if
+  rerouting does not help.
 - The chain-head delay cells for heads on hclk or a lane clock are counted
   from an estimate (hold time 0.45 ns, port path 0.3 ns, 0.95 ns per cell at
   ss); only the shift-mode timing of the whole sign-off run checks them.
