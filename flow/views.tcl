@@ -270,13 +270,11 @@ if {[info exists ::env(VIEW_CORNER)] && [info exists ::env(VIEW_MODE)]} {
   read_sdc $model_sdc
   read_spef $views_dir/${design}_$library.spef
 
-  # a clock port with a driving cell would carry the cell's delay into every arc of the model
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set pin [sta::find_pin [get_full_name $source]]
-      foreach edge {rise fall} {
-        if {[get_property $pin slew_max_$edge] != 0} { error "clock port [get_full_name $source] has a driving cell" }
-      }
+  # an input with a driving cell would carry the cell's delay into every arc of the model
+  foreach port [all_inputs] {
+    set pin [sta::find_pin [get_full_name $port]]
+    foreach edge {rise fall} {
+      if {[get_property $pin slew_max_$edge] != 0} { error "input port [get_full_name $port] has a driving cell" }
     }
   }
   write_timing_model -library_name ${design}_$library -cell_name $design $views_dir/${design}_$library.lib
@@ -297,14 +295,16 @@ if {[info exists ::env(VIEW_CORNER)] && [info exists ::env(VIEW_MODE)]} {
     file mkdir $views_dir [file dirname $model_sdc]
     foreach view $views { file delete $views_dir/$view }
 
-    # write_timing_model counts a clock port's driving cell into every arc, so the model's
-    # constraints leave the clock ports undriven; data inputs keep theirs
+    # write_timing_model counts an input's driving cell into every arc from that input, and the
+    # chip's timing counts the real driver again, which on a data input makes hold at the chip
+    # kinder by the driver's delay. the model's constraints therefore drive no input.
     set in [open $func_sdc]
     set text [read $in]
     close $in
-    set clock_lines [regsub -all -line {^\s*set_driving_cell\s[^\n]*\[get_ports[^\]]*(core_clk|hclk|lane_clk)[^\]]*\]\s*$} $text "" text]
-    set all_lines [regsub -all -line {^(\s*set_driving_cell\s[^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
-    if {!$clock_lines} { error "$func_sdc: no set_driving_cell on the clock ports found" }
+    if {![regexp -line {^\s*set_driving_cell\s[^\n]*\[get_ports[^\]]*(core_clk|hclk|lane_clk)[^\]]*\]\s*$} $text]} {
+      error "$func_sdc: no set_driving_cell on the clock ports found"
+    }
+    if {![regsub -all -line {^\s*set_driving_cell\s[^\n]*$} $text "" text]} { error "$func_sdc: no set_driving_cell found" }
     set out [open $model_sdc w]
     puts -nonewline $out $text
     close $out
@@ -344,7 +344,7 @@ if {[info exists ::env(VIEW_CORNER)] && [info exists ::env(VIEW_MODE)]} {
       $design.pwr.v - "gate netlist with power pins, no fill cells" \
       $design.lef - "abstract, whole outline blocked"]
     dict for {corner library} $corners {
-      lappend rows ${design}_$library.lib $library "timing model, no derates" \
+      lappend rows ${design}_$library.lib $library "timing model, no derates, inputs undriven" \
         ${design}_$library.spef $library "parasitics, [file tail [dict get $rcx_rules $corner]]"
       foreach mode $modes {
         lappend rows ${design}_${mode}_$library.sdc $library "$mode constraints, mean arrivals as figures"

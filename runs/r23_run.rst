@@ -169,3 +169,9 @@ whose nets' midpoints lie in a slot-map SRAM go halfway along the path round
 it, 3.6 um beside its west or east edge, and after routing no pin is over
 0.75 ns at any corner, with the flow's slack unchanged (setup +0.053 ns at
 ss, hold +0.356 / +0.175 / +0.069 ns at ss, tt and ff).
+The final stage on that database (311 s) and
+``signoff run --only electrical,slack,antenna,routing,placement`` on its
+final database passed all five (electrical 19 of 19 items, no pin over its
+transition limit in either mode at any corner; slack 48 of 48, with
+``setup_slack_ns`` 0.047723 and ``hold_slack_ns`` 0.066473, as in the second
+half above; routing 6 of 6).

@@ -32,10 +32,32 @@ What changed against release 1.0 (r21)
   SDC per mode and corner, and ``make signoff`` runs the LEF and view SDC
   checks (H2, H3).
 - The timing report lists the core_clk residual of every region (H6).
+- The timing models are written with no driving cell on any input, data
+  inputs included, since the model generator counts a driver into every arc
+  from its input and the chip counts its own again (doc/integration.rst,
+  Hand-off views). Like the trim rule, this came after r24's first half
+  began and is an input of the views stage only.
 - Twelve flow threads in place of eight, so placement differs from r21's.
 
 First half
 ----------
 
 ``make eco`` started at 13:32 UTC on 2026-12-23 from a clean clone of
-``5f63f9c``.
+``5f63f9c``, beside lower-priority jobs (r23's second half, CI and the trim
+stage's trials, all at nice 19).
+
+.. code-block:: text
+
+   stage       r23 (s)   r24 (s)   figures against r23's
+   synth          113        80
+   floorplan       19        12
+   pdn             28        33
+   global       1,493     1,435
+   place          202       186
+   cts            782       639    same slack (setup +0.068 ns at ss, hold +0.353 / +0.163 / +0.059 ns)
+   route        8,700     8,076    same: 85, 4 and 1 nets in three antenna rounds, setup -0.093 ns
+                                   on 18 endpoints (u_packer1.r1_meta[5] first), hold +0.019 ns at ff
+
+The route stage's database is byte for byte r23's (``cmp`` of the two
+``route/jojoba_hdlc.odb``). The eco stage starts from the same figures
+(``failing 59 slews 161 loads 0 clocks 0 markers 0 antennas 1 skew 0.570``).

@@ -185,7 +185,9 @@ closed, and the move is counted from the planned point to the placed
 buffer. On r23's eco database, in a scratch run of the stage on twelve
 threads: the ten buffers sit 3.6 um west or east of the slot-map SRAMs,
 halfway along paths of 970 to 1,110 um; after routing no pin is over 0.75 ns at any corner, with
-setup +0.053 ns at ss and hold +0.069 ns at ff, as before. That run began before
+setup +0.053 ns at ss and hold +0.069 ns at ff, as before; sign-off's
+electrical, slack, antenna, routing and placement checks on the final
+database made from it all passed (runs/r23_run.rst). That run began before
 the move was counted from the planned point; the self-test's run of the
 stage as committed places the same buffers, with a largest move of 6.56 um
 (``trim_buffer10``). The self-test passes three cases: the stage as it is,

@@ -168,13 +168,14 @@ if {$extract} {
   set parasitics "$spef_file, read as given"
 }
 
-# the committed constraints, with the clock ports undriven as the views are written
+# the committed constraints with no input driven, as the views are written
 set in [open $sdc_file]
 set text [read $in]
 close $in
-set clock_lines [regsub -all -line {^\s*set_driving_cell\s[^\n]*\[get_ports[^\]]*(core_clk|hclk|lane_clk)[^\]]*\]\s*$} $text "" text]
-regsub -all -line {^(\s*set_driving_cell\s[^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text
-if {!$clock_lines} { error "$sdc_file: no set_driving_cell on the clock ports found" }
+if {![regexp -line {^\s*set_driving_cell\s[^\n]*\[get_ports[^\]]*(core_clk|hclk|lane_clk)[^\]]*\]\s*$} $text]} {
+  error "$sdc_file: no set_driving_cell on the clock ports found"
+}
+if {![regsub -all -line {^\s*set_driving_cell\s[^\n]*$} $text "" text]} { error "$sdc_file: no set_driving_cell found" }
 # the view's tables are read at the load that the constraints put on every output
 if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$} $text -> load] || $load != $output_load} {
   error "$sdc_file: no set_load of $output_load pF on all outputs"
@@ -187,10 +188,8 @@ close $out
 set ::clock_tree_built 1
 read_sdc $model_sdc
 read_spef $spef_file
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if {[get_property [sta::find_pin [get_full_name $source]] slew_max_rise] != 0} { error "clock port [get_full_name $source] has a driving cell" }
-  }
+foreach port [all_inputs] {
+  if {[get_property [sta::find_pin [get_full_name $port]] slew_max_rise] != 0} { error "input port [get_full_name $port] has a driving cell" }
 }
 
 set model [read_model $lib_file $design]

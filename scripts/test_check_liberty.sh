@@ -114,6 +114,20 @@ scripts/check_liberty.sh --views "$out/no_view/views" --corner slow --out "$out/
 echo $? > "$out/no_view.status"
 expect no_view 2 "cannot read .*$slow"
 
+# constraints whose data-input driver is not written as a line of its own stay driven, which the
+# check refuses, since the views' models have no driver on any input
+mkdir -p "$out/driven"
+sed 's/^\( *\)\(set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 .*\)$/\1if 1 {\2}/' \
+  constraints/${design}_func.sdc > "$out/driven/func.sdc"
+if cmp -s constraints/${design}_func.sdc "$out/driven/func.sdc"; then
+  echo "FAIL  driven: the edit changed nothing"
+  failures=$((failures + 1))
+fi
+scripts/check_liberty.sh --views "$views" --corner slow "${spef_args[@]}" --sdc "$out/driven/func.sdc" --out "$out/driven" "$db" \
+  > "$out/driven.log" 2>&1
+echo $? > "$out/driven.status"
+expect driven 2 "input port lane[0-9]_[a-z_]+(\[[0-9]+\])? has a driving cell"
+
 if [ $failures -ne 0 ]; then
   echo "liberty check self-test: FAIL, $failures cases"
   exit 1

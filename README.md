@@ -189,8 +189,8 @@ Known weaknesses:
   packer's assertion is not in the netlists. No SDF simulation at ss or ff was
   run: the bench does not compile in Icarus Verilog, Verilator reads no SDF,
   and the flow writes none.
-- The Liberty views carry no derates and only the late clock-to-output, and
-  data inputs keep their driving cell (counted again at the chip level). The
+- The Liberty views carry no derates and only the late clock-to-output; their
+  inputs are undriven, so the chip's timing adds its own drivers. The
   Liberty check compares ss and ff only, not tt, resets other than `hresetn`
   or the scan ports. The abstract now blocks the whole outline and the view
   SDCs need no file of the sign-off tool (`abe10b6`), checked on views from
