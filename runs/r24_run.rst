@@ -59,5 +59,29 @@ stage's trials, all at nice 19).
                                    on 18 endpoints (u_packer1.r1_meta[5] first), hold +0.019 ns at ff
 
 The route stage's database is byte for byte r23's (``cmp`` of the two
-``route/jojoba_hdlc.odb``). The eco stage starts from the same figures
-(``failing 59 slews 161 loads 0 clocks 0 markers 0 antennas 1 skew 0.570``).
+``route/jojoba_hdlc.odb``). The eco stage started from the same figures
+(``failing 59 slews 161 loads 0 clocks 0 markers 0 antennas 1 skew 0.570``)
+and took 7,173 s (r23: 8,182 s). ``make eco`` exited 0 after 17,635 s.
+Pass 1 left 25 failing endpoints, pass 2 met timing, pass 3 gained nothing,
+and pass 2's database is kept, as in r23, with the same figures; the kept
+database is again byte for byte r23's:
+
+.. code-block:: text
+
+   eco: kept build/flow/eco/pass2, failing 0 slews 8 loads 0 clocks 0 markers 0 antennas 0 skew 0.528
+   corner  check   wns (ns)   tns (ns)  failing
+   slow    setup     0.053      0.000        0
+   slow    hold      0.356      0.000        0
+   typ     hold      0.175      0.000        0
+   fast    hold      0.069      0.000        0
+
+Second half
+-----------
+
+The trim and final stages started at 18:29 UTC with ``make final`` at
+``bc6482e`` in the same clone (every stage up to eco skipped by its
+checksum). Since the eco database is r23's, the trim stage is expected to
+repeat the scratch run of ``7532602`` on r23's database (runs/r23_run.rst):
+11 buffers, no pin over 0.75 ns, setup +0.053 ns at ss and hold +0.069 ns
+at ff. ``make signoff`` with ``--record``, then ``signoff run --release``,
+follow from a checkout of the release commit in the same clone.

@@ -257,13 +257,13 @@ estimates.
      -
      - r23_run.rst
    * - r24, release 1.1 build
-     - 5f63f9c, clean checkout; later half at the release commit
-     - running: ``make eco`` (first half)
-     -
-     -
-     -
-     -
-     -
+     - 5f63f9c, clean checkout; trim and final at bc6482e; sign-off at the release commit
+     - eco stage (first half, every database byte for byte r23's); no sign-off yet
+     - +0.053, flow, eco stage; -0.093 (18 endpoints) at the route stage
+     - 0
+     - +0.069 (ff), flow, eco stage
+     - 188 gcells after global route
+     - 0 router markers, 1 antenna violation left by the route stage
      -
      -
      - r24_run.rst
