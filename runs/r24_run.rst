@@ -1,5 +1,5 @@
-r24: release 1.1 build, split at a stage boundary
-=================================================
+r24: release 1.1 build, split at a stage boundary, lost
+=======================================================
 
 Run r24 is the build of release 1.1 in one build folder,
 ``/var/cache/jojoba/build/r24/src/build``, made from clean checkouts of the
@@ -85,3 +85,14 @@ repeat the scratch run of ``7532602`` on r23's database (runs/r23_run.rst):
 11 buffers, no pin over 0.75 ns, setup +0.053 ns at ss and hold +0.069 ns
 at ff. ``make signoff`` with ``--record``, then ``signoff run --release``,
 follow from a checkout of the release commit in the same clone.
+
+Outcome
+-------
+
+The machine that held r24's build folder was replaced while the trim stage
+was running: its log had reached "0 router violations, 0 antenna
+violations" (11 buffers, largest move 6.56 um, one antenna round), but the
+stage had not saved its database. The folder was lost with the machine, so
+r24 has no second half and signs nothing off. Run r25 builds release 1.1
+again in one build folder from a clean checkout of ``d25b352``
+(runs/r25_run.rst); its stage inputs up to eco are those of ``5f63f9c``.

@@ -256,9 +256,9 @@ estimates.
      -
      -
      - r23_run.rst
-   * - r24, release 1.1 build
-     - 5f63f9c, clean checkout; trim and final at bc6482e; sign-off at the release commit
-     - eco stage (first half, every database byte for byte r23's); no sign-off yet
+   * - r24, release 1.1 build, lost
+     - 5f63f9c, clean checkout; trim at bc6482e
+     - eco stage (every database byte for byte r23's); build folder lost with its machine during the trim stage
      - +0.053, flow, eco stage; -0.093 (18 endpoints) at the route stage
      - 0
      - +0.069 (ff), flow, eco stage
@@ -267,6 +267,17 @@ estimates.
      -
      -
      - r24_run.rst
+   * - r25, release 1.1 build
+     - d25b352, clean checkout
+     - in progress
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r25_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -1,0 +1,42 @@
+r25: release 1.1 build
+======================
+
+Run r25 is the build of release 1.1 in one build folder,
+``/var/cache/jojoba/build/r25/src/build``, from a clean clone of
+``d25b352``. It replaces r24, whose build folder was lost with its machine
+during the trim stage (runs/r24_run.rst, Outcome). ``make final`` builds the
+stages, then ``make signoff SIGNOFF_ARGS=--record`` in the same clone runs
+sign-off and the project checks, with every stage skipped by its checksum.
+
+The flow runs on twelve threads, as r23 and r24 did. The inputs of the
+stages up to eco are those of ``5f63f9c`` (r24's first half), so those
+stages are expected to repeat r23's and r24's databases byte for byte. The
+trim stage's inputs are those of ``7532602`` and later, whose scratch run on
+r23's eco database gave 11 buffers, no pin over 0.75 ns, setup +0.053 ns at
+ss and hold +0.069 ns at ff (runs/r23_run.rst).
+
+What changed against release 1.0 (r21)
+--------------------------------------
+
+- The pin-timed inputs' latest arrival counts from their clock's arrival at
+  the first cell past the clock port, once the tree is built
+  (runs/release_1_1_findings.rst, H1).
+- The trim stage places its buffers on free sites outside the macros and
+  their halos; a buffer whose net's midpoint lies inside a macro goes
+  halfway along the path round the macros, and a move over three rows from
+  the planned point stops the stage (H4).
+- The views stage writes an abstract that blocks the whole outline, and one
+  SDC per mode and corner that reads no file of the sign-off tool;
+  ``make signoff`` runs the LEF and view SDC checks (H2, H3).
+- The timing models are written with no driving cell on any input
+  (doc/integration.rst, Hand-off views).
+- The timing report lists the core_clk residual of every region (H6).
+- Twelve flow threads in place of eight, so placement differs from r21's.
+
+Stages
+------
+
+``make final`` started at 19:14 UTC on 2026-12-23 from a clean clone of
+``d25b352``, on a machine about 1.8 times faster than r24's (synthesis
+45 s against 80 s). A local ``.ci/run`` of the same commit ran beside it at
+nice 19 during the first stages.

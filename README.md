@@ -22,7 +22,7 @@ the context and packing columns and the engines' logic in the channels.
 | release | commit | signed off by | status |
 |---|---|---|---|
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
-| 1.1 | not yet made | run r24, `make signoff` from clean checkouts in one build folder, split at a stage boundary (runs/r24_run.rst) | in progress: the stages through eco are built, no sign-off yet |
+| 1.1 | not yet made | run r25, `make final` then `make signoff` in one build folder from a clean checkout of `d25b352` (runs/r25_run.rst) | in progress: no sign-off yet |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -139,15 +139,17 @@ Open:
   through the eco stage, but CI on `d762a77` failed: sign-off's early check
   reads the SDCs with `clock_tree_built` set on a placed database, and the
   constraints stopped there (runs/r23_run.rst, Outcome). `5f63f9c` fixes
-  that and changes an input of every stage, so run r24 builds release 1.1
+  that and changes an input of every stage, so run r24 built release 1.1
   again from a clean checkout of `5f63f9c` (runs/r24_run.rst). Its stages
-  through eco repeat r23's databases byte for byte (flow figures: setup
-  +0.053 ns at ss, hold +0.069 ns at ff). r23's second half showed that the
+  through eco repeated r23's databases byte for byte (flow figures: setup
+  +0.053 ns at ss, hold +0.069 ns at ff), but its build folder was lost with
+  its machine during the trim stage. r23's second half showed that the
   trim stage left one net at 0.782 ns, over the 0.75 ns limit, which failed
   sign-off's electrical check; the trim stage's path rule (`7532602`) mends
-  it on the same database. The trim and final stages, the whole `signoff`
-  run with `--record`, `--release` and the project checks of r24 are still
-  to run. Every target figure below is still release 1.0's.
+  it on the same database. Run r25 builds release 1.1 from a clean checkout
+  of `d25b352` (runs/r25_run.rst): the stages, the whole `signoff` run with
+  `--record`, `--release` and the project checks are still to run. Every
+  target figure below is still release 1.0's.
 - The lane window (runs/release_1_1_findings.rst, H1): setup now counts from
   the clock at the pin, but hold cannot, since sign-off's port budget reads
   the earliest arrival against the ideal edge and the timer keeps one
