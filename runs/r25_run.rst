@@ -40,3 +40,17 @@ Stages
 ``d25b352``, on a machine about 1.8 times faster than r24's (synthesis
 45 s against 80 s). A local ``.ci/run`` of the same commit ran beside it at
 nice 19 during the first stages.
+
+.. code-block:: text
+
+   stage       r24 (s)   r25 (s)   figures against r24's
+   synth           80        45
+   floorplan       12         9
+   pdn             33        17
+   global       1,435       627
+   place          186       105
+   cts            639       342    same slack (setup +0.068 ns at ss, hold +0.353 / +0.163 / +0.059 ns)
+
+The local ``.ci/run`` (a fresh clone of ``d25b352``, an empty HOME and only
+PATH set, signoff 1.6d) exited 0 after 880 s, with sign-off's early check
+SIGNOFF PARTIAL (4 passed) and every project check's self-test passing.

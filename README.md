@@ -126,9 +126,9 @@ Closed:
 - The trim stage buffers the last slow nets by their geometry and routes
   again the nets of slow clock pins, counted at each register and SRAM clock
   pin (r21: six buffers, two clock nets).
-- `make ci` from a fresh clone of `912d236` with an empty HOME passed in
-  731 s through `.ci/run` (global placement 554 s), on a machine that ran the
-  trim stage beside it.
+- `make ci` from a fresh clone of `d25b352` with an empty HOME and only
+  PATH set passed in 880 s through `.ci/run` (global placement 674 s, at
+  nice 19 beside r25's first stages), with signoff 1.6d.
 
 Open:
 - Release 1.1 is not made. Its changes are committed: the pin-timed
