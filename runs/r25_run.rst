@@ -50,7 +50,25 @@ nice 19 during the first stages.
    global       1,435       627
    place          186       105
    cts            639       342    same slack (setup +0.068 ns at ss, hold +0.353 / +0.163 / +0.059 ns)
+   route        8,076     3,796    same: 85, 4 and 1 nets in three antenna rounds, setup -0.093 ns
+                                   on 18 endpoints, hold +0.019 ns at ff
+   eco          7,173     3,465    same: pass 1 left 25 failing endpoints, pass 2 met timing,
+                                   pass 3 gained nothing, pass 2 kept
 
 The local ``.ci/run`` (a fresh clone of ``d25b352``, an empty HOME and only
 PATH set, signoff 1.6d) exited 0 after 880 s, with sign-off's early check
 SIGNOFF PARTIAL (4 passed) and every project check's self-test passing.
+
+The route stage ended with r23's and r24's figures (setup -0.093 ns at ss on
+18 endpoints, hold +0.353 / +0.104 / +0.019 ns at ss, tt and ff, one
+antenna violation left after three rounds), and the eco stage kept pass 2
+with their figures again:
+
+.. code-block:: text
+
+   eco: kept build/flow/eco/pass2, failing 0 slews 8 loads 0 clocks 0 markers 0 antennas 0 skew 0.528
+   corner  check   wns (ns)   tns (ns)  failing
+   slow    setup     0.053      0.000        0
+   slow    hold      0.356      0.000        0
+   typ     hold      0.175      0.000        0
+   fast    hold      0.069      0.000        0
