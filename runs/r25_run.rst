@@ -54,6 +54,8 @@ nice 19 during the first stages.
                                    on 18 endpoints, hold +0.019 ns at ff
    eco          7,173     3,465    same: pass 1 left 25 failing endpoints, pass 2 met timing,
                                    pass 3 gained nothing, pass 2 kept
+   trim         (lost)      853    11 buffers, largest move 6.56 um, 0 router and antenna violations
+   final        (lost)      198
 
 The local ``.ci/run`` (a fresh clone of ``d25b352``, an empty HOME and only
 PATH set, signoff 1.6d) exited 0 after 880 s, with sign-off's early check
@@ -72,3 +74,22 @@ with their figures again:
    slow    hold      0.356      0.000        0
    typ     hold      0.175      0.000        0
    fast    hold      0.069      0.000        0
+
+``make final`` exited 0 after 9,461 s. The trim stage placed the 11
+buffers of its scratch run on r23's eco database at the same sites (ten of
+them 3.6 um beside a slot-map SRAM, halfway along paths of 970 to 1,110 um
+round the macros; largest move from a planned point 6.56 um,
+``trim_buffer10``), routed 34 nets again with 0 router and 0 antenna
+violations, and left no pin over 0.75 ns at any corner and no clock pin
+over 0.15 ns at tt. The final stage's figures, from the flow's own
+extraction:
+
+.. code-block:: text
+
+   corner  check   wns (ns)   tns (ns)  failing
+   slow    setup     0.053      0.000        0
+   slow    hold      0.356      0.000        0
+   typ     hold      0.175      0.000        0
+   fast    hold      0.069      0.000        0
+
+doc/layout.png is the final stage's picture of r25.
