@@ -229,7 +229,8 @@ was cut short in the review's report and is not recorded here.
      - Taken in: an inverter trunk (clkinv_16) with regions merged by parity.
        Latest core_clk sink 2.893 ns at ss on the final database of a whole
        run (r22, whose stages repeat r21's), judged by the timing report's
-       3.0 ns target. Closed.
+       3.0 ns target; 2.933 ns at ss on release 1.1's final database (r25).
+       Closed.
    * - C2
      - No row covers a gated register behind a relay, which sums to 2.87 ns at
        ss against the 2.7 ns target, and the target leaves 50 ps of margin.
@@ -238,7 +239,8 @@ was cut short in the review's report and is not recorded here.
        re-plan the target; report the latest sink of every kind at ss and ff.
      - Taken in: clock gates cloned by cluster, no relay on gated branches.
        Latest sink of any kind 2.893 ns at ss, SRAM clock pins 2.483 to
-       2.813 ns, egress registers 2.606 to 2.652 ns (r22 final database).
+       2.813 ns, egress registers 2.606 to 2.652 ns (r22 final database);
+       on r25's, 2.933 ns, 2.406 to 2.888 ns and 2.600 to 2.648 ns.
        Closed as C1.
    * - C3
      - A clock gate's load is under-estimated. An entry's 22 registers span
@@ -258,7 +260,8 @@ was cut short in the review's report and is not recorded here.
      - Taken in on the routed block rather than in the plan's budget: the
        timing report reads the skew with the 5% derate applied, and the eco
        stage's skew pass trims regions on the routed arrivals. Skew 0.481 ns
-       at ss and 0.202 ns at ff in r21's final database against 0.6 ns.
+       at ss and 0.202 ns at ff in r21's final database, and 0.528 ns and
+       0.248 ns in r25's (release 1.1), against 0.6 ns.
        The derate term was not added to the plan's budget table.
    * - C5
      - Parallel spokes from the clock pin need 40 to 80 met4 tracks in the
@@ -289,7 +292,8 @@ was cut short in the review's report and is not recorded here.
        offset to what the outputs need.
      - Taken in: the egress register drives its port buffer alone. Egress
        setup +0.056 ns at ss in sign-off of r21 (``output_setup``), the
-       block's worst endpoint. Closed, with a thin margin.
+       block's worst endpoint, and +0.048 ns in sign-off of r25 (release
+       1.1). Closed, with a thin margin.
    * - C8
      - Hold between a ``taken`` register and an ``entry`` register is the
        residual plus both regions' spread plus derate, about 0.3 ns at ff.
@@ -298,7 +302,8 @@ was cut short in the review's report and is not recorded here.
        repair hold at every corner.
      - Taken in: the scan order keeps a clock net's flops together
        (``flow/scan.tcl``). Hold in sign-off of r21 with the floorplan tree:
-       +0.161 ns at tt and +0.056 ns at ff, func and shift. Closed.
+       +0.161 ns at tt and +0.056 ns at ff, func and shift (r25: +0.174 ns
+       and +0.066 ns). Closed.
    * - C9
      - A gate's clock arrives about 0.9 ns before its registers, which the
        enable's gating check loses.
@@ -306,8 +311,8 @@ was cut short in the review's report and is not recorded here.
      - Budget the loss and report gating slack at both corners.
      - Taken in: the timing report reads the enable's setup and hold at the
        GATE pins of all 1,915 gates, with targets. On r22's final database:
-       setup 5.711 ns at ss, hold 0.619 ns at ff (worst of the corners).
-       Closed.
+       setup 5.711 ns at ss, hold 0.619 ns at ff (worst of the corners);
+       on r25's, 5.777 ns and 0.618 ns. Closed.
    * - C10
      - SRAM clock pins joined to a leaf after the tree is built are outside
        its balance.
@@ -322,7 +327,8 @@ was cut short in the review's report and is not recorded here.
      - Read transitions at ss and tt from Liberty with extracted wire and set
        spoke and relay loads from the rule.
      - Taken in: clock-pin transition at tt worst 132.8 ps, no pin over
-       150 ps, in sign-off of r21 (clocks, 40 of 40 items). Closed.
+       150 ps, in sign-off of r21 (clocks, 40 of 40 items); 133.1 ps in
+       sign-off of r25. Closed.
    * - C12
      - Delay cells are trimmed at ss on estimates only, and cell types scale
        differently to ff.
@@ -334,12 +340,13 @@ was cut short in the review's report and is not recorded here.
        at ss (r20: spread 0.687 to 0.566 ns). The timing report lists the
        residual of every region at ss and ff, as the time by which its
        latest sink trails the latest region's, judged against the 0.6 ns
-       skew. On r22's final database the largest residual is 0.429 ns at
-       ss, 0.257 ns at tt and 0.190 ns at ff, in the same region at each
-       corner. At ff every residual is under 0.2 ns, so no trim is needed
-       there. At ss 27 of the 291 regions trail by more than the 0.3 ns
-       that the specification's Clock tree section expects the balance to
-       leave on placement estimates. Closed.
+       skew. On the final database of release 1.1 (r25) the largest
+       residual is 0.527 ns at ss and 0.248 ns at ff, in the same region
+       (``clock_region288``, one sink) at both corners, under the 0.6 ns
+       skew, so no trim at ff is needed. At ss 60 of the 291 regions trail
+       by more than the 0.3 ns that the specification's Clock tree section
+       expects the balance to leave on placement estimates (r22: largest
+       0.429 ns at ss and 0.190 ns at ff, 27 regions over 0.3 ns). Closed.
    * - C13
      - The flow steps for a hand-built tree are not given (rebuffering of the
        trunk, non-default rules in repair, clock wire estimates, legalization

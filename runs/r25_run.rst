@@ -93,3 +93,66 @@ extraction:
    fast    hold      0.069      0.000        0
 
 doc/layout.png is the final stage's picture of r25.
+
+Sign-off and the project checks
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 22:01 UTC in the same
+clone, still at ``d25b352``, with every stage skipped by its checksum, and
+exited 0 after 2,703 s (sign-off 2,002 s, drc the longest; then the project
+checks and the views, 310 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS jojoba_hdlc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   slack       48 of 48: setup/func/ss 0.060814 ns (u_packer0.g_entry[123].taken[1]),
+               output_setup/func/ss 0.047723 ns (eg_data[7]), removal/func/ss 0.35567 ns,
+               hold/func/ss 0.4695 ns, hold/func/tt 0.17351 ns, hold/func/ff 0.066473 ns (shift alike)
+   electrical  19 of 19, no pin over at any corner
+   clocks      40 of 40, clock-pin slew 133.12 ps at tt
+   figures     setup_slack_ns 0.047723, hold_slack_ns 0.066473, clock_skew_ns 0.643,
+               clock_latency_ns 2.545, power_mw 122.16, ir_drop_pct 0.0436,
+               drc_violations 0, router_violations 0, utilisation_pct 50.03
+
+With ``--record`` the run wrote its 14 figures to runs/signoff.csv, which
+the release commit ``fd8b29d`` holds. Against release 1.0's record (r21)
+they moved with the new constraints and the new database
+(``excepted_endpoints`` 20,091 to 20,035, ``setup_slack_ns`` 0.05558 to
+0.047723, ``hold_slack_ns`` 0.056014 to 0.066473). Sign-off's slack and
+clock figures are those of r23's second half, which started from the same
+eco database (hold at ss 0.355673 against 0.355665 ns), but the electrical
+check, which r23's earlier trim rule failed, passes here.
+
+Every project check passed:
+
+.. code-block:: text
+
+   floorplan check: PASS (8 chains of 1229 to 1230 flops, spread 0.1%)
+   fourstate: PASS
+   scan_shift: PASS after 1456 shift cycles
+   timing report: PASS (ss: core_clk insertion 2.933, skew 0.528, largest residual 0.527;
+                        ff: 1.165, 0.248, 0.248; egress setup 0.053 at ss, all paths hold 0.069 at ff)
+   views: PASS
+   check_lef: PASS, jojoba_hdlc blocks its 3125.24 by 2091.68 um outline on li1 met1 met2 met3 met4 met5, with 677 pin shapes
+   view SDC check: PASS, every figure within 0.005 ns of the committed constraints
+   lane report: PASS (agreement within 0.030: 0 of 4 lanes at ss, tt and ff)
+   liberty check: PASS
+
+The lane report's agreement figures, the view SDC table and the Liberty
+check table are in runs/release_1_1_findings.rst and doc/integration.rst.
+
+Release run
+-----------
+
+The sign-off record and r25's records were committed as ``fd8b29d``, the
+release 1.1 commit, which changes no stage input. With ``fd8b29d`` checked
+out in the same clone (a clean working tree),
+``signoff run signoff/jojoba_hdlc.toml --release -j 6 --out
+build/signoff/release`` ran on r25's database and passed in 2,062 s:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jojoba_hdlc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+signoff/pending is empty.

@@ -200,8 +200,8 @@ H5: releases named in words, and worst figures over both modes
 
 The README has a release table naming release 1.0's commit (``15508f0``)
 and the run that signed it off (r21), and release 1.1's state. The runs
-table marks r21 as release 1.0 and r24 as release 1.1's build (r23, the
-first try, was replaced). The target
+table marks r21 as release 1.0 and r25 as release 1.1 (r23, the first
+try, was replaced, and r24's build folder was lost with its machine). The target
 table's setup and hold rows give the worst figure over both modes, with the
 mode named: hold at ss is func's +0.356 ns (shift +0.473 ns), from
 sign-off of r22's database, which repeats r21's.
@@ -230,3 +230,51 @@ lane_clk0 at ss, whose capture flops sit on a short branch from the pin at
 1.221 ns while its other registers reach 1.928 ns (``sta.tsv`` of the
 ``timing/func/ss_100C_1v60`` session). Its core_clk spread at ss is
 0.456 ns.
+
+On the release 1.1 database
+---------------------------
+
+Run r25 (runs/r25_run.rst) built release 1.1 from a clean checkout of
+``d25b352``, and ``make signoff SIGNOFF_ARGS=--record`` ran sign-off
+(SIGNOFF PASS, 29 checks passed) and every project check on its final
+database. Each finding on that database:
+
+- H1, not met as stated. The lane report's agreement section, in ns
+  (constrained slack minus slack at the pins, worst of the four lanes and
+  best of them):
+
+  .. code-block:: text
+
+     corner  setup             hold              lanes within 0.030
+     ss      -0.085 .. -0.068  -0.501 .. -0.458  0 of 4
+     tt      -0.053 .. -0.042  -0.297 .. -0.275  0 of 4
+     ff      -0.037 .. -0.029  -0.201 .. -0.189  0 of 4
+
+  Setup agrees within 0.03 ns for lane 0 at ff only; hold, which sign-off's
+  port budget reads against the ideal edge, is harsher by the clock driver's
+  delay at every corner. Every lane has positive slack both ways (worst
+  +0.891 ns of hold at tt as constrained, +1.132 ns at the pins at ff), and
+  ``signoff``'s sdc, constrained and slack checks pass on these
+  constraints.
+- H2, closed: ``check_lef: PASS, jojoba_hdlc blocks its 3125.24 by
+  2091.68 um outline on li1 met1 met2 met3 met4 met5, with 677 pin
+  shapes``.
+- H3, closed: the view SDC check compares 40 rows (both modes at ss and ff)
+  and passes, every figure within 0.4 ps of the committed constraints
+  (``hresetn`` recovery 8.0969 against 8.0970 ns at ss, removal 0.1961
+  against 0.1960 ns at ff; AHB-Lite input hold 0.1053 ns at ff in both).
+- H4, closed: the trim stage placed 11 buffers, the largest 6.56 um from its
+  planned point (``trim_buffer10``), and sign-off's electrical check passed
+  19 of 19 items with no pin over its transition limit at any corner.
+- H5, closed: the README names release 1.0 (``15508f0``, r21) and release
+  1.1 (``fd8b29d``, r25) with their runs, runs/runs.rst marks both release
+  runs, and the hold row gives the worst figure over both modes with the
+  mode named: +0.356 ns at ss, func's removal check (func and shift hold
+  +0.470 ns).
+- H6, closed: the timing report's largest core_clk region residual is
+  0.527 ns at ss and 0.248 ns at ff (``clock_region288``, one sink), and 60
+  of the 291 regions trail by more than 0.3 ns at ss. Sign-off's
+  ``clock_skew_ns`` is 0.643 ns, lane_clk3's spread at ss from its capture
+  flops (1.236 ns) to ``lane_wr_entry[76]`` (1.879 ns); the specification's
+  core_clk skew is 0.528 ns at ss over registers and SRAM clock pins, and
+  the README's clock row says so.

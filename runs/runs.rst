@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow or of synthesis alone. A release run is
 marked with its release: release 1.0 is commit ``15508f0``, signed off by
-r21. Slack is at
+r21, and release 1.1 is commit ``fd8b29d``, signed off by r25. Slack is at
 ss_100C_1v60 for setup (worst of ``core_clk``, ``hclk`` and the lane clocks,
 with the clock named) and at ff_n40C_1v95 for hold, with 5% derates and the
 specification's uncertainty. Before the clock tree, clocks are ideal. Cells
@@ -267,16 +267,16 @@ estimates.
      -
      -
      - r24_run.rst
-   * - r25, release 1.1 build
-     - d25b352, clean checkout
-     - in progress
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - r25, release 1.1
+     - d25b352, clean checkout; ``--release`` at fd8b29d
+     - whole run: ``make final``, then ``make signoff`` with ``--record``, SIGNOFF PASS (29 passed, lock included); every project check passed, exit 0
+     - +0.048 (core_clk output eg_data[7]), +0.061 internal, sign-off; -0.093 (18 endpoints) at the route stage
+     - 0
+     - +0.066 (ff), +0.174 (tt), sign-off
+     - 188 gcells after global route
+     - DRC clean, 0 router markers, 0 antenna violations
+     - 36,146
+     - 50.0% utilization (cells and macros)
      - r25_run.rst
 
 Function checks, through ``signoff --only``:

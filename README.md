@@ -12,7 +12,7 @@ sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
 ![routed layout](doc/layout.png)
 
-The routed block of run r21 (met2 to met4 only):
+The routed block of run r25, release 1.1 (met2 to met4 only):
 3.13 by 2.09 mm, ten SRAMs in three columns (slot maps west, context pairs in
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
@@ -22,70 +22,82 @@ the context and packing columns and the engines' logic in the channels.
 | release | commit | signed off by | status |
 |---|---|---|---|
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
-| 1.1 | not yet made | run r25, `make final` then `make signoff` in one build folder from a clean checkout of `d25b352` (runs/r25_run.rst) | in progress: no sign-off yet |
+| 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
 run r22 repeated it from a clean checkout of `03449e1` with the same figures
-and SIGNOFF PASS. Release 1.1 changes the constraints of the pin-timed
-inputs, the trim stage's buffer placement and the hand-off views, and closes
-the six hand-off findings of runs/release_1_1_findings.rst.
+and SIGNOFF PASS.
+
+Release 1.1 is commit `fd8b29d`. Run r25 built its database in one build
+folder with `make final` and then `make signoff SIGNOFF_ARGS=--record`, both
+from a clean checkout of `d25b352`; `fd8b29d` adds only the sign-off record
+that run wrote and r25's records, so every stage input is the same, and
+`signoff run --release` ran on that database with `fd8b29d` checked out
+(runs/r25_run.rst). Release 1.1 changes the constraints of the pin-timed
+inputs, the trim stage's buffer placement and the hand-off views, and
+answers the six hand-off findings of runs/release_1_1_findings.rst; the RTL
+is release 1.0's (frozen at `bae83cf`).
 
 ## Targets and results
 
-The figures come from run r21 (runs/r21_trim.rst): the stages of `1aeddbc`
-from synthesis to GDS, of which synthesis to the eco stage were kept from
-r20 (runs/r20_run.rst, a clean export of `b8d6cf6` whose stage inputs are
-the same), the whole `signoff` run and the project's checks. "Flow" figures
-are from the flow's own extraction (the PDK's OpenRCX rules at each corner,
-as sign-off uses) and scripts/timing_report.sh, "sign-off" figures from
-`signoff`. Every figure that involves the SRAMs rests on their typical
-Liberty with a 10% derate and is an estimate.
+The figures come from run r25, release 1.1 (runs/r25_run.rst): one build
+folder from a clean checkout of `d25b352`, every stage from synthesis to GDS,
+the whole `signoff` run and the project's checks. "Flow" figures are from the
+flow's own extraction (the PDK's OpenRCX rules at each corner, as sign-off
+uses) and scripts/timing_report.sh, "sign-off" figures from `signoff`. Every
+figure that involves the SRAMs rests on their typical Liberty with a 10%
+derate and is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.056 ns (func, at the egress outputs; +0.132 ns between registers; shift +1.708 ns) | r21 and r22, sign-off |
-| egress outputs at ss | 8.7 ns outside the block | met, +0.056 ns (output_setup) | r21, sign-off |
-| hold, func and shift, every corner | not negative | worst over both modes: +0.356 ns at ss (func; shift +0.473 ns), +0.161 ns at tt and +0.056 ns at ff (both modes alike) | r21 and r22, sign-off |
-| lane window, setup and hold | positive at both corners | +1.452 / +0.966 ns (ss), +2.166 / +0.945 ns (ff), worst lane | r21, flow |
-| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.481 ns (ss), 0.202 ns (ff) over registers and SRAM clock pins; egress registers about 2.56 ns at ss (r21); latest sink 2.893 ns at ss and 1.132 ns at ff (r22 final database, whose stages repeat r21's) | r21 and r22, flow |
-| lane capture insertion and skew | 3.0 / 0.5 ns | 1.257 to 1.337 ns, 0.001 ns (ss) | r21, flow |
-| hclk insertion | 3.5 ns | 0.964 ns (ss) | r21, flow |
-| clock-pin transition at tt | 150 ps | 132.8 ps at worst, no pin over | r21, sign-off |
-| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r21, sign-off |
-| cells | about 34,000 planned | 36,146 synthesized | r21 |
-| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r21 |
-| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r21, sign-off |
-| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r21 |
-| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | bench, `test=capacity` |
-| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist | r21 |
-| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r21, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r21, sign-off |
-| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r21, sign-off |
-| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r21, sign-off |
-| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r21, sign-off |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.048 ns (func, at the egress output `eg_data[7]`; +0.061 ns between registers; shift +1.797 ns) | r25, sign-off |
+| egress outputs at ss | 8.7 ns outside the block | met, +0.048 ns (output_setup) | r25, sign-off |
+| hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.356 ns at ss (func, a removal check; func and shift hold +0.470 ns), +0.174 ns at tt and +0.066 ns at ff (both modes alike) | r25, sign-off |
+| lane window, setup and hold | positive at both corners | as constrained +1.002 / +0.945 ns (ss), +1.981 / +0.934 ns (ff); at the pins +1.070 / +1.446 ns (ss), +2.014 / +1.132 ns (ff), worst lane | r25, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.528 ns (ss), 0.248 ns (ff) over registers and SRAM clock pins, largest region residual 0.527 ns (ss) and 0.248 ns (ff); latest sink 2.933 ns at ss and 1.165 ns at ff; egress registers 2.600 to 2.648 ns at ss. Sign-off's `clock_skew_ns` (0.643 ns) is lane_clk3's spread, see below | r25, flow |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.255 to 1.312 ns, 0.001 ns (ss) | r25, flow |
+| hclk insertion | 3.5 ns | 0.956 ns (ss) | r25, flow |
+| clock-pin transition at tt | 150 ps | 133.1 ps at worst, no pin over | r25, sign-off |
+| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r25, sign-off |
+| cells | about 34,000 planned | 36,146 synthesized | r25 |
+| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r25 |
+| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r25, sign-off |
+| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r25 |
+| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | r25, sign-off bench, `test=capacity` |
+| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist (1,456 cycles) | r25 |
+| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r25, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r25, sign-off |
+| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r25, sign-off |
+| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r25, sign-off |
+| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r25, sign-off |
 
 The specification's 0.6 ns core_clk skew is the timing report's figure, the
 spread of late arrivals over every core_clk register and SRAM clock pin:
-0.481 ns at ss and 0.202 ns at ff on r22's final database. Sign-off's
-`clock_skew_ns` (0.707 ns on the same database) spans something else. It
+0.528 ns at ss and 0.248 ns at ff on r25's final database. Sign-off's
+`clock_skew_ns` (0.643 ns on the same database) spans something else. It
 is the largest spread of any one clock's register arrivals, taken midway
 between early and late, at any corner and mode, with SRAM clock pins and
-clock gates left out. On r22 it is lane_clk0 at ss, whose capture flops sit
-on a short branch from the pin at 1.221 ns while its other registers reach
-1.928 ns. The specification holds the lane clocks to 0.5 ns at the capture
-flops only, where the spread is 0.001 ns, and sign-off's own core_clk spread
-at ss is 0.456 ns.
+clock gates left out. On r25 it is lane_clk3 at ss (func and shift alike),
+whose capture flops sit on a short branch beside the pin at 1.236 ns while
+its FIFO write registers reach 1.879 ns (`lane_wr_entry[76]`), from the
+sinks that sign-off's `timing/func/ss_100C_1v60` session lists. The
+specification holds the lane clocks to 0.5 ns at the capture flops only,
+where the spread is 0.001 ns, and sign-off's own core_clk spread at ss is
+0.499 ns.
 
 ## Status
 
-Run r21 ended in SIGNOFF PASS (`signoff run signoff/jojoba_hdlc.toml
---record`), and `make signoff` exited 0: the floorplan and scan check, the
-four-state reset simulation, the scan shift simulation, the timing report,
-the views, the lane report and the Liberty check all passed on its final
-database. r20, the whole run before it, had ended in SIGNOFF FAIL with five
-slow pins at ss and one slow clock pin at tt (runs/r20_run.rst); the trim
-stage after the eco stage mended both.
+Release 1.1 is signed off by run r25 (runs/r25_run.rst): `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of `d25b352` ended in SIGNOFF
+PASS (29 checks passed, lock included) and exited 0 after every project
+check passed: the floorplan and scan check, the four-state reset
+simulation, the scan shift simulation, the timing report, the views, the
+abstract and view SDC checks, the lane report and the Liberty check.
+`signoff run signoff/jojoba_hdlc.toml --release` on the same database, with
+the release commit `fd8b29d` checked out in the same clone, gave SIGNOFF
+PASS with 30 checks passed, the lock and the record among them, in 2,062 s;
+signoff/pending is empty.
 
 Closed:
 - The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
@@ -93,88 +105,63 @@ Closed:
   the synthesized one and to the RTL (equiv, rtl) and passes structure and
   crossings (16 schemes, every crossing listed).
 - `make signoff` rebuilds every result from a clean checkout and runs the
-  whole `signoff` run and the project's checks (r12, r15, r20). The stages
-  repeat exactly at eight threads: r20's route stage gave r19's figures
-  exactly.
+  whole `signoff` run and the project's checks (r12, r15, r20, r22, r25). The
+  stages repeat exactly at a fixed thread count, across machines too: r25's
+  route and eco databases are byte for byte r23's and r24's, built on other
+  machines from the same stage inputs.
 - Setup, hold, recovery and removal in both modes at ss, tt and ff (slack,
-  48 of 48 items in r21), with the flow extracting every corner with the
+  48 of 48 items in r25), with the flow extracting every corner with the
   PDK's OpenRCX rules that sign-off uses.
 - The floorplan core_clk tree (`flow/clock_tree.tcl`, Specification, Clock
   tree) with the eco stage's skew pass on the routed arrivals: core_clk skew
-  0.578 ns at ss and 0.229 ns at ff against 0.6 ns, and every clock pin within 150 ps at tt (r21: skew 0.481 ns at ss after the
-  trim stage).
+  0.528 ns at ss and 0.248 ns at ff against 0.6 ns, and every clock pin
+  within 150 ps at tt (r25).
 - The eco stage is a loop of passes, each repaired, routed and extracted at
-  every corner before the next judges it (r20: three passes, 53 failing
-  endpoints to none, 167 flow-counted transition violations to 5).
+  every corner before the next judges it (r25: 59 failing endpoints to 25
+  after pass 1 and none after pass 2, which is kept).
 - Design, size, structure, equiv, antenna, grid, placement, bench, power,
   coverage, crossings, routing, macros, rtl, parasitics, corners, gatesim,
-  LVS, IR drop, constrained, exceptions, sdc, mutants, DRC and goals pass in
-  r21, and the egress outputs meet their pin budget.
-- The floorplan and scan check, the four-state reset simulation, the scan
-  shift simulation through all eight chains, the timing report, the hand-off
-  views, the lane report and the Liberty check pass on r21's final database.
-- The seven findings of the review of r15's flow and database (extraction
-  rules, core_clk tree, hold between gated and ungated packer flops, antenna
-  diodes, the eco stage on the routed database, transition and load, the
-  packing address) are each closed by a run or check named in
-  runs/closure_findings.rst. The diode count fell only from 7,614 to 7,185;
-  the transitions that the finding tied to the diodes are met.
-- The timing report judges core_clk insertion against 3.0 ns and reads the
-  enable's setup and hold at every clock gate's GATE pin (r22 final
-  database: core_clk insertion 2.893 ns at ss; gates 5.711 ns setup at ss,
-  0.619 ns hold at ff).
-- The trim stage buffers the last slow nets by their geometry and routes
-  again the nets of slow clock pins, counted at each register and SRAM clock
-  pin (r21: six buffers, two clock nets).
+  LVS, IR drop, constrained, exceptions, sdc, electrical, clocks, mutants,
+  DRC and goals pass in r25, and the egress outputs meet their pin budget.
+- The seven findings of the review of r15's flow and database are each
+  closed by a run or check named in runs/closure_findings.rst. The diode
+  count fell only from 7,614 to 7,185; the transitions that the finding tied
+  to the diodes are met.
+- The timing report judges core_clk insertion against 3.0 ns, reads the
+  enable's setup and hold at every clock gate's GATE pin and lists the
+  residual of every core_clk region at ss and ff (r25: insertion 2.933 ns
+  at ss; gates 5.777 ns setup at ss, 0.618 ns hold at ff; largest residual
+  0.527 ns at ss, 0.248 ns at ff).
+- The trim stage buffers the last slow nets by their geometry, outside the
+  macros and along the path round them, and routes again the nets of slow
+  clock pins, counted at each register and SRAM clock pin (r25: 11 buffers,
+  largest move 6.56 um from a planned point, no pin over 0.75 ns).
+- Hand-off findings H2 to H6 (runs/release_1_1_findings.rst), each on r25's
+  database: the abstract blocks the whole outline (check_lef PASS, 677 pin
+  shapes), the view SDCs read no file of the sign-off tool and agree with
+  the committed SDCs within 0.4 ps at ss and ff, the trim stage's buffers
+  stand outside the macros, both releases are named with their commits and
+  runs, and the clock figures are explained above.
 - `make ci` from a fresh clone of `d25b352` with an empty HOME and only
   PATH set passed in 880 s through `.ci/run` (global placement 674 s, at
   nice 19 beside r25's first stages), with signoff 1.6d.
 
 Open:
-- Release 1.1 is not made. Its changes are committed: the pin-timed
-  inputs' constraints (`a65ad95`, and `5f63f9c` for databases with no
-  tree), the core_clk residual per region (`335ef59`), the abstract and
-  view SDCs with their checks (`abe10b6`) and the trim stage's placement
-  (`0212d04`). Run r23 ran the stages from a clean checkout of `a65ad95`
-  through the eco stage, but CI on `d762a77` failed: sign-off's early check
-  reads the SDCs with `clock_tree_built` set on a placed database, and the
-  constraints stopped there (runs/r23_run.rst, Outcome). `5f63f9c` fixes
-  that and changes an input of every stage, so run r24 built release 1.1
-  again from a clean checkout of `5f63f9c` (runs/r24_run.rst). Its stages
-  through eco repeated r23's databases byte for byte (flow figures: setup
-  +0.053 ns at ss, hold +0.069 ns at ff), but its build folder was lost with
-  its machine during the trim stage. r23's second half showed that the
-  trim stage left one net at 0.782 ns, over the 0.75 ns limit, which failed
-  sign-off's electrical check; the trim stage's path rule (`7532602`) mends
-  it on the same database. Run r25 builds release 1.1 from a clean checkout
-  of `d25b352` (runs/r25_run.rst): the stages, the whole `signoff` run with
-  `--record`, `--release` and the project checks are still to run. Every
-  target figure below is still release 1.0's.
-- The lane window (runs/release_1_1_findings.rst, H1): setup now counts from
-  the clock at the pin, but hold cannot, since sign-off's port budget reads
-  the earliest arrival against the ideal edge and the timer keeps one
-  reference pin for both delays. Hold is checked 0.44 to 0.52 ns harsher
-  than at the pins at ss, and setup 0.031 to 0.079 ns harsher (the derates
-  on the clock port's driving cell and the data pin's own driving cell), so
-  the constrained and at-pin slacks do not agree within 0.03 ns at any
-  corner. Both differences are on the safe side.
-- doc/integration.rst gives r21's lane report, Liberty check and wire
-  capacitance. Its pin positions, strap centres and clock insertion table
-  are generated (scripts/integration_tables.sh) from r22's final database,
-  and its clock pin loads come from views written from that database.
-- Run r22, `make signoff` from a clean checkout of `03449e1`, repeated r20's
-  and r21's stages exactly through the final stage (route, the three eco
-  passes, the trim stage's six buffers, the same slack)
-  (runs/r22_run.rst). On this machine, about three times slower than r20's,
-  the whole target took 26,726 s (7.4 hours). r22's `signoff` run gave
-  SIGNOFF PASS (29 checks passed, lock included, signoff/pending empty): the
-  end-to-end confirmation of r21 from a clean checkout. Every project check
-  after it passed, and `make signoff` exited 0 after 26,726 s.
-- r21 is release 1.0: `signoff run --release` on its database gave SIGNOFF
-  PASS (30 checks passed, lock and record included). Its stages up to the
-  eco stage were built in r20's export of `b8d6cf6` and kept because their
-  inputs are the same at `1aeddbc`; r22 above is the end-to-end `make signoff`
-  from a clean checkout that confirms it (SIGNOFF PASS).
+- Finding H1, the lane window, is not met as the finding states it. Setup
+  counts from the clock at the pin, but hold cannot, since sign-off's port
+  budget reads the earliest arrival against the ideal edge and the timer
+  keeps one reference pin for both delays. On r25's final database the
+  constrained slack is harsher than the slack at the pins by 0.068 to
+  0.085 ns of setup and 0.458 to 0.501 ns of hold at ss, 0.042 to 0.053 and
+  0.275 to 0.297 ns at tt, and 0.029 to 0.037 and 0.189 to 0.201 ns at ff,
+  so no lane agrees within 0.03 ns at any corner (runs/release_1_1_findings.rst,
+  H1). Both differences are on the safe side, and no budget is eased.
+- The AHB-Lite inputs on hclk and `eg_ready` on core_clk use the same form.
+  Their hold is checked harsher than at the pins by about their clock
+  port's driver delay to the reference pin, 0.031 ns on hclk and 0.107 ns
+  on core_clk at ss (0.013 and 0.046 ns at ff, from the view SDCs'
+  `pin_references`), as on the lanes; they were not measured at the pins
+  one by one.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
@@ -200,9 +187,7 @@ Known weaknesses:
 - The Liberty views carry no derates and only the late clock-to-output; their
   inputs are undriven, so the chip's timing adds its own drivers. The
   Liberty check compares ss and ff only, not tt, resets other than `hresetn`
-  or the scan ports. The abstract now blocks the whole outline and the view
-  SDCs need no file of the sign-off tool (`abe10b6`), checked on views from
-  r22's database, not yet on a release 1.1 database.
+  or the scan ports.
 - The flow's stages read the constraints before their parasitics, so the
   earliest arrival of the pin-timed inputs, which the constraints take from
   the clock port's first cell while they are read, is set on estimated or no
@@ -260,10 +245,10 @@ simulation through every chain, the clock, lane, egress and utilization report
 at both corners, the hand-off views, the abstract and view SDC checks, the
 lane report and the Liberty check. The project's checks run whatever the
 sign-off verdict, and the target fails if `signoff` or any check fails (a
-missed target of the timing report is printed as pending). It takes about three
-and a half hours on eight threads on an unshared machine (r20: route
-3,112 s, eco 3,585 s, sign-off 1,852 s), and about three times as long on a
-slower one (r22: route 9,311 s; r23 on twelve threads: route 8,700 s).
+missed target of the timing report is printed as pending). On twelve threads
+it took 3.4 hours in r25 (`make final` 9,461 s with route 3,796 s and eco
+3,465 s, then 2,703 s for sign-off and the project checks), and about twice
+as long on a slower machine (r24: route 8,076 s, eco 7,173 s).
 
 | target | what it does |
 |---|---|
