@@ -80,7 +80,7 @@ is the largest spread of any one clock's register arrivals, taken midway
 between early and late, at any corner and mode, with SRAM clock pins and
 clock gates left out. On r25 it is lane_clk3 at ss (func and shift alike),
 whose capture flops sit on a short branch beside the pin at 1.236 ns while
-its FIFO write registers reach 1.879 ns (`lane_wr_entry[76]`), from the
+its other registers reach up to 1.879 ns (`lane_wr_entry[76]`), from the
 sinks that sign-off's `timing/func/ss_100C_1v60` session lists. The
 specification holds the lane clocks to 0.5 ns at the capture flops only,
 where the spread is 0.001 ns, and sign-off's own core_clk spread at ss is
