@@ -156,3 +156,13 @@ build/signoff/release`` ran on r25's database and passed in 2,062 s:
    SIGNOFF PASS jojoba_hdlc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 signoff/pending is empty.
+
+``make signoff`` at the release commit
+--------------------------------------
+
+Then ``make signoff`` (no ``--record``) ran at ``fd8b29d`` in the same clone
+with a clean working tree. Every stage and the views stage were skipped by
+their checksums; sign-off gave
+``SIGNOFF PASS jojoba_hdlc: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` (the record compared), every project check passed with the
+same figures, and the target exited 0 after 2,128 s.

@@ -268,7 +268,7 @@ estimates.
      -
      - r24_run.rst
    * - r25, release 1.1
-     - d25b352, clean checkout; ``--release`` at fd8b29d
+     - d25b352, clean checkout; ``--release`` and ``make signoff`` again at fd8b29d (SIGNOFF PASS, 30 passed)
      - whole run: ``make final``, then ``make signoff`` with ``--record``, SIGNOFF PASS (29 passed, lock included); every project check passed, exit 0
      - +0.048 (core_clk output eg_data[7]), +0.061 internal, sign-off; -0.093 (18 endpoints) at the route stage
      - 0

@@ -22,7 +22,7 @@ the context and packing columns and the engines' logic in the channels.
 | release | commit | signed off by | status |
 |---|---|---|---|
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
-| 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
+| 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -97,7 +97,10 @@ abstract and view SDC checks, the lane report and the Liberty check.
 `signoff run signoff/jojoba_hdlc.toml --release` on the same database, with
 the release commit `fd8b29d` checked out in the same clone, gave SIGNOFF
 PASS with 30 checks passed, the lock and the record among them, in 2,062 s;
-signoff/pending is empty.
+signoff/pending is empty. After it, `make signoff` at `fd8b29d` in the same
+clone (every stage and the views skipped by their checksums) gave SIGNOFF
+PASS again (30 checks passed, record included) and exited 0 after 2,128 s
+with every project check passing.
 
 Closed:
 - The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
