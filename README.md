@@ -158,7 +158,10 @@ Open:
   0.085 ns of setup and 0.458 to 0.501 ns of hold at ss, 0.042 to 0.053 and
   0.275 to 0.297 ns at tt, and 0.029 to 0.037 and 0.189 to 0.201 ns at ff,
   so no lane agrees within 0.03 ns at any corner (runs/release_1_1_findings.rst,
-  H1). Both differences are on the safe side, and no budget is eased.
+  H1). Both differences are on the safe side, and no budget is eased. One
+  form not yet tried is a negative source latency on each lane clock, per
+  corner, equal to its driver's delay, with both input delays counted from
+  the edge; it changes both SDCs, so every stage would run again.
 - The AHB-Lite inputs on hclk and `eg_ready` on core_clk use the same form.
   Their hold is checked harsher than at the pins by about their clock
   port's driver delay to the reference pin, 0.031 ns on hclk and 0.107 ns
