@@ -161,7 +161,12 @@ Open:
   H1). Both differences are on the safe side, and no budget is eased. One
   form not yet tried is a negative source latency on each lane clock, per
   corner, equal to its driver's delay, with both input delays counted from
-  the edge; it changes both SDCs, so every stage would run again.
+  the edge; it changes both SDCs, so every stage would run again. By
+  estimate from r25's lane report it would remove most of the hold
+  difference but not reach 0.03 ns at ss: the 5% early and late derates on
+  the clock driver alone spread its delay by about 0.04 ns there (early
+  0.392 to 0.427 ns, late 0.433 to 0.472 ns), and the data pin's buf_4 adds
+  0.017 ns, both set by the specification's limits.
 - The AHB-Lite inputs on hclk and `eg_ready` on core_clk use the same form.
   Their hold is checked harsher than at the pins by about their clock
   port's driver delay to the reference pin, 0.031 ns on hclk and 0.107 ns
