@@ -34,18 +34,24 @@ set_load 0.010 [all_outputs]
 set_max_transition 0.75 [current_design]
 
 # derates
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set derate_early 0.95
+set derate_late 1.05
+set_timing_derate -early $derate_early
+set_timing_derate -late $derate_late
 # the SRAMs have a typical view only, so they carry twice the cell derate at every corner
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
-# the latest arrival of a pin-timed input counts from its clock's arrival at the first cell past the
-# clock port, so that the port's driving cell and pin wire delay the window as they delay the clock.
-# the port budgets read the earliest arrival against the ideal edge, so it is brought back by that
-# cell's late clock arrival, which leaves hold harsher than at the pins by the clock driver's delay.
+# a pin-timed input's budget is the window at the pins: the data at its pin against the clock edge
+# at its pin. the input delays count from the clock's arrival at the first cell past its port, so
+# that the port's driving cell and pin wire delay the window as they delay the clock, and each
+# port's delay is less the delay that its own driving cell adds into the pin's load, which puts the
+# data at the pin where the budget has it. the port budgets read the delays against the ideal
+# edge, which bounds what may be taken off: on the latest arrival at most the clock's early
+# arrival at that first cell, and on the earliest at least its late arrival, so that the earliest
+# is harsher than at the pins where the clock's driving cell is slower than the data's.
 # before the tree the clocks are ideal and both count from the edge. the tree is there when the flow
 # says so and the clock port drives only buffers and inverters (antenna diodes aside); sign-off's
 # check of the constraints before routing says so on a placed database whose port drives registers.
@@ -71,6 +77,24 @@ proc clock_pin_reference {clock_port} {
   return [get_pins [lindex [lsort $loads] 0]]
 }
 
+# the delay that a port's driving cell adds into the pin's load and pin wire, with the derates, early
+# and late: the largest early and the smallest late delay to any cell on the port's net at either
+# edge, which are the harsher to take off the earliest and the latest arrival
+proc pin_driver_delay {port} {
+  set early 0.0
+  set late ""
+  foreach edge [get_timing_edges -from $port] {
+    foreach transition {rise fall} {
+      set early [expr {max($early, [get_property $edge delay_min_$transition] * $::derate_early)}]
+      set value [expr {[get_property $edge delay_max_$transition] * $::derate_late}]
+      set late [expr {$late eq "" ? $value : min($late, $value)}]
+    }
+  }
+  # an input that reaches no cell has no delay to take off
+  if {$late eq ""} { set late 0.0 }
+  list $early $late
+}
+
 proc pin_timed_input_delay {clock_port earliest latest inputs} {
   set reference [clock_pin_reference $clock_port]
   if {$reference eq ""} {
@@ -79,12 +103,18 @@ proc pin_timed_input_delay {clock_port earliest latest inputs} {
     return
   }
   sta::worst_slack_cmd max
-  set arrival [get_property $reference arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival < 0 || $arrival > 5} {
-    error "no clock arrival at [get_full_name $reference]"
+  set late [get_property $reference arrival_max_rise]
+  set early [get_property $reference arrival_min_rise]
+  foreach arrival [list $early $late] {
+    if {![string is double -strict $arrival] || $arrival < 0 || $arrival > 5} {
+      error "no clock arrival at [get_full_name $reference]"
+    }
   }
-  set_input_delay -clock $clock_port -reference_pin $reference -min [expr {$earliest - $arrival}] $inputs
-  set_input_delay -clock $clock_port -reference_pin $reference -max $latest -add_delay $inputs
+  foreach port $inputs {
+    lassign [pin_driver_delay $port] data_early data_late
+    set_input_delay -clock $clock_port -reference_pin $reference -min [expr {$earliest - max($data_early, $late)}] $port
+    set_input_delay -clock $clock_port -reference_pin $reference -max [expr {$latest - min($data_late, $early)}] -add_delay $port
+  }
 }
 
 # lanes

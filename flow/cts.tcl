@@ -90,6 +90,38 @@ foreach clock {core_clk hclk} {
   }
   puts "$clock: $moved clock buffers on the port's net moved beside the port"
 }
+
+# one clock buffer beside each lane clock port takes all of the port's loads, the capture branch
+# and the tree's root, so that the port's net is a few microns into one small input. the driving
+# cell that the constraints put on the port then delays the clock by about as much as a lane data
+# input's driving cell delays the data, and the window that the constraints check from the first
+# cell past the port is the window at the pins. in r25 each lane clock port's net ran 0.12 pF to
+# its tree's root, and its clkbuf_4 driver delayed the clock by 0.40 to 0.48 ns at ss against
+# 0.017 ns on a lane data pin. a clkbuf_4 (0.0022 pF, against 0.0025 pF for a lane data pin's
+# buf_4) gave 0.028 to 0.031 ns at ss at the clock tree stage, and a clkbuf_8 0.038 to 0.041 ns
+# (trials t2 and t1 in runs/pin_clock_trials.rst). core_clk keeps its trunk's root inverter on the
+# port's net: a stage in front of it raised the core_clk tree by 0.17 ns or more at ss and took as
+# much from the egress outputs, the block's slowest paths (trials t1 and t4)
+set pin_clock_buffers {
+  lane_clk0 sky130_fd_sc_hd__clkbuf_4
+  lane_clk1 sky130_fd_sc_hd__clkbuf_4
+  lane_clk2 sky130_fd_sc_hd__clkbuf_4
+  lane_clk3 sky130_fd_sc_hd__clkbuf_4
+}
+dict for {clock master} $pin_clock_buffers {
+  set bterm [$block findBTerm $clock]
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {![llength $loads]} { error "$clock: the port's net has no load" }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_cell $master ${clock}_pin_buffer $net $loads [list $px $py]
+  puts "$clock: [[$bterm getNet] getName] drives ${clock}_pin_buffer ([string map {sky130_fd_sc_hd__ {}} $master]) beside the port, which takes its [llength $loads] loads"
+}
 detailed_placement
 
 # clock-pin transition: a clock buffer or gate whose load sees more than the target at ss is

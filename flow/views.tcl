@@ -116,7 +116,7 @@ proc cover_outline {file block} {
 # sign-off tool's sdc.tcl, which a chip flow does not have. the view of one corner drops that file
 # and gives each such budget as the delay plus the arrival at the register that at_mean_arrival
 # chose, late for -max and early for -min, which is how a reference pin's arrival counts.
-proc view_constraints {text library arrivals pin_references} {
+proc view_constraints {text library arrivals pin_references driver_delays} {
   set lines [list "# the views are of the routed block, whose clocks are propagated" "set ::clock_tree_built 1"]
   set references {}
   set skipping 0
@@ -130,18 +130,35 @@ proc view_constraints {text library arrivals pin_references} {
     }
     if {[regexp {^proc pin_timed_input_delay } $line]} {
       if {![dict size $pin_references]} { error "no reference pin arrivals at $library" }
+      if {![dict size $driver_delays]} { error "no input driver delays at $library" }
       set skipping 1
-      lappend lines "# clock arrival at the reference pin of each pin-timed clock at $library, late, in ns" \
+      lappend lines "# clock arrival at the reference pin of each pin-timed clock at $library, early and late, in ns" \
         "set pin_references \{"
       dict for {clock figures} $pin_references {
-        lappend lines "  $clock \{[lindex $figures 0] [format %.4f [lindex $figures 1]]\}"
+        lassign $figures pin early late
+        lappend lines "  $clock \{$pin [format %.4f $early] [format %.4f $late]\}"
+      }
+      lappend lines "\}" \
+        "# delay of each input's driving cell into its pin at $library, early and late, in ns" \
+        "set pin_driver_delays \{"
+      dict for {port figures} $driver_delays {
+        lappend lines "  \{$port\} \{[format %.4f [lindex $figures 0]] [format %.4f [lindex $figures 1]]\}"
       }
       lappend lines "\}" \
         "proc pin_timed_input_delay {clock_port earliest latest inputs} \{" \
-        "  lassign \[dict get \$::pin_references \$clock_port\] reference arrival" \
-        "  set_input_delay -clock \$clock_port -reference_pin \[get_pins \$reference\] -min \[expr {\$earliest - \$arrival}\] \$inputs" \
-        "  set_input_delay -clock \$clock_port -reference_pin \[get_pins \$reference\] -max \$latest -add_delay \$inputs" \
+        "  lassign \[dict get \$::pin_references \$clock_port\] reference early late" \
+        "  foreach port \$inputs \{" \
+        "    lassign \[dict get \$::pin_driver_delays \[get_full_name \$port\]\] data_early data_late" \
+        "    set_input_delay -clock \$clock_port -reference_pin \[get_pins \$reference\] -min \[expr {\$earliest - max(\$data_early, \$late)}\] \$port" \
+        "    set_input_delay -clock \$clock_port -reference_pin \[get_pins \$reference\] -max \[expr {\$latest - min(\$data_late, \$early)}\] -add_delay \$port" \
+        "  \}" \
         "\}"
+      continue
+    }
+    # the committed constraints measure the driver delays in the session; the view gives figures
+    if {[regexp {^proc pin_driver_delay } $line]} {
+      set skipping 1
+      lappend lines "# at $library these delays are the figures of pin_driver_delays below"
       continue
     }
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file] && ([string match /opt/signoff/* $file] || [file tail $file] eq "sdc.tcl")} {
@@ -182,16 +199,26 @@ proc view_constraints {text library arrivals pin_references} {
   return "[join $lines \n]\n"
 }
 
-# the reference pin arrivals that a view's constraints give
+# the reference pin arrivals and input driver delays that a view's constraints give
 proc view_pin_references {text} {
   set references {}
   if {[regexp {\nset pin_references \{\n(.*?)\n\}\n} $text -> body]} {
     foreach line [split $body \n] {
-      if {![regexp {^  (\S+) \{(\S+) (-?[0-9.]+)\}$} $line -> clock pin arrival]} { error "cannot read '$line' of pin_references" }
-      dict set references $clock [list $pin $arrival]
+      if {![regexp {^  (\S+) \{(\S+) (-?[0-9.]+) (-?[0-9.]+)\}$} $line -> clock pin early late]} { error "cannot read '$line' of pin_references" }
+      dict set references $clock [list $pin $early $late]
     }
   }
   return $references
+}
+proc view_driver_delays {text} {
+  set delays {}
+  if {[regexp {\nset pin_driver_delays \{\n(.*?)\n\}\n} $text -> body]} {
+    foreach line [split $body \n] {
+      if {![regexp {^  \{(\S+)\} \{(-?[0-9.]+) (-?[0-9.]+)\}$} $line -> port early late]} { error "cannot read '$line' of pin_driver_delays" }
+      dict set delays $port [list $early $late]
+    }
+  }
+  return $delays
 }
 
 # the figures that a view's constraints give, from its own comments
@@ -239,17 +266,24 @@ if {[info exists ::env(VIEW_CORNER)] && [info exists ::env(VIEW_MODE)]} {
     puts [format "%s %s: %s at %s, %.3f ns late, %.3f ns early" $mode $library $clock [get_full_name $pin] {*}$figures]
   }
   set pin_references {}
+  set driver_delays {}
   if {[info commands clock_pin_reference] ne ""} {
     foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       set pin [clock_pin_reference $clock]
-      set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival]} { error "no $clock arrival at [get_full_name $pin]" }
-      dict set pin_references $clock [list [get_full_name $pin] $arrival]
-      puts [format "%s %s: %s reference pin %s, %.4f ns late" $mode $library $clock [get_full_name $pin] $arrival]
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]} { error "no $clock arrival at [get_full_name $pin]" }
+      dict set pin_references $clock [list [get_full_name $pin] $early $late]
+      puts [format "%s %s: %s reference pin %s, %.4f ns early, %.4f ns late" $mode $library $clock [get_full_name $pin] $early $late]
     }
+    if {[info commands pin_driver_delay] eq ""} { error "$committed has no pin_driver_delay" }
+    foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+      dict set driver_delays $port [pin_driver_delay [get_ports $port]]
+    }
+    puts "$mode $library: driver delays of [dict size $driver_delays] inputs"
   }
   set out [open $views_dir/${design}_${mode}_$library.sdc w]
-  puts -nonewline $out [view_constraints $text $library $arrivals $pin_references]
+  puts -nonewline $out [view_constraints $text $library $arrivals $pin_references $driver_delays]
   close $out
 
 } elseif {[info exists ::env(VIEW_CORNER)]} {
@@ -449,7 +483,8 @@ if {[info exists ::env(VIEW_CORNER)] && [info exists ::env(VIEW_MODE)]} {
       }
       set arrivals [view_arrivals $written]
       set references [view_pin_references $written]
-      if {[catch {view_constraints $text $library $arrivals $references} expected]} { error "$view: $expected" }
+      set driver_delays [view_driver_delays $written]
+      if {[catch {view_constraints $text $library $arrivals $references $driver_delays} expected]} { error "$view: $expected" }
       if {$written ne $expected} { error "$view differs from $committed with the figures that it gives" }
       dict for {clock figures} $arrivals {
         lassign $figures pin high low
@@ -457,8 +492,18 @@ if {[info exists ::env(VIEW_CORNER)] && [info exists ::env(VIEW_MODE)]} {
         dict set late $clock $corner $high
       }
       dict for {clock figures} $references {
-        if {[lindex $figures 1] <= 0} { error "$view: $clock arrives [lindex $figures 1] ns late at its reference pin" }
-        dict set late "$clock reference" $corner [lindex $figures 1]
+        lassign $figures pin early arrival
+        if {$early <= 0 || $arrival < $early} { error "$view: $clock arrives $early ns early and $arrival ns late at its reference pin" }
+        dict set late "$clock reference" $corner $arrival
+      }
+      # a driver delay for every input port and no other
+      set inputs [lsort [dict keys [dict filter $ports value INPUT]]]
+      if {[lsort [dict keys $driver_delays]] ne $inputs} {
+        error "$view: driver delays of [dict size $driver_delays] ports for [llength $inputs] inputs"
+      }
+      dict for {port figures} $driver_delays {
+        lassign $figures early delay
+        if {$early < 0 || $delay < 0} { error "$view: $port driver delays $figures" }
       }
     }
     dict for {clock figures} $late {

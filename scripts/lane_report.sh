@@ -9,7 +9,7 @@ fail() { echo "lane_report: $*" >&2; exit 2; }
 # the verdict of every target and window line is worked out again from the figures
 check_report() {
   local report=$1
-  for section in "window" "lane capture" "agreement (ns)" "targets" "verdict:" "agreement:"; do
+  for section in "window" "lane capture" "agreement (ns)" "other pin-timed inputs (ns)" "targets" "verdict:" "agreement:" "other inputs:"; do
     grep -q "^$section" "$report" || { echo "$report has no $section section"; return 1; }
   done
   awk '
@@ -38,6 +38,25 @@ check_report() {
       if (within) inside++
     }
     /^agreement: / { stated_agreement = $0 }
+    /^other pin-timed inputs \(ns\)/ {
+      other = 1; limit_other = $NF
+      if (limit_other !~ /^[0-9]+\.[0-9]+$/) { print "cannot parse other inputs header: " $0; bad = 1 }
+      getline; next
+    }
+    other && /^$/ { other = 0; next }
+    other {
+      number = "^-?[0-9]+\\.[0-9][0-9][0-9]$"
+      if (NF != 10 || $3 !~ /^[0-9]+$/ || $4 !~ number || $5 !~ number || $6 !~ number || $7 !~ number || $8 !~ number || $9 !~ number \
+          || ($10 != "within" && $10 != "OVER")) {
+        print "cannot parse other inputs line: " $0; bad = 1; next
+      }
+      setup = $6 < 0 ? -$6 : $6; hold = $9 < 0 ? -$9 : $9
+      within = setup <= limit_other + 0 && hold <= limit_other + 0
+      if ((within && $10 != "within") || (!within && $10 != "OVER")) { print "wrong other inputs verdict: " $0; bad = 1 }
+      others++
+      if (within) others_inside++
+    }
+    /^other inputs: / { stated_other = $0 }
     /^targets$/ { block = 1; getline; next }
     block && /^$/ { block = 0; next }
     block {
@@ -57,6 +76,10 @@ check_report() {
       if (lanes != 4) { print lanes + 0 " window lines, not 4"; exit 1 }
       if (count != 16) { print count + 0 " target lines, not 16"; exit 1 }
       if (agreed != 4) { print agreed + 0 " agreement lines, not 4"; exit 1 }
+      if (others != 2) { print others + 0 " other inputs lines, not 2"; exit 1 }
+      if (stated_other != "other inputs: " others_inside + 0 " of 2 groups within " limit_other) {
+        print "other inputs line \"" stated_other "\" does not match its " others " groups"; exit 1
+      }
       if (stated_agreement != "agreement: " inside + 0 " of 4 lanes within " limit_agreement) {
         print "agreement line \"" stated_agreement "\" does not match its " agreed " lanes"; exit 1
       }
@@ -146,6 +169,8 @@ for corner in $corners; do
   fi
   head -1 "$report"
   sed -n '/^lane capture/,/^$/p' "$report" | sed '/^$/d'
+  sed -n '/^agreement (ns)/,/^$/p' "$report" | sed '/^$/d'
+  sed -n '/^other pin-timed inputs/,/^$/p' "$report" | sed '/^$/d'
   grep "^verdict:" "$report"
   echo
   grep -q "^verdict: PASS" "$report" || missed=$((missed + 1))

@@ -105,11 +105,14 @@ proc clock_pin_load {clock_port} {
   return [sta::find_pin [lindex [lsort $loads] 0]]
 }
 
-# the input delays must give the window, the latest arrival against the clock at its pin and the
-# earliest against the ideal edge, as the constraints state them
+# the input delays must give the window at the pins as the constraints state it: each port's delay
+# counts from the clock's arrival at the first cell past the clock port, less the delay of the
+# port's own driving cell into its pin, which the port budgets bound by the clock's early arrival
+# there on the latest arrival and by its late arrival on the earliest. the driving cell's delay is
+# measured here from the arrivals, at the port and at each cell on its net
 # port arrivals that count from a reference pin stay unset until the timing is updated
 sta::find_timing 1
-lappend lines "window (ns), input delays of the lane inputs against the specification's window" \
+lappend lines "window (ns), input delays of the lane inputs against the specification's window at the pins" \
   [format "%-5s %6s %8s %8s %8s %8s  %s" lane inputs period "-max" "-min" before/after verdict]
 set window_errors 0
 foreach lane $lanes {
@@ -118,28 +121,43 @@ foreach lane $lanes {
   set period [ns [$clock period]]
   set inputs [get_ports -quiet lane${lane}_*]
   if {[llength $inputs] != 11} { error "lane $lane has [llength $inputs] inputs, not 11" }
-  set late {}
-  set early {}
+  set reference [clock_pin_load lane_clk$lane]
+  set clock_late [pin_time $reference arrival_max_rise]
+  set clock_early [pin_time $reference arrival_min_rise]
+  set stated_max {}
+  set stated_min {}
+  set latest {}
+  set earliest {}
   foreach port $inputs {
     set pin [sta::find_pin [get_full_name $port]]
-    foreach edge {rise fall} {
-      lappend late [pin_time $pin arrival_max_$edge]
-      lappend early [pin_time $pin arrival_min_$edge]
+    set port_late [lmap edge {rise fall} {pin_time $pin arrival_max_$edge}]
+    set port_early [lmap edge {rise fall} {pin_time $pin arrival_min_$edge}]
+    set driver_early ""
+    set driver_late ""
+    foreach load [lmap arc [get_timing_edges -from $port] {get_property $arc to_pin}] {
+      foreach edge {rise fall} late $port_late early $port_early {
+        set value [expr {[pin_time $load arrival_min_$edge] - $early}]
+        set driver_early [expr {$driver_early eq "" ? $value : max($driver_early, $value)}]
+        set value [expr {[pin_time $load arrival_max_$edge] - $late}]
+        set driver_late [expr {$driver_late eq "" ? $value : min($driver_late, $value)}]
+      }
     }
+    if {$driver_late eq ""} { error "[get_full_name $port] drives no cell" }
+    set max_delay [expr {[tcl::mathfunc::min {*}$port_late] - $clock_late}]
+    set min_delay [expr {[tcl::mathfunc::max {*}$port_early] - $clock_early}]
+    lappend stated_max $max_delay
+    lappend stated_min $min_delay
+    lappend latest [expr {$max_delay + min($driver_late, $clock_early)}]
+    lappend earliest [expr {$min_delay + max($driver_early, $clock_late)}]
   }
-  set reference [clock_pin_load lane_clk$lane]
-  set max_delay [expr {[tcl::mathfunc::min {*}$late] - [pin_time $reference arrival_max_rise]}]
-  # the earliest arrival is stated against the ideal edge, less the clock's spread at the reference
-  set spread [expr {[pin_time $reference arrival_max_rise] - [pin_time $reference arrival_min_rise]}]
-  set min_delay [expr {[tcl::mathfunc::max {*}$early] + $spread}]
-  set before [expr {$period - $max_delay}]
-  set after $min_delay
-  set exact [expr {abs([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]) < 1e-4
-    && abs([tcl::mathfunc::min {*}$early] - [tcl::mathfunc::max {*}$early]) < 1e-4
+  set before [expr {$period - [tcl::mathfunc::max {*}$latest]}]
+  set after [tcl::mathfunc::min {*}$earliest]
+  set exact [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$latest] < 1e-4
+    && [tcl::mathfunc::max {*}$earliest] - [tcl::mathfunc::min {*}$earliest] < 1e-4
     && abs($before - $valid_before) < 1e-3 && abs($after - $valid_after) < 1e-3}]
   if {!$exact} { incr window_errors }
-  lappend lines [format "%-5s %6d %8.3f %8.3f %8.3f %4.3f/%.3f  %s" $lane [llength $inputs] $period $max_delay $min_delay \
-    $before $after [expr {$exact ? "exact" : "WRONG"}]]
+  lappend lines [format "%-5s %6d %8.3f %8.3f %8.3f %4.3f/%.3f  %s" $lane [llength $inputs] $period \
+    [tcl::mathfunc::min {*}$stated_max] [tcl::mathfunc::max {*}$stated_min] $before $after [expr {$exact ? "exact" : "WRONG"}]]
 }
 
 # capture flops, clock from the lane clock pin, data from each lane input pin
@@ -242,6 +260,73 @@ foreach lane $lanes {
   lappend lines [format "%-5s %8s %8s  %s" $lane $setup_difference $hold_difference [expr {$within ? "within" : "OVER"}]]
 }
 
+# the other inputs that the constraints time from their clock's first cell past the port, in the
+# same terms as the lanes: on each endpoint's worst path, the slack as constrained against the
+# slack at the pins, whose window is the budget against the clock edge at the clock pin and the
+# data at the data pin
+set other_inputs {
+  eg_ready   core_clk 0.0 8.7 {eg_ready}
+  ahb_inputs hclk     0.0 9.0 {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}
+}
+# the figures of each path end, all read before any pin property, which can leave the paths stale
+proc path_figures {ends} {
+  lmap end $ends {
+    set path [$end path]
+    set figures [list [ns [[$path start_path] arrival]] [ns [$path arrival]] [lindex [$path pins] end-1] \
+      [ns [$end data_required_time]] [ns [$end slack]] [lindex [[$end target_clk_path] pins] end-1] \
+      [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]]
+    if {abs([lindex $figures 4]) > 1e3} { error "[get_full_name [$end pin]] is unconstrained" }
+    set figures
+  }
+}
+proc window_figures {figures delay launch earliest latest} {
+  lassign $figures start arrival first_load required slack clock_load transition
+  set arrivals [lmap edge {rise fall} {pin_time $first_load arrival_${delay}_$edge}]
+  set data_pin_delay [expr {($delay eq "max" ? [tcl::mathfunc::min {*}$arrivals] : [tcl::mathfunc::max {*}$arrivals]) - $start}]
+  set data [expr {$arrival - $start - $data_pin_delay}]
+  set clock_pin_delay [expr {[pin_time $clock_load arrival_[expr {$delay eq "max" ? "min" : "max"}]_$transition] - $launch}]
+  if {$delay eq "max"} {
+    set pin_slack [expr {$required - $clock_pin_delay - ($launch + $latest + $data)}]
+  } else {
+    set pin_slack [expr {($launch + $earliest + $data) - ($required - $clock_pin_delay)}]
+  }
+  list $slack $pin_slack
+}
+lappend lines "" "other pin-timed inputs (ns), worst slack as constrained and at the pins, and the largest difference on one path, within $agreement_limit" \
+  [format "%-10s %-8s %4s %7s %7s %7s %7s %7s %7s  %s" group clock ends setup setup@p s-diff hold hold@p h-diff verdict]
+set other_within 0
+foreach {group clock earliest latest names} $other_inputs {
+  set inputs [get_ports -quiet $names]
+  if {![llength $inputs]} { error "$group: no ports $names" }
+  set launch [ns [lindex [[get_clocks $clock] waveform] 0]]
+  set row {}
+  set counts {}
+  foreach {check delay} {setup max hold min} {
+    set ends {}
+    foreach end [find_timing_paths -from $inputs -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+      if {![$end is_check] || [get_name [$end target_clk]] ne $clock} continue
+      lappend ends $end
+    }
+    if {![llength $ends]} { error "$group $check: no check on $clock from the pins" }
+    set worst ""
+    set worst_pin ""
+    set difference 0.0
+    foreach end_figures [path_figures $ends] {
+      lassign [window_figures $end_figures $delay $launch $earliest $latest] slack pin_slack
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+      if {$worst_pin eq "" || $pin_slack < $worst_pin} { set worst_pin $pin_slack }
+      if {abs($slack - $pin_slack) > abs($difference)} { set difference [expr {$slack - $pin_slack}] }
+    }
+    lappend counts [llength $ends]
+    lappend row [format %.3f $worst] [format %.3f $worst_pin] [format %.3f $difference]
+  }
+  lassign $row setup setup_pin setup_difference hold hold_pin hold_difference
+  set within [expr {abs($setup_difference) <= $agreement_limit && abs($hold_difference) <= $agreement_limit}]
+  if {$within} { incr other_within }
+  lappend lines [format "%-10s %-8s %4d %7s %7s %7s %7s %7s %7s  %s" $group $clock [tcl::mathfunc::max {*}$counts] \
+    $setup $setup_pin $setup_difference $hold $hold_pin $hold_difference [expr {$within ? "within" : "OVER"}]]
+}
+
 # judged on the printed figure, so that the verdict can be checked from the report
 set target_lines {}
 set missed 0
@@ -256,7 +341,8 @@ foreach lane $lanes {
 lappend lines "" "targets" [format "%-40s %8s  %s %7s  %s" target figure " " limit verdict] {*}$target_lines
 set verdict [expr {$missed ? "MISS, $missed targets missed" : "PASS"}]
 if {$window_errors} { set verdict "WRONG WINDOW, $window_errors lanes" }
-lappend lines "" "verdict: $verdict" "agreement: [expr {4 - $disagreements}] of 4 lanes within $agreement_limit"
+lappend lines "" "verdict: $verdict" "agreement: [expr {4 - $disagreements}] of 4 lanes within $agreement_limit" \
+  "other inputs: $other_within of [expr {[llength $other_inputs] / 5}] groups within $agreement_limit"
 
 file mkdir [file dirname $report_file]
 set out [open $report_file w]

@@ -87,6 +87,30 @@ status=0
 scripts/lane_report.sh --check "$out/truncated/lane_report_slow.rpt" > "$out/truncated.log" 2>&1 || status=$?
 expect truncated 2 "has no window section" $status
 
+# a report whose verdict on the other pin-timed inputs was edited
+mkdir -p "$out/other"
+awk '/^other pin-timed inputs/ { section = 1 } section && /^eg_ready / { sub(/(within|OVER)$/, $NF == "OVER" ? "within" : "OVER") } /^$/ { section = 0 } { print }' \
+  "$good_report" > "$out/other/lane_report_slow.rpt"
+status=0
+scripts/lane_report.sh --check "$out/other/lane_report_slow.rpt" > "$out/other.log" 2>&1 || status=$?
+expect other 2 "wrong other inputs verdict: eg_ready " $status
+
+# a report that lost the other pin-timed inputs
+mkdir -p "$out/no_other"
+sed '/^other pin-timed inputs/,/^$/d' "$good_report" > "$out/no_other/lane_report_slow.rpt"
+status=0
+scripts/lane_report.sh --check "$out/no_other/lane_report_slow.rpt" > "$out/no_other.log" 2>&1 || status=$?
+expect no_other 2 "has no other pin-timed inputs \(ns\) section" $status
+
+# eg_ready's earliest arrival stated 0.2 ns late: the constraints then check its hold 0.2 ns kinder
+# than the window at the pins, which the report's own budget for eg_ready gives
+sed 's/^pin_timed_input_delay core_clk 0.0 8.7 \[get_ports eg_ready\]$/pin_timed_input_delay core_clk 0.2 8.7 [get_ports eg_ready]/' \
+  constraints/jojoba_hdlc_func.sdc > "$out/eg_ready_late.sdc"
+grep -q "^pin_timed_input_delay core_clk 0.2 8.7" "$out/eg_ready_late.sdc" || { echo "test_lane_report: the eg_ready case did not apply" >&2; exit 2; }
+status=0
+run eg_ready_late --sdc "$out/eg_ready_late.sdc" || status=$?
+expect eg_ready_late 0 "^eg_ready +core_clk +[0-9]+ .* 0\.[12][0-9][0-9] +OVER$" $status
+
 if [ $failures -ne 0 ]; then
   echo "lane report self-test: FAIL, $failures cases"
   exit 1
