@@ -63,8 +63,8 @@ make_case hresetn_removed ${design}_shift_$slow.sdc grep -v "get_ports hresetn\]
 run_case hresetn_removed --mode shift --corner slow
 expect hresetn_removed 1 "^shift +$slow +hresetn +hold +none +[0-9.-]+ +- +MISSING$"
 
-# the lane clocks' reference arrival left out of their earliest input arrival
-make_case lane_reference ${design}_func_$slow.sdc sed 's/^  \(lane_clk[0-3]\) {\([^ ]*\) [0-9.]*}$/  \1 {\2 0.0000}/'
+# the lane clocks' reference arrivals left out of their input arrivals
+make_case lane_reference ${design}_func_$slow.sdc sed 's/^  \(lane_clk[0-3]\) {\([^ ]*\) [0-9.]* [0-9.]*}$/  \1 {\2 0.0000 0.0000}/'
 run_case lane_reference --mode func --corner slow
 expect lane_reference 1 "^func +$slow +lane_inputs +hold .* MISS$"
 

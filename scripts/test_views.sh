@@ -89,7 +89,7 @@ make_case sdc_figure_edited ${design}_func_$ff.sdc sed '/get_ports hresetn\]$/s/
   expect_error sdc_figure_edited "${design}_func_$ff.sdc differs from constraints/${design}_func.sdc"
 make_case sdc_helper ${design}_func_$tt.sdc sed '$a source /opt/signoff/sdc.tcl' &&
   expect_error sdc_helper "${design}_func_$tt.sdc needs the sign-off tool's sdc.tcl"
-make_case sdc_fast_from_slow ${design}_shift_$ff.sdc sed "s/ns early at $ss,/ns early at $ff,/; s/pin-timed clock at $ss,/pin-timed clock at $ff,/" "$views/${design}_shift_$ss.sdc" &&
+make_case sdc_fast_from_slow ${design}_shift_$ff.sdc sed "s/ns early at $ss,/ns early at $ff,/; s/pin-timed clock at $ss,/pin-timed clock at $ff,/; s/into its pin at $ss,/into its pin at $ff,/; s/^# at $ss these/# at $ff these/" "$views/${design}_shift_$ss.sdc" &&
   expect_error sdc_fast_from_slow "shift: the hclk arrival does not fall from slow to typ to fast"
 make_case sdc_empty ${design}_func_$ss.sdc true &&
   expect_error sdc_empty "view ${design}_func_$ss.sdc is missing or empty"
