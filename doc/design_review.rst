@@ -283,7 +283,12 @@ was cut short in the review's report and is not recorded here.
        insertion against 3.5 ns.
      - Lane and hclk trees unchanged; the lane report gives positive slack on
        every lane at ss, tt and ff on r15 (doc/integration.rst), hclk 0.85 to
-       0.98 ns at ss. Closed by the lane report.
+       0.98 ns at ss. Closed by the lane report. Release 1.2 puts a clkbuf_4
+       beside each lane clock port ahead of the capture branch and the lane
+       tree, so that the window is checked at the pins: on r26's final
+       database every lane has positive slack (+0.793 ns of hold at ss at
+       worst) and agrees with the window at the pins within 0.03 ns at ss, tt
+       and ff; hclk 0.905 to 0.958 ns at ss.
    * - C7
      - The egress region is not placed. With the 0.3 ns offset and 0.15 ns of
        spread, egress flops can sit 0.45 ns from the mean.

@@ -278,3 +278,55 @@ database. Each finding on that database:
   flops (1.236 ns) to ``lane_wr_entry[76]`` (1.879 ns); the specification's
   core_clk skew is 0.528 ns at ss over registers and SRAM clock pins, and
   the README's clock row says so.
+
+H1 on the release 1.2 database
+------------------------------
+
+Release 1.2 answers H1 with two changes, both judged first in trials on
+r25's placement and final database (runs/pin_clock_trials.rst):
+
+- A clkbuf_4 beside each lane clock port takes the port's loads, so that
+  its modelled clkbuf_4 driver delays the clock about as little as a lane
+  data pin's buf_4 delays the data.
+- Each pin-timed input's delay is less its own driving cell's delay into
+  its pin, within the bounds that sign-off's port budgets allow.
+
+Run r26 (runs/r26_run.rst) built release 1.2 from a clean checkout. Its
+lane report, in ns (slack as constrained minus slack at the pins, the range
+over the four lanes):
+
+.. code-block:: text
+
+   corner  setup             hold              lanes within 0.030
+   ss      -0.002 .. -0.002  -0.008 .. -0.006  4 of 4
+   tt      -0.001 .. -0.001  -0.004 .. -0.004  4 of 4
+   ff      -0.001 .. -0.001  -0.003 .. -0.003  4 of 4
+
+The clock's driving cell now takes 0.019 to 0.023 ns at ss to the lane
+clock's first cell, against 0.017 ns on a data pin. On r25 it took 0.392 to
+0.472 ns. Every lane agrees within 0.03 ns at every corner, and the lane
+slack is +0.793 ns of hold at ss as constrained at worst (lane 3), and
++0.800 ns at the pins.
+
+The other pin-timed inputs, with the largest difference on one path:
+
+.. code-block:: text
+
+   corner  eg_ready setup  eg_ready hold  AHB-Lite setup  AHB-Lite hold
+   ss      -0.010          -0.091         -0.007          -0.012
+   tt      -0.006          -0.055         -0.003          -0.007
+   ff      -0.004          -0.040         -0.001          -0.005
+
+The AHB-Lite inputs agree within 0.03 ns at every corner. On r25 their
+setup at ss was 0.035 ns harsher than at the pins. ``eg_ready``'s setup
+agrees, but its hold is not met as H1 states it: it is checked 0.040 to
+0.091 ns harsher than at the pins. ``core_clk``'s port drives the trunk's
+root inverter, a clkinv_16 of 0.041 pF, beside the pin, and its clkbuf_8
+driving cell takes 0.097 to 0.107 ns at ss into it. Sign-off's port budget
+reads ``eg_ready``'s earliest arrival against the ideal edge, so that delay
+cannot be taken off. A clkbuf_16 in front of the trunk's root, and a
+clkinv_2 and clkinv_8 pair, each raised the whole core_clk tree by 0.17 ns
+or more at ss in the trials, and the egress outputs (+0.048 ns in r25, the
+block's slowest paths) lost as much. ``eg_ready``'s hold slack is
++0.938 ns at ss and +0.157 ns at ff as constrained. The difference is on the
+safe side.

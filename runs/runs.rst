@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow or of synthesis alone. A release run is
 marked with its release: release 1.0 is commit ``15508f0``, signed off by
-r21, and release 1.1 is commit ``fd8b29d``, signed off by r25. Slack is at
+r21, release 1.1 is commit ``fd8b29d``, signed off by r25, and release 1.2
+is signed off by r26 (its commit is named in the README). Slack is at
 ss_100C_1v60 for setup (worst of ``core_clk``, ``hclk`` and the lane clocks,
 with the clock named) and at ff_n40C_1v95 for hold, with 5% derates and the
 specification's uncertainty. Before the clock tree, clocks are ideal. Cells
@@ -278,6 +279,28 @@ estimates.
      - 36,146
      - 50.0% utilization (cells and macros)
      - r25_run.rst
+   * - pin-clock trials t1 to t4
+     - 2e5de03 (uncommitted variants of flow/cts.tcl on r25's placement; t3 on r25's final database)
+     - clock-tree stage, and global route of t1 before repair; t3: lane report, sdc and constrained, views and their checks
+     - t1 -0.131 (17 endpoints) at global route before repair, against r25's -0.139 (30)
+     -
+     -
+     -
+     -
+     -
+     -
+     - pin_clock_trials.rst
+   * - r26, release 1.2
+     - 2e5de03, clean checkout; ``make signoff`` at 1b2d181
+     - whole run: ``make final``, then ``make signoff`` with ``--record``, SIGNOFF PASS (29 passed, lock included); every project check passed, exit 0
+     - +0.060 (core_clk output eg_data[7]), +0.170 internal, sign-off; -0.120 (59 endpoints) at the route stage
+     - 0
+     - +0.062 (ff), +0.169 (tt), sign-off
+     - 188 gcells after global route
+     - DRC clean, 0 router markers, 0 antenna violations
+     - 36,146
+     - 50.0% utilization (cells and macros)
+     - r26_run.rst
 
 Function checks, through ``signoff --only``:
 

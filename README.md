@@ -12,7 +12,7 @@ sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
 ![routed layout](doc/layout.png)
 
-The routed block of run r25, release 1.1 (met2 to met4 only):
+The routed block of run r26, release 1.2 (met2 to met4 only):
 3.13 by 2.09 mm, ten SRAMs in three columns (slot maps west, context pairs in
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
@@ -23,6 +23,7 @@ the context and packing columns and the engines' logic in the channels.
 |---|---|---|---|
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
 | 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
+| 1.2 | the commit that adds r26's sign-off record to runs/signoff.csv (named in the commit that follows it) | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing | signed off; the release run follows |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -36,13 +37,22 @@ that run wrote and r25's records, so every stage input is the same, and
 `signoff run --release` ran on that database with `fd8b29d` checked out
 (runs/r25_run.rst). Release 1.1 changes the constraints of the pin-timed
 inputs, the trim stage's buffer placement and the hand-off views, and
-answers the six hand-off findings of runs/release_1_1_findings.rst; the RTL
-is release 1.0's (frozen at `bae83cf`).
+answers the six hand-off findings of runs/release_1_1_findings.rst but for
+H1, the lane window; the RTL is release 1.0's (frozen at `bae83cf`).
+
+Release 1.2 answers H1 on the lanes and the AHB-Lite inputs. A clkbuf_4
+beside each lane clock port takes the port's loads, and each pin-timed
+input's delay is less its own driving cell's delay into its pin
+(runs/pin_clock_trials.rst, runs/release_1_1_findings.rst, "H1 on the
+release 1.2 database"). Run r26 built it in one build folder from a clean
+checkout of `2e5de03` (runs/r26_run.rst). The commits after `2e5de03` that
+r26's sign-off ran at change only records and self-tests, so every stage
+input is the same. The RTL is unchanged.
 
 ## Targets and results
 
-The figures come from run r25, release 1.1 (runs/r25_run.rst): one build
-folder from a clean checkout of `d25b352`, every stage from synthesis to GDS,
+The figures come from run r26, release 1.2 (runs/r26_run.rst): one build
+folder from a clean checkout of `2e5de03`, every stage from synthesis to GDS,
 the whole `signoff` run and the project's checks. "Flow" figures are from the
 flow's own extraction (the PDK's OpenRCX rules at each corner, as sign-off
 uses) and scripts/timing_report.sh, "sign-off" figures from `signoff`. Every
@@ -51,56 +61,54 @@ derate and is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.048 ns (func, at the egress output `eg_data[7]`; +0.061 ns between registers; shift +1.797 ns) | r25, sign-off |
-| egress outputs at ss | 8.7 ns outside the block | met, +0.048 ns (output_setup) | r25, sign-off |
-| hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.356 ns at ss (func, a removal check; func and shift hold +0.470 ns), +0.174 ns at tt and +0.066 ns at ff (both modes alike) | r25, sign-off |
-| lane window, setup and hold | positive at both corners | as constrained +1.002 / +0.945 ns (ss), +1.981 / +0.934 ns (ff); at the pins +1.070 / +1.446 ns (ss), +2.014 / +1.132 ns (ff), worst lane | r25, flow |
-| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.528 ns (ss), 0.248 ns (ff) over registers and SRAM clock pins, largest region residual 0.527 ns (ss) and 0.248 ns (ff); latest sink 2.933 ns at ss and 1.165 ns at ff; egress registers 2.600 to 2.648 ns at ss. Sign-off's `clock_skew_ns` (0.643 ns) is lane_clk3's spread, see below | r25, flow |
-| lane capture insertion and skew | 3.0 / 0.5 ns | 1.255 to 1.312 ns, 0.001 ns (ss) | r25, flow |
-| hclk insertion | 3.5 ns | 0.956 ns (ss) | r25, flow |
-| clock-pin transition at tt | 150 ps | 133.1 ps at worst, no pin over | r25, sign-off |
-| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r25, sign-off |
-| cells | about 34,000 planned | 36,146 synthesized | r25 |
-| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r25 |
-| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r25, sign-off |
-| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r25 |
-| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | r25, sign-off bench, `test=capacity` |
-| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist (1,456 cycles) | r25 |
-| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r25, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r25, sign-off |
-| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r25, sign-off |
-| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r25, sign-off |
-| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r25, sign-off |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.060 ns (func, at the egress output `eg_data[7]`; +0.170 ns between registers; shift +1.762 ns) | r26, sign-off |
+| egress outputs at ss | 8.7 ns outside the block | met, +0.060 ns (output_setup) | r26, sign-off |
+| hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.364 ns at ss (func, a removal check; func and shift hold +0.473 ns), +0.169 ns at tt and +0.062 ns at ff (both modes alike) | r26, sign-off |
+| lane window, setup and hold | positive at both corners | as constrained +1.640 / +0.793 ns (ss), +2.237 / +0.877 ns (ff); at the pins +1.642 / +0.800 ns (ss), +2.238 / +0.880 ns (ff), worst lane; the two agree within 0.008 ns on every lane at ss, tt and ff | r26, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.466 ns (ss), 0.201 ns (ff) over registers and SRAM clock pins, largest region residual 0.458 ns (ss) and 0.199 ns (ff); latest sink 2.872 ns at ss and 1.128 ns at ff; egress registers 2.588 to 2.637 ns at ss. Sign-off's `clock_skew_ns` (0.636 ns) is lane_clk3's spread, see below | r26, flow |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.473 to 1.509 ns, 0.001 ns (ss) | r26, flow |
+| hclk insertion | 3.5 ns | 0.958 ns (ss) | r26, flow |
+| clock-pin transition at tt | 150 ps | 130.4 ps at worst, no pin over | r26, sign-off |
+| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r26, sign-off |
+| cells | about 34,000 planned | 36,146 synthesized | r26 |
+| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r26 |
+| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r26, sign-off |
+| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r26 |
+| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | r26, sign-off bench, `test=capacity` |
+| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist (1,456 cycles) | r26 |
+| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r26, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r26, sign-off |
+| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r26, sign-off |
+| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r26, sign-off |
+| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r26, sign-off |
 
 The specification's 0.6 ns core_clk skew is the timing report's figure, the
 spread of late arrivals over every core_clk register and SRAM clock pin:
-0.528 ns at ss and 0.248 ns at ff on r25's final database. Sign-off's
-`clock_skew_ns` (0.643 ns on the same database) spans something else. It
+0.466 ns at ss and 0.201 ns at ff on r26's final database. Sign-off's
+`clock_skew_ns` (0.636 ns on the same database) spans something else. It
 is the largest spread of any one clock's register arrivals, taken midway
 between early and late, at any corner and mode, with SRAM clock pins and
-clock gates left out. On r25 it is lane_clk3 at ss (func and shift alike),
-whose capture flops sit on a short branch beside the pin at 1.236 ns while
-its other registers reach up to 1.879 ns (`lane_wr_entry[76]`), from the
+clock gates left out. On r26 it is lane_clk3 at ss (func and shift alike),
+whose capture flops sit on a short branch beside the pin at 1.436 ns while
+its other registers reach up to 2.071 ns (`lane_wr_entry[76]`), from the
 sinks that sign-off's `timing/func/ss_100C_1v60` session lists. The
 specification holds the lane clocks to 0.5 ns at the capture flops only,
-where the spread is 0.001 ns, and sign-off's own core_clk spread at ss is
-0.499 ns.
+where the spread is 0.001 ns.
 
 ## Status
 
-Release 1.1 is signed off by run r25 (runs/r25_run.rst): `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of `d25b352` ended in SIGNOFF
-PASS (29 checks passed, lock included) and exited 0 after every project
-check passed: the floorplan and scan check, the four-state reset
-simulation, the scan shift simulation, the timing report, the views, the
-abstract and view SDC checks, the lane report and the Liberty check.
-`signoff run signoff/jojoba_hdlc.toml --release` on the same database, with
-the release commit `fd8b29d` checked out in the same clone, gave SIGNOFF
-PASS with 30 checks passed, the lock and the record among them, in 2,062 s;
-signoff/pending is empty. After it, `make signoff` at `fd8b29d` in the same
-clone (every stage and the views skipped by their checksums) gave SIGNOFF
-PASS again (30 checks passed, record included) and exited 0 after 2,128 s
-with every project check passing.
+Release 1.2 is signed off by run r26 (runs/r26_run.rst): `make final` from
+a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at
+`1b2d181` in the same build folder (every stage skipped by its checksum),
+ended in SIGNOFF PASS (29 checks passed, lock included) and exited 0 after
+every project check passed: the floorplan and scan check, the four-state
+reset simulation, the scan shift simulation, the timing report, the views,
+the abstract and view SDC checks, the lane report and the Liberty check.
+signoff/pending is empty. The release run, `signoff run --release` on the
+same database with the release commit checked out, is recorded in the
+commit that follows the release commit.
+
+Release 1.1 is signed off by run r25 (runs/r25_run.rst) at `fd8b29d`.
 
 Closed:
 - The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
@@ -108,71 +116,72 @@ Closed:
   the synthesized one and to the RTL (equiv, rtl) and passes structure and
   crossings (16 schemes, every crossing listed).
 - `make signoff` rebuilds every result from a clean checkout and runs the
-  whole `signoff` run and the project's checks (r12, r15, r20, r22, r25). The
-  stages repeat exactly at a fixed thread count, across machines too: r25's
-  route and eco databases are byte for byte r23's and r24's, built on other
-  machines from the same stage inputs.
+  whole `signoff` run and the project's checks (r12, r15, r20, r22, r25,
+  r26). The stages repeat exactly at a fixed thread count, across machines
+  too: r25's route and eco databases are byte for byte r23's and r24's,
+  built on other machines from the same stage inputs.
 - Setup, hold, recovery and removal in both modes at ss, tt and ff (slack,
-  48 of 48 items in r25), with the flow extracting every corner with the
+  48 of 48 items in r26), with the flow extracting every corner with the
   PDK's OpenRCX rules that sign-off uses.
 - The floorplan core_clk tree (`flow/clock_tree.tcl`, Specification, Clock
   tree) with the eco stage's skew pass on the routed arrivals: core_clk skew
-  0.528 ns at ss and 0.248 ns at ff against 0.6 ns, and every clock pin
-  within 150 ps at tt (r25).
+  0.466 ns at ss and 0.201 ns at ff against 0.6 ns, and every clock pin
+  within 150 ps at tt (r26).
 - The eco stage is a loop of passes, each repaired, routed and extracted at
-  every corner before the next judges it (r25: 59 failing endpoints to 25
-  after pass 1 and none after pass 2, which is kept).
+  every corner before the next judges it (r26: 82 failing endpoints on the
+  routed database, 94 after the skew pass, one below the setup margin after
+  pass 2 and none after pass 3, which is kept).
 - Design, size, structure, equiv, antenna, grid, placement, bench, power,
   coverage, crossings, routing, macros, rtl, parasitics, corners, gatesim,
   LVS, IR drop, constrained, exceptions, sdc, electrical, clocks, mutants,
-  DRC and goals pass in r25, and the egress outputs meet their pin budget.
+  DRC and goals pass in r26, and the egress outputs meet their pin budget.
 - The seven findings of the review of r15's flow and database are each
   closed by a run or check named in runs/closure_findings.rst. The diode
   count fell only from 7,614 to 7,185; the transitions that the finding tied
   to the diodes are met.
 - The timing report judges core_clk insertion against 3.0 ns, reads the
   enable's setup and hold at every clock gate's GATE pin and lists the
-  residual of every core_clk region at ss and ff (r25: insertion 2.933 ns
-  at ss; gates 5.777 ns setup at ss, 0.618 ns hold at ff; largest residual
-  0.527 ns at ss, 0.248 ns at ff).
+  residual of every core_clk region at ss and ff (r26: insertion 2.872 ns
+  at ss; gates 5.742 ns setup at ss, 0.615 ns hold at ff; largest residual
+  0.458 ns at ss, 0.199 ns at ff).
 - The trim stage buffers the last slow nets by their geometry, outside the
   macros and along the path round them, and routes again the nets of slow
-  clock pins, counted at each register and SRAM clock pin (r25: 11 buffers,
+  clock pins, counted at each register and SRAM clock pin (r26: 11 buffers,
   largest move 6.56 um from a planned point, no pin over 0.75 ns).
+- Hand-off finding H1 on the lanes and the AHB-Lite inputs
+  (runs/release_1_1_findings.rst, "H1 on the release 1.2 database"): on
+  r26's final database every lane's slack as constrained agrees with its
+  slack at the pins within 0.008 ns at ss, tt and ff (setup -0.001 to
+  -0.002 ns, hold -0.003 to -0.008 ns; r25: up to -0.501 ns of hold), and
+  the AHB-Lite inputs within 0.012 ns. A clkbuf_4 beside each lane clock
+  port, and input delays counted from the data pin within sign-off's port
+  budgets, did it; sign-off's sdc and constrained checks pass on them.
 - Hand-off findings H2 to H6 (runs/release_1_1_findings.rst), each on r25's
   database: the abstract blocks the whole outline (check_lef PASS, 677 pin
   shapes), the view SDCs read no file of the sign-off tool and agree with
   the committed SDCs within 0.4 ps at ss and ff, the trim stage's buffers
   stand outside the macros, both releases are named with their commits and
   runs, and the clock figures are explained above.
-- `make ci` from a fresh clone of `d25b352` with an empty HOME and only
-  PATH set passed in 880 s through `.ci/run` (global placement 674 s, at
-  nice 19 beside r25's first stages), with signoff 1.6d.
+- `make ci` from a fresh clone of `2e5de03` with an empty HOME and only
+  PATH set passed in 865 s through `.ci/run`, at nice 19 beside r26's
+  first stages, with signoff 1.6d.
 
 Open:
-- Finding H1, the lane window, is not met as the finding states it. Setup
-  counts from the clock at the pin, but hold cannot, since sign-off's port
-  budget reads the earliest arrival against the ideal edge and the timer
-  keeps one reference pin for both delays. On r25's final database the
-  constrained slack is harsher than the slack at the pins by 0.068 to
-  0.085 ns of setup and 0.458 to 0.501 ns of hold at ss, 0.042 to 0.053 and
-  0.275 to 0.297 ns at tt, and 0.029 to 0.037 and 0.189 to 0.201 ns at ff,
-  so no lane agrees within 0.03 ns at any corner (runs/release_1_1_findings.rst,
-  H1). Both differences are on the safe side, and no budget is eased. One
-  form not yet tried is a negative source latency on each lane clock, per
-  corner, equal to its driver's delay, with both input delays counted from
-  the edge; it changes both SDCs, so every stage would run again. By
-  estimate from r25's lane report it would remove most of the hold
-  difference but not reach 0.03 ns at ss: the 5% early and late derates on
-  the clock driver alone spread its delay by about 0.04 ns there (early
-  0.392 to 0.427 ns, late 0.433 to 0.472 ns), and the data pin's buf_4 adds
-  0.017 ns, both set by the specification's limits.
-- The AHB-Lite inputs on hclk and `eg_ready` on core_clk use the same form.
-  Their hold is checked harsher than at the pins by about their clock
-  port's driver delay to the reference pin, 0.031 ns on hclk and 0.107 ns
-  on core_clk at ss (0.013 and 0.046 ns at ff, from the view SDCs'
-  `pin_references`), as on the lanes; they were not measured at the pins
-  one by one.
+- Finding H1 on `eg_ready` is not met as the finding states it. Its hold is
+  checked harsher than at the pins by 0.091 ns at ss, 0.055 ns at tt and
+  0.040 ns at ff (r26's lane report); its setup agrees within 0.010 ns.
+  `core_clk`'s port drives the trunk's root inverter (a clkinv_16,
+  0.041 pF) beside the pin, and its clkbuf_8 driving cell takes 0.097 to
+  0.107 ns at ss into it. Sign-off's port budget reads the earliest arrival
+  against the ideal edge, so that delay cannot be taken off the hold side.
+  A clkbuf_16, or a clkinv_2 and clkinv_8 pair, in front of the trunk's
+  root cut it to 0.031 to 0.038 ns at the clock-tree stage, but raised the
+  whole core_clk tree by 0.17 ns or more at ss and took as much from the
+  egress outputs, the block's slowest paths (runs/pin_clock_trials.rst).
+  The difference is on the safe side (`eg_ready` hold +0.938 ns at ss and
+  +0.157 ns at ff as constrained), and no budget is eased. Closing it
+  needs a core_clk trunk whose root takes a small input, which changes the
+  tree's parity and balance throughout.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
@@ -200,10 +209,14 @@ Known weaknesses:
   Liberty check compares ss and ff only, not tt, resets other than `hresetn`
   or the scan ports.
 - The flow's stages read the constraints before their parasitics, so the
-  earliest arrival of the pin-timed inputs, which the constraints take from
-  the clock port's first cell while they are read, is set on estimated or no
-  wires in the flow (up to 0.4 ns kinder hold on the lanes than sign-off
-  sees). The reports and views read the parasitics first.
+  input delays of the pin-timed inputs, which the constraints take from
+  the clock port's first cell and each input's driving cell while they are
+  read, are set on estimated or no wires in the flow, with both corners
+  loaded (the late delays of ss and the early ones of ff). Before release
+  1.2 this made hold on the lanes up to 0.4 ns kinder in the flow than
+  sign-off saw; with each lane clock's first cell beside its port the
+  difference is expected to be a few hundredths of a ns, which was not
+  measured. The reports and views read the parasitics first.
 - The core_reset runs use test mode (`scan_mode` high, all clocks stopped) to
   catch lost resets, so that part of the bench rests on the test-mode reset
   path.
@@ -257,8 +270,8 @@ at both corners, the hand-off views, the abstract and view SDC checks, the
 lane report and the Liberty check. The project's checks run whatever the
 sign-off verdict, and the target fails if `signoff` or any check fails (a
 missed target of the timing report is printed as pending). On twelve threads
-it took 3.4 hours in r25 (`make final` 9,461 s with route 3,796 s and eco
-3,465 s, then 2,703 s for sign-off and the project checks), and about twice
+it took 3.3 hours in r26 (`make final` 9,312 s with route 3,786 s and eco
+3,338 s, then 2,647 s for sign-off and the project checks), and about twice
 as long on a slower machine (r24: route 8,076 s, eco 7,173 s).
 
 | target | what it does |
