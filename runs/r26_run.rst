@@ -130,3 +130,24 @@ view SDC and Liberty check tables of r26. doc/integration_tables.inc was
 generated from r26's final database with a tt timing report of its own
 (``scripts/timing_report.sh --corner typ`` into a scratch folder), since
 ``make signoff`` writes the ss and ff ones only.
+
+The lane report's self-test ran on r26's final database with the ss
+parasitics of ``make signoff`` and passed all 11 cases, among them a
+report whose ``eg_ready`` verdict was edited, a report without the other
+pin-timed inputs, and ``eg_ready``'s earliest arrival stated 0.2 ns late
+(its hold difference then reads +0.109 ns, OVER).
+
+Release run
+-----------
+
+The sign-off record and r26's records were committed as ``36154e0``, the
+release 1.2 commit, which changes no stage input. With ``36154e0`` checked
+out in the same clone (a clean working tree),
+``signoff run signoff/jojoba_hdlc.toml --release -j 6 --out
+build/signoff/release`` gave SIGNOFF PASS with 30 checks passed, the lock
+(2 of 2) and the record (16 of 16) among them, and exited 0 after 2,236 s.
+Beside it, ``make signoff`` at ``36154e0`` in the same clone (every stage
+and the views skipped by their checksums) gave SIGNOFF PASS again, 30
+checks passed with the record, and exited 0 after 2,764 s with every
+project check passing; its lane report again gives 4 of 4 lanes within
+0.030 ns at ss, tt and ff. signoff/pending is empty.

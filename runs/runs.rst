@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of synthesis alone. A release run is
 marked with its release: release 1.0 is commit ``15508f0``, signed off by
 r21, release 1.1 is commit ``fd8b29d``, signed off by r25, and release 1.2
-is signed off by r26 (its commit is named in the README). Slack is at
+is commit ``36154e0``, signed off by r26. Slack is at
 ss_100C_1v60 for setup (worst of ``core_clk``, ``hclk`` and the lane clocks,
 with the clock named) and at ff_n40C_1v95 for hold, with 5% derates and the
 specification's uncertainty. Before the clock tree, clocks are ideal. Cells
@@ -291,7 +291,7 @@ estimates.
      -
      - pin_clock_trials.rst
    * - r26, release 1.2
-     - 2e5de03, clean checkout; ``make signoff`` at 1b2d181
+     - 2e5de03, clean checkout; ``make signoff`` at 1b2d181; ``--release`` and ``make signoff`` again at 36154e0 (SIGNOFF PASS, 30 passed)
      - whole run: ``make final``, then ``make signoff`` with ``--record``, SIGNOFF PASS (29 passed, lock included); every project check passed, exit 0
      - +0.060 (core_clk output eg_data[7]), +0.170 internal, sign-off; -0.120 (59 endpoints) at the route stage
      - 0

@@ -23,7 +23,7 @@ the context and packing columns and the engines' logic in the channels.
 |---|---|---|---|
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
 | 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
-| 1.2 | the commit that adds r26's sign-off record to runs/signoff.csv (named in the commit that follows it) | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing | signed off; the release run follows |
+| 1.2 | `36154e0` | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `36154e0` checked out passed 30 checks (lock and record included), and `make signoff` at `36154e0` gave SIGNOFF PASS again (30 checks) and exited 0 | released |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -40,7 +40,9 @@ inputs, the trim stage's buffer placement and the hand-off views, and
 answers the six hand-off findings of runs/release_1_1_findings.rst but for
 H1, the lane window; the RTL is release 1.0's (frozen at `bae83cf`).
 
-Release 1.2 answers H1 on the lanes and the AHB-Lite inputs. A clkbuf_4
+Release 1.2 is commit `36154e0`, which adds r26's sign-off record and
+records to the commits that r26 ran. It answers H1 on the lanes and the
+AHB-Lite inputs. A clkbuf_4
 beside each lane clock port takes the port's loads, and each pin-timed
 input's delay is less its own driving cell's delay into its pin
 (runs/pin_clock_trials.rst, runs/release_1_1_findings.rst, "H1 on the
@@ -104,9 +106,13 @@ ended in SIGNOFF PASS (29 checks passed, lock included) and exited 0 after
 every project check passed: the floorplan and scan check, the four-state
 reset simulation, the scan shift simulation, the timing report, the views,
 the abstract and view SDC checks, the lane report and the Liberty check.
-signoff/pending is empty. The release run, `signoff run --release` on the
-same database with the release commit checked out, is recorded in the
-commit that follows the release commit.
+signoff/pending is empty. `signoff run signoff/jojoba_hdlc.toml --release`
+on the same database, with the release commit `36154e0` checked out in the
+same clone, gave SIGNOFF PASS with 30 checks passed, the lock and the record
+among them, in 2,236 s. Beside it, `make signoff` at `36154e0` in the same
+clone (every stage and the views skipped by their checksums) gave SIGNOFF
+PASS again (30 checks passed, record included) and exited 0 after 2,764 s
+with every project check passing.
 
 Release 1.1 is signed off by run r25 (runs/r25_run.rst) at `fd8b29d`.
 
