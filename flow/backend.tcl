@@ -33,6 +33,8 @@ set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set trunk_input_cap 0.038
 set trunk_load 0.28
 set parity_inverter sky130_fd_sc_hd__clkinv_8
+# the core_clk port's only load, beside the pin, in front of the trunk's root
+set clock_port_inverter sky130_fd_sc_hd__clkinv_4
 # delay cells for balancing, with their delay at ss from a slow trunk transition into a region driver (ns)
 set clock_pad_cells {
   sky130_fd_sc_hd__clkbuf_2 0.30 sky130_fd_sc_hd__clkdlybuf4s15_2 0.48

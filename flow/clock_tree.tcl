@@ -549,14 +549,15 @@ if {[llength $loads] == 1 && [lindex $loads 0 0] eq "repeater" && $load - $trunk
   set root [add_repeater {*}$pin $loads]
 }
 
-# an item whose routes give it an odd count of inverters gets one more above it
+# an item whose routes give it an odd count of inverters gets one more above it; the count
+# starts at one for the pin inverter in front of the root
 for {set index [expr {[llength $repeaters] - 1}]} {$index >= 0} {incr index -1} {
   foreach item [lindex $repeaters $index 2] { set parent_of($item) [list repeater $index] }
 }
 set parity_inverters {}
 foreach item $items {
   lassign $item load x y cap parity
-  set depth $parity
+  set depth [expr {$parity + 1}]
   set above $load
   while {[info exists parent_of($above)]} {
     set above $parent_of($above)
@@ -596,7 +597,29 @@ set port_loads [$clock_net getITerms]
 if {[llength $port_loads] != 1 || [[[lindex $port_loads 0] getInst] getName] ne "clock_trunk[lindex $root 1]"} {
   error "the core_clk port's net drives more than the trunk's root"
 }
-puts "[llength $clock_regions] sink regions, [llength $repeaters] trunk inverters, [dict size $parity_inverters] parity inverters"
+# the port drives a small inverter beside the pin, and it drives the root: the port's net is then
+# a few microns into a clkinv_4 pin (0.010 pF) in place of the root's clkinv_16 (0.038 pF), so that
+# the driving cell that the constraints put on the port delays the clock about as much as an input
+# pin's own driving cell delays its data, as for the lane clocks in flow/cts.tcl. the inverter counts
+# in the parity above, which moves the parity inverters to the other items at the top of the trunk
+# a root at the pin point steps 8 um inward from the nearest core edge, so that the two are not
+# legalized over each other: in trial t5, without the step, the inverter went a row below the root,
+# 25 um of wire from the port; in t6, with it, 22 um, and the driving cell took 0.047 ns at ss
+set root_inst [$block findInst clock_trunk[lindex $root 1]]
+lassign [lmap value [$root_inst getLocation] {um $value}] root_x root_y
+lassign $pin pin_x pin_y
+if {abs($root_x - $pin_x) + abs($root_y - $pin_y) < 8.0} {
+  set edges [list [expr {$pin_x - $core_x0}] {8.0 0.0} [expr {$core_x1 - $pin_x}] {-8.0 0.0} \
+    [expr {$pin_y - $core_y0}] {0.0 8.0} [expr {$core_y1 - $pin_y}] {0.0 -8.0}]
+  lassign [lindex [lsort -real -index 0 [lmap {distance step} $edges {list $distance $step}]] 0 1] step_x step_y
+  $root_inst setLocation {*}[dbu_point [list [expr {$pin_x + $step_x}] [expr {$pin_y + $step_y}]]]
+}
+set port_inverter [insert_cell $clock_port_inverter core_clk_pin_inverter $clock_net $port_loads [dbu_point $pin]]
+set port_loads [$clock_net getITerms]
+if {[llength $port_loads] != 1 || [[[lindex $port_loads 0] getInst] getName] ne "core_clk_pin_inverter"} {
+  error "the core_clk port's net drives more than its pin inverter"
+}
+puts "[llength $clock_regions] sink regions, [llength $repeaters] trunk inverters, [dict size $parity_inverters] parity inverters, core_clk_pin_inverter ([string map {sky130_fd_sc_hd__ {}} $clock_port_inverter]) in front of clock_trunk[lindex $root 1]"
 
 # the tree builder for hclk and the lane clocks
 set other_nets {}

@@ -99,9 +99,8 @@ foreach clock {core_clk hclk} {
 # its tree's root, and its clkbuf_4 driver delayed the clock by 0.40 to 0.48 ns at ss against
 # 0.017 ns on a lane data pin. a clkbuf_4 (0.0022 pF, against 0.0025 pF for a lane data pin's
 # buf_4) gave 0.028 to 0.031 ns at ss at the clock tree stage, and a clkbuf_8 0.038 to 0.041 ns
-# (trials t2 and t1 in runs/pin_clock_trials.rst). core_clk keeps its trunk's root inverter on the
-# port's net: a stage in front of it raised the core_clk tree by 0.17 ns or more at ss and took as
-# much from the egress outputs, the block's slowest paths (trials t1 and t4)
+# (trials t2 and t1 in runs/pin_clock_trials.rst). core_clk's port drives a clkinv_4 in front of
+# its trunk's root instead (flow/clock_tree.tcl), which counts in the trunk's parity (trials t5 and t6)
 set pin_clock_buffers {
   lane_clk0 sky130_fd_sc_hd__clkbuf_4
   lane_clk1 sky130_fd_sc_hd__clkbuf_4
