@@ -405,10 +405,15 @@ wire.
    * - level
      - cell
      - placement and load
+   * - pin inverter
+     - clkinv_4
+     - beside the clock pin, the port's only load, driving the root; it counts
+       in the parity, and keeps the clock's driving cell on the port about as
+       fast as an input's own (doc/integration.rst, Port timing)
    * - root
      - clkinv_16
-     - beside the clock pin, or the first trunk inverter where it lies within
-       200 um of wire of the pin
+     - 8 um inside the core from the clock pin, or the first trunk inverter
+       where it lies within 200 um of wire of the pin
    * - trunk
      - clkinv_16
      - see below, at most 0.28 pF of estimated wire and pins each
@@ -449,7 +454,7 @@ runs the core's height and along rows through the gaps of the columns, with an
 inverter wherever the load below reaches 0.28 pF. A clkinv_16 covers about
 1.2 mm of route in 0.36 ns at ss, where a clkbuf_16 took 0.6 ns, which the
 farthest regions cannot spare. Parity is fixed once for each branch of the
-routes, so most paths carry no extra inverter.
+routes, counting the pin inverter, so most paths carry no extra inverter.
 
 Clock nets are routed on met3 and met4 with the default rule. A rule of twice
 the minimum width and spacing on the nets above the first level did not route:

@@ -1,4 +1,4 @@
-Trials t1 to t4: clock pins loaded like data pins, and input delays counted from the data pin
+Trials t1 to t6: clock pins loaded like data pins, and input delays counted from the data pin
 =============================================================================================
 
 Finding H1 of the release 1.1 review asks that the lane report's slack as
@@ -162,3 +162,84 @@ With the committed constraints alone, the AHB-Lite inputs agree within
 at the pins. eg_ready's setup agrees, and its hold stays 0.040 to 0.091 ns
 harsher, which is core_clk's trunk inverter on the port's net. The lanes need
 the pin buffer, which the full run r26 builds.
+
+t5 and t6: a small inverter in front of core_clk's trunk
+--------------------------------------------------------
+
+After release 1.2, ``eg_ready``'s hold was still checked 0.091 ns harsher at
+ss than at the pins. With the lane report's terms (``scripts/lane_report.tcl``),
+the difference on an input's hold path is
+
+.. code-block:: text
+
+   constrained - at the pins = d + e - 2 l
+
+where ``d`` is the input's own driving-cell delay into its pin at the path's
+edge, and ``e`` and ``l`` are the clock's early and late arrival at its first
+cell past the port, so ``l`` is the clock's driving-cell delay. On r26's final
+database this gives 0.0257 + 0.0967 - 2 x 0.1069 = -0.091 ns at ss and
+0.0106 + 0.0419 - 2 x 0.0464 = -0.040 ns at ff, the lane report's figures.
+The difference is within 0.03 ns only when the clock's driving cell takes
+less than about 0.05 ns at ss. That delay follows the port net's load, which
+the trunk's root clkinv_16 (0.038 pF) sets.
+
+What-if sessions of our own on r26's final database (sign-off's parasitics,
+one corner each) put a smaller master on the root, with nothing else moved:
+
+.. code-block:: text
+
+   root        clock at the root (ns, ss)   core_clk registers, latest (ns, ss)   egress outputs, setup (ns, ss)   eg_ready hold difference ss / ff (ns)
+   clkinv_16   0.107                        2.872                                 +0.065                           -0.091 / -0.040 (r26)
+   clkinv_8    0.065                        2.919                                 +0.017                           -
+   clkinv_4    0.039                        3.115                                 -0.178                           -0.017 / -0.007
+   clkinv_2    0.026                        3.585                                 -0.649                           -0.003 / -0.001
+
+The root drives 0.125 pF (0.066 pF of it wire) to two cells 300 um away, so a
+small root slows the whole tree, as t1 and t4's cells in front of it did. Two
+things made a third form possible:
+
+- r26's trunk has one parity inverter, ``clock_parity0``, right below the
+  root, and 283 of the 291 sink regions lie beneath it. The other eight, under
+  ``clock_trunk66``, each carry one or two delay cells.
+- A small inverter in front of the root adds one inverter to every path, so
+  the parity count moves the parity inverter off the branch with 283 regions
+  and onto the other. That branch's regions then need less delay.
+
+``flow/clock_tree.tcl`` now puts a clkinv_4 (``core_clk_pin_inverter``,
+0.010 pF) beside the pin, and counts it in the trunk's parity. The trials ran
+``make cts`` in clones of ``/work/main`` on twelve threads, with copies of
+r26's kit, synthesis, floorplan, power-grid, global-placement and placement
+folders. t5 placed the inverter at the pin point, where the root also stood.
+t6 is the committed form at ``5a6051f``: a root at the pin point steps 8 um
+inward, and the inverter takes the point.
+
+.. code-block:: text
+
+                                         r26 cts     t5 cts      t6 cts
+   clock at the first cell, ss (ns)      0.108       0.048       0.047   (late; early 0.098, 0.044, 0.042)
+   clock at the first cell, ff (ns)      0.047       -           0.020   (late; early 0.018 in t6)
+   port net wire to the first cell (um)  12          25          22
+   trunk main branch input, ss (ns)      0.502       0.445       0.440   (clock_trunk63/A)
+   parity inverters                      1           2           2
+   region delay cells                    55          79          79
+   balance rounds, last latest (ns, ss)  6, 2.769    7, 2.793    7, 2.795
+   egress registers at ss (ns)           2.588-2.638 2.569-2.618 2.571-2.621
+   core_clk latency at ss (ns)           2.17-2.77   2.15-2.79   2.15-2.79
+   core_clk latency at ff (ns)           0.88-1.32   -           0.87-1.34
+   setup wns ss / tt / ff (ns)           +0.068 / +1.890 / +2.228   +0.077 / +1.899 / +2.228   +0.082 / +1.902 / +2.228
+   hold wns ss / tt / ff (ns)            +0.353 / +0.163 / +0.059 in all three
+
+The tree's main branch is 0.06 ns earlier at its input. The balance loop
+added 24 more delay cells, and its latest region ended 0.026 ns later, so the
+sinks came out about as before: the egress registers 0.017 ns earlier, the
+latest sram clock pin 0.02 ns later. With r26's data driving-cell delays on
+``eg_ready`` (0.0257 ns at ss, 0.0106 ns at ff), t6's clock arrivals give a
+hold difference of -0.025 ns at ss and -0.012 ns at ff. That leaves little
+margin at ss. A clkinv_2 would give about -0.01 ns, but it would cost the
+tree about 0.08 ns more, taken from the egress outputs, so it was not tried.
+Run r27 builds the committed form from a clean clone.
+
+The check in ``flow/clock_tree.tcl`` that the core_clk port's net drives only
+the pin inverter was run once on a bad input. In a session on t6's placement,
+a copy of the script gave the pin inverter no loads. It stopped with "the
+core_clk port's net drives more than its pin inverter".

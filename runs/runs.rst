@@ -301,6 +301,17 @@ estimates.
      - 36,146
      - 50.0% utilization (cells and macros)
      - r26_run.rst
+   * - pin-clock trials t5 and t6
+     - 36154e0 (t5 an uncommitted variant of flow/clock_tree.tcl on r26's placement; t6 is 5a6051f's form)
+     - clock-tree stage
+     - +0.077 (t5), +0.082 (t6) at the clock-tree stage, against r26's +0.068
+     - 0
+     - +0.059 (ff), both
+     -
+     -
+     -
+     -
+     - pin_clock_trials.rst
 
 Function checks, through ``signoff --only``:
 
