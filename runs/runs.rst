@@ -302,7 +302,7 @@ estimates.
      - 50.0% utilization (cells and macros)
      - r26_run.rst
    * - pin-clock trials t5 and t6
-     - 36154e0 (t5 an uncommitted variant of flow/clock_tree.tcl on r26's placement; t6 is 5a6051f's form)
+     - f136e85 with uncommitted changes to the clock-tree stage, on r26's placement (t6's form was committed as 5a6051f)
      - clock-tree stage
      - +0.077 (t5), +0.082 (t6) at the clock-tree stage, against r26's +0.068
      - 0
