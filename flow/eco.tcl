@@ -282,6 +282,13 @@ if {$session eq "stage"} {
       skew { set gained [expr {[dict get $figures skew] < [dict get $best skew]}] }
       default { set gained [expr {[score $figures] < [score $best]}] }
     }
+    # a clock or skew pass that gains nothing leaves the database before it to a timing pass, since
+    # it changes only the tree (r27: a skew pass balanced to one gate's detoured net, gained nothing
+    # and ended the loop with 16 endpoints failing and no timing pass run)
+    if {!$gained && $phase ne "timing"} {
+      puts "eco: pass $pass ($phase) gained nothing; the database before it goes on to the next pass"
+      continue
+    }
     if {!$gained} {
       puts "eco: pass $pass gained nothing; the database before it is kept"
       break
