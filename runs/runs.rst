@@ -312,6 +312,17 @@ estimates.
      -
      -
      - pin_clock_trials.rst
+   * - r27
+     - 5a6051f, clean checkout; eco stage onward again at 35d1519
+     - trim stage, which stopped twice (a buffer 9.22 um from its planned point; DRT-1231); no sign-off
+     - +0.075 at the eco stage (flow extraction); -0.177 (1 endpoint) at the route stage
+     - 0
+     - +0.050 (ff), +0.136 (tt), flow
+     - 204 gcells after global route
+     - 0 router markers, 0 antenna violations at the eco stage
+     - 36,146
+     -
+     - r27_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -116,6 +116,15 @@ with every project check passing.
 
 Release 1.1 is signed off by run r25 (runs/r25_run.rst) at `fd8b29d`.
 
+Run r27 (runs/r27_run.rst) builds the core_clk pin inverter, the flow's
+form from `5a6051f` on, and did not reach the final stage, so nothing is
+signed off from it. Its eco stage at first ended after a skew pass that
+gained nothing. `35d1519` hands such a pass's database to a timing pass
+instead, and the eco stage then met setup and hold at every corner on the
+flow's extraction (+0.075 ns at ss, +0.050 ns hold at ff). Its trim stage
+then stopped with DRT-1231 in detailed routing. The figures in this README
+are r26's unless r27 is named.
+
 Closed:
 - The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
   runs, coverage and the mutant check, and the final netlist is proved equal to
@@ -173,21 +182,26 @@ Closed:
   first stages, with signoff 1.6d.
 
 Open:
-- Finding H1 on `eg_ready` is not met as the finding states it. Its hold is
-  checked harsher than at the pins by 0.091 ns at ss, 0.055 ns at tt and
-  0.040 ns at ff (r26's lane report); its setup agrees within 0.010 ns.
-  `core_clk`'s port drives the trunk's root inverter (a clkinv_16,
-  0.041 pF) beside the pin, and its clkbuf_8 driving cell takes 0.097 to
-  0.107 ns at ss into it. Sign-off's port budget reads the earliest arrival
-  against the ideal edge, so that delay cannot be taken off the hold side.
-  A clkbuf_16, or a clkinv_2 and clkinv_8 pair, in front of the trunk's
-  root cut it to 0.031 to 0.038 ns at the clock-tree stage, but raised the
-  whole core_clk tree by 0.17 ns or more at ss and took as much from the
-  egress outputs, the block's slowest paths (runs/pin_clock_trials.rst).
-  The difference is on the safe side (`eg_ready` hold +0.938 ns at ss and
-  +0.157 ns at ff as constrained), and no budget is eased. Closing it
-  needs a core_clk trunk whose root takes a small input, which changes the
-  tree's parity and balance throughout.
+- Finding H1 on `eg_ready` is not met on a released database. In release
+  1.2 its hold is checked harsher than at the pins by 0.091 ns at ss,
+  0.055 ns at tt and 0.040 ns at ff (r26's lane report); its setup agrees
+  within 0.010 ns. `core_clk`'s port drives the trunk's root inverter (a
+  clkinv_16, 0.041 pF) beside the pin, and its clkbuf_8 driving cell takes
+  0.097 to 0.107 ns at ss into it. From `5a6051f` on, the port drives a
+  clkinv_4 in front of the root, counted in the trunk's parity, which takes
+  the parity inverter off the branch that holds 283 of the 291 regions
+  (runs/pin_clock_trials.rst, t5 and t6). On r27's eco-stage database the
+  lane report gives `eg_ready` hold differences of -0.019 ns at ss,
+  -0.012 ns at tt and -0.008 ns at ff, all within 0.03 ns. r27 did not
+  reach the final stage, so no sign-off or release has this yet.
+- Run r27's trim stage stopped with DRT-1231 (a pin without an access
+  point). The trim stage has no further routing session for such pins, as
+  the eco stage has (runs/r27_run.rst).
+- r27's eco skew pass balanced 111 regions to one clock gate clone whose
+  routed net is detoured (0.111 pF for one register 20 um away, 0.690 ns at
+  ss), and its core_clk spread stayed at 0.658 ns, over the specification's
+  0.6 ns. The trim stage routes that net again, but only after the eco
+  stage; the skew pass does not leave such pins out.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
@@ -221,8 +235,14 @@ Known weaknesses:
   loaded (the late delays of ss and the early ones of ff). Before release
   1.2 this made hold on the lanes up to 0.4 ns kinder in the flow than
   sign-off saw; with each lane clock's first cell beside its port the
-  difference is expected to be a few hundredths of a ns, which was not
-  measured. The reports and views read the parasitics first.
+  difference was measured on r26's final database. A session in the
+  flow's form (both corners, constraints read before any parasitics) set
+  input delays within 0.018 ns of those that one-corner sessions with
+  sign-off's parasitics set, except `eg_ready`'s earliest arrival at ff,
+  whose hold was 0.056 ns harsher in the flow. In the kinder direction the
+  differences were up to 0.008 ns of hold at ss on the lanes, 0.017 ns on
+  the AHB-Lite inputs, 0.004 ns on `eg_ready`, and 0.002 ns of setup at
+  ff. The reports and views read the parasitics first.
 - The core_reset runs use test mode (`scan_mode` high, all clocks stopped) to
   catch lost resets, so that part of the bench rests on the test-mode reset
   path.
