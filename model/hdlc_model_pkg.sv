@@ -294,6 +294,9 @@ package hdlc_model_pkg;
   // receive side: turns the bits that reach a channel into frames
   typedef enum int {RX_OFF, RX_HUNT, RX_IDLE, RX_FRAME, RX_DISCARD} rx_state_t;
 
+  // A data zero and the run of ones after it are held back until the run
+  // ends, since they open a flag if the run reaches six. Only bits ahead of
+  // a flag's leading zero form bytes, and that zero may be a stuffed one.
   class hdlc_rx;
     bit crc32 = 0;
     int max_len = 1600;
@@ -305,7 +308,6 @@ package hdlc_model_pkg;
     byte unsigned data[$];
     hdlc_frame frames[$];
     int channel = 0;
-    int frames_made = 0;
     bit wild_next = 0;
 
     function void emit(int status, int whole);
@@ -319,13 +321,31 @@ package hdlc_model_pkg;
       frame.wild = wild_next;
       wild_next = 0;
       frames.push_back(frame);
-      frames_made++;
       data.delete();
     endfunction
 
+    // a cut frame ends with its bytes; the held bits may complete one more,
+    // since no flag came to drop them
     function void command(bit enable, bit crc32_mode);
-      if (state == RX_FRAME)
-        emit(STATUS_DISABLED, data.size());
+      int whole;
+      int count;
+      logic [7:0] last;
+      if (state == RX_FRAME) begin
+        whole = data.size();
+        last = acc;
+        count = acc_count;
+        if (zero_was_data) begin
+          last[count] = 0;
+          count++;
+        end
+        for (int i = 0; i < ones && i < 5 && count < 8; i++) begin
+          last[count] = 1;
+          count++;
+        end
+        if (count == 8)
+          data.push_back(last);
+        emit(STATUS_DISABLED, whole);
+      end
       data.delete();
       acc_count = 0;
       ones = 0;
@@ -339,6 +359,7 @@ package hdlc_model_pkg;
       frames.delete();
       acc_count = 0;
       ones = 0;
+      zero_was_data = 0;
       state = RX_OFF;
     endfunction
 
@@ -366,16 +387,23 @@ package hdlc_model_pkg;
       end
     endfunction
 
-    // the five ones of the flag or abort run, and the flag's own zero, were
-    // taken as data bits before the pattern was known
+    // a zero ends the run of ones below six, so the held bits are data
+    function void release_held();
+      if (zero_was_data)
+        data_bit(0);
+      for (int i = 0; i < ones && i < 5; i++)
+        data_bit(1);
+      zero_was_data = 0;
+    endfunction
+
+    // the held bits belong to the flag; 1 to 7 data bits after the last
+    // octet make an alignment frame of the whole octets, or no frame at all
     function void on_flag();
-      int total;
       int whole;
       int status;
       if (state == RX_FRAME) begin
-        total = 8 * data.size() + acc_count - 5 - (zero_was_data ? 1 : 0);
-        whole = total < 0 ? 0 : total / 8;
-        if (total < 0 || total % 8 != 0)
+        whole = data.size();
+        if (acc_count != 0)
           status = STATUS_ALIGN;
         else if (whole < (crc32 ? 6 : 4))
           status = STATUS_SHORT;
@@ -388,14 +416,19 @@ package hdlc_model_pkg;
       if (state != RX_OFF)
         state = RX_IDLE;
       acc_count = 0;
+      zero_was_data = 0;
     endfunction
 
+    // the zero ahead of the seven ones is a data bit; the ones themselves
+    // may complete one more byte, which can also open a frame of its own
     function void on_abort();
-      int total;
-      if (state == RX_FRAME) begin
-        total = 8 * data.size() + acc_count - 5;
-        emit(STATUS_ABORT, total < 0 ? 0 : total / 8);
-      end
+      if (zero_was_data)
+        data_bit(0);
+      zero_was_data = 0;
+      if (state == RX_FRAME)
+        emit(STATUS_ABORT, data.size());
+      else if (state == RX_IDLE && acc_count > 0)
+        emit(STATUS_ABORT, 0);
       if (state != RX_OFF)
         state = RX_HUNT;
       acc_count = 0;
@@ -405,25 +438,22 @@ package hdlc_model_pkg;
       if (state == RX_OFF)
         return;
       if (!value) begin
-        if (ones == 5) begin
-          ones = 0;
-          zero_was_data = 0;
-        end else if (ones == 6) begin
-          ones = 0;
+        if (ones == 6) begin
           on_flag();
-          zero_was_data = 0;
+        end else if (ones == 5) begin
+          release_held();
+        end else if (ones < 5) begin
+          release_held();
+          zero_was_data = 1;
         end else begin
-          ones = 0;
-          data_bit(0);
           zero_was_data = 1;
         end
+        ones = 0;
       end else begin
         if (ones < 7)
           ones++;
         if (ones == 7)
           on_abort();
-        else if (ones < 6)
-          data_bit(1);
       end
     endfunction
 
@@ -437,23 +467,26 @@ package hdlc_model_pkg;
     endfunction
   endclass
 
-  // a received frame matches an expected one; aborted and misaligned frames
-  // may carry one more byte made of pattern bits
+  // A frame closed by a flag carries exactly its whole octets. An aborted
+  // frame may carry one more byte of any value, and a frame cut by a command
+  // the byte that its held bits complete.
   function automatic bit frame_matches(hdlc_frame expected, hdlc_frame got);
-    int upper;
     if (got.status != expected.status)
       return 0;
-    if (expected.status == STATUS_ABORT || expected.status == STATUS_ALIGN) begin
-      upper = expected.data.size() > expected.whole + 1 ? expected.data.size() : expected.whole + 1;
-      if (got.data.size() < expected.whole || got.data.size() > upper)
+    if (expected.status == STATUS_ABORT) begin
+      if (got.data.size() < expected.whole || got.data.size() > expected.whole + 1)
         return 0;
       for (int i = 0; i < expected.whole; i++)
         if (got.data[i] != expected.data[i])
           return 0;
       return 1;
     end
-    if (got.data.size() != expected.data.size())
+    if (expected.status == STATUS_DISABLED) begin
+      if (got.data.size() < expected.whole || got.data.size() > expected.data.size())
+        return 0;
+    end else if (got.data.size() != expected.data.size()) begin
       return 0;
+    end
     foreach (got.data[i])
       if (got.data[i] != expected.data[i])
         return 0;

@@ -415,6 +415,65 @@ module jojoba_hdlc_tb;
 
   int wild_frames [512] = '{default: 0};
 
+  // A tallying phase counts its misses and judges them at its end, so that
+  // one run shows every kind of miss. A frame that matches none of the next
+  // eight expected ones is taken as a wrong copy of the first of them that
+  // it starts like, and the ones before that are missing.
+  bit tally_on = 0;
+  int tally_notes = 3;
+  int tally_matched = 0;
+  int tally_wrong = 0;
+  int tally_stray = 0;
+  int tally_missing = 0;
+
+  function automatic bit starts_like(hdlc_frame expected, hdlc_frame got);
+    int count;
+    count = got.data.size() < expected.data.size() ? got.data.size() : expected.data.size();
+    if (count == 0)
+      return 0;
+    for (int i = 0; i < count; i++)
+      if (got.data[i] != expected.data[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void tally_skip(int id, int count);
+    repeat (count) begin
+      if (!rx[id].frames[0].optional) begin
+        tally_missing++;
+        if (tally_missing <= tally_notes)
+          note($sformatf("channel %0d.%0d: missing %s", id / 256, id % 256, rx[id].frames[0].image()));
+      end
+      void'(rx[id].frames.pop_front());
+    end
+  endfunction
+
+  function automatic void tally_frame(int id, egress_frame got);
+    int window;
+    window = rx[id].frames.size() < 8 ? rx[id].frames.size() : 8;
+    for (int k = 0; k < window; k++)
+      if (frame_matches(rx[id].frames[k], got.frame)) begin
+        tally_skip(id, k);
+        check_words(id, rx[id].frames.pop_front(), got);
+        tally_matched++;
+        frames_checked++;
+        return;
+      end
+    for (int k = 0; k < window; k++)
+      if (starts_like(rx[id].frames[k], got.frame)) begin
+        tally_skip(id, k);
+        tally_wrong++;
+        if (tally_wrong <= tally_notes)
+          note($sformatf("channel %0d.%0d: expected %s, got %s", id / 256, id % 256, rx[id].frames[0].image(),
+                         got.frame.image()));
+        void'(rx[id].frames.pop_front());
+        return;
+      end
+    tally_stray++;
+    if (tally_stray <= tally_notes)
+      note($sformatf("channel %0d.%0d: not expected %s", id / 256, id % 256, got.frame.image()));
+  endfunction
+
   function automatic void check_frame(int id, egress_frame got);
     hdlc_frame expected;
     int engine;
@@ -424,6 +483,10 @@ module jojoba_hdlc_tb;
     else
       seen_bad[engine]++;
     seen_status[got.frame.status]++;
+    if (tally_on) begin
+      tally_frame(id, got);
+      return;
+    end
     forever begin
       if (rx[id].frames.size() == 0 && rx[id].wild_next && wild_frames[id] < 3) begin
         wild_frames[id]++;
@@ -1014,7 +1077,8 @@ module jojoba_hdlc_tb;
       busy = 0;
       first = -1;
       for (int id = 0; id < 512; id++)
-        while (rx[id].frames.size() > 0 && rx[id].frames[0].wild && open_frame[id] == null
+        while (rx[id].frames.size() > 0 && (rx[id].frames[0].wild || (rx[id].frames[0].optional && waited >= 2))
+               && open_frame[id] == null
                && !tx[id].busy() && !rx[id].in_frame())
           void'(rx[id].frames.pop_front());
       for (int id = 0; id < 512; id++)
@@ -1621,8 +1685,9 @@ module jojoba_hdlc_tb;
   endtask
 
   // test: commands
+  // held bits can complete two bytes in one slot, so the count may step past
   task automatic wait_frame_bytes(int id, int count);
-    while (!(rx[id].in_frame() && rx[id].data.size() == count))
+    while (!(rx[id].in_frame() && rx[id].data.size() >= count))
       #50;
     // the slot reaches the engine well before the channel's next slot
     #400;
@@ -2610,6 +2675,220 @@ module jojoba_hdlc_tb;
     check_counters();
   endtask
 
+  // phases on a quiet block: lanes stopped, channels disabled, counters and
+  // interrupt bits cleared
+  task automatic quiet_block();
+    int on [$];
+    traffic_on = 0;
+    for (int n = 0; n < 4; n++)
+      if (lane_mode[n] != LANE_OFF)
+        lane_stop(n);
+    #2000;
+    for (int id = 0; id < 512; id++)
+      if (ch_on[id])
+        on.push_back(id);
+    if (on.size() > 0)
+      disable_list(on);
+    traffic_ids.delete();
+    drain(20);
+    set_ready(1);
+    xfer_clear();
+    for (int i = 0; i < 16; i++)
+      xfer_push(1, REG_PARITY + 4 * i, 0);
+    xfer_push(1, REG_IRQ_STATUS, 32'h3FFF);
+    ahb_run_checked("clearing counters");
+    clear_expectations();
+  endtask
+
+  // the source of one channel, every slot of a lane on it
+  task automatic own_lane(int n, int channel, bit crc32);
+    int id;
+    id = 256 * (n / 2) + channel;
+    map_fill(n, 255);
+    for (int i = 0; i < 128; i++)
+      map_code[n][i] = channel;
+    write_map(n, 0, 32);
+    channel_enable(n / 2, channel, n % 2, crc32);
+    tx[id].bits.delete();
+    tx[id].after_flag = 0;
+    tx[id].idle_ones = 0;
+  endtask
+
+  task automatic run_lanes(int lanes [$], int ids [$]);
+    foreach (lanes[i])
+      fork
+        automatic int lane = lanes[i];
+        lane_start(lane, LANE_ALL, 128);
+      join_none
+    foreach (ids[i])
+      while (tx[ids[i]].busy() || rx[ids[i]].in_frame())
+        #500;
+    #2000;
+    foreach (lanes[i])
+      lane_stop(lanes[i]);
+  endtask
+
+  // expected frames still queued after the stream has settled are missing
+  task automatic tally_end(string what, int ids [$]);
+    logic [31:0] lost [2];
+    logic [31:0] irq_bits;
+    int open;
+    #5000;
+    open = 0;
+    foreach (ids[i]) begin
+      foreach (rx[ids[i]].frames[k])
+        if (!rx[ids[i]].frames[k].optional) begin
+          tally_missing++;
+          if (tally_missing <= tally_notes)
+            note($sformatf("channel %0d.%0d: missing %s", ids[i] / 256, ids[i] % 256, rx[ids[i]].frames[k].image()));
+        end
+      rx[ids[i]].frames.delete();
+      if (open_frame[ids[i]] != null)
+        open++;
+    end
+    tally_on = 0;
+    ahb_read(REG_FRAMES_LOST, lost[0]);
+    ahb_read(REG_FRAMES_LOST + 4, lost[1]);
+    ahb_read(REG_IRQ_STATUS, irq_bits);
+    report_traffic();
+    note($sformatf("%s: %0d frames as expected, %0d wrong, %0d not expected, %0d missing, %0d open",
+                   what, tally_matched, tally_wrong, tally_stray, tally_missing, open));
+    if (tally_wrong + tally_stray + tally_missing + open > 0 || lost[0] != 0 || lost[1] != 0 || irq_bits[11:10] != 0)
+      fail($sformatf("%s: %0d frames as expected, %0d wrong, %0d not expected, %0d missing, %0d open; FRAMES_LOST %0d %0d, IRQ_STATUS %08x",
+                     what, tally_matched, tally_wrong, tally_stray, tally_missing, open, lost[0], lost[1], irq_bits));
+    check_counters();
+  endtask
+
+  function automatic void tally_start();
+    tally_on = 1;
+    tally_matched = 0;
+    tally_wrong = 0;
+    tally_stray = 0;
+    tally_missing = 0;
+  endfunction
+
+  // test: misaligned frames closed by a flag that opens a good frame, every
+  // slot of lane 0 at 64.6 MHz on one channel
+  task automatic test_misaligned(int repeats);
+    byte unsigned payload [$];
+    int id;
+    quiet_block();
+    id = 5;
+    own_lane(0, 5, 0);
+    for (int r = 0; r < repeats; r++) begin
+      tx[id].add_flag();
+      payload.delete();
+      repeat (5)
+        payload.push_back(8'($urandom));
+      tx[id].add_stuffed(payload, 32 + $urandom_range(1, 7));
+      tx[id].add_flag();
+      payload.delete();
+      repeat ($urandom_range(2, 8))
+        payload.push_back(8'($urandom));
+      tx[id].add_frame(payload, 0, STATUS_GOOD);
+      tx[id].add_flag();
+    end
+    lane_period[0] = 1000.0 / 64.6;
+    tally_start();
+    run_lanes('{0}, '{id});
+    tally_end("misaligned frames", '{id});
+    if (tally_matched != 2 * repeats)
+      fail($sformatf("misaligned frames: %0d frames checked, expected %0d", tally_matched, 2 * repeats));
+    lane_period[0] = 51.44;
+  endtask
+
+  // test: two data bits between flags make no frame; lanes 0 and 2 at
+  // 64.6 MHz, one channel of each engine on every slot, a good frame in
+  // place of every 30th pair
+  task automatic test_bit_slices(int repeats);
+    byte unsigned payload [$];
+    int ids [$];
+    int good;
+    quiet_block();
+    ids = '{6, 256 + 6};
+    own_lane(0, 6, 0);
+    own_lane(2, 6, 0);
+    good = 0;
+    foreach (ids[i]) begin
+      tx[ids[i]].add_flag();
+      for (int r = 1; r <= repeats; r++) begin
+        payload.delete();
+        if (r % 30 == 0) begin
+          repeat ($urandom_range(2, 5))
+            payload.push_back(8'($urandom));
+          tx[ids[i]].add_frame(payload, 0, STATUS_GOOD);
+          good++;
+        end else begin
+          payload.push_back(8'($urandom));
+          tx[ids[i]].add_stuffed(payload, 2);
+        end
+        tx[ids[i]].add_flag();
+      end
+    end
+    lane_period[0] = 1000.0 / 64.6;
+    lane_period[2] = 1000.0 / 64.6;
+    tally_start();
+    run_lanes('{0, 2}, ids);
+    tally_end("two-bit slices", ids);
+    if (tally_matched != good)
+      fail($sformatf("two-bit slices: %0d frames checked, expected %0d good frames", tally_matched, good));
+    lane_period[0] = 51.44;
+    lane_period[2] = 51.439;
+  endtask
+
+  // test: a stuffed zero at the end of a frame's FCS that is also the
+  // leading zero of the closing flag; the last frame of each FCS has one
+  // data bit past its last octet
+  task automatic test_stuffed_flag(int repeats);
+    byte unsigned payload [$];
+    byte unsigned framed [$];
+    hdlc_tx trial;
+    int id;
+    int bit_count;
+    int tries;
+    quiet_block();
+    id = 7;
+    tally_start();
+    for (int crc32 = 0; crc32 < 2; crc32++) begin
+      own_lane(0, 7, crc32);
+      for (int r = 0; r <= repeats; r++) begin
+        tries = 0;
+        forever begin
+          payload.delete();
+          repeat ($urandom_range(2, 12))
+            payload.push_back(8'($urandom));
+          framed = payload;
+          append_fcs(framed, crc32);
+          bit_count = 8 * framed.size();
+          if (r == repeats) begin
+            framed.push_back(8'h01);
+            bit_count++;
+          end
+          trial = new();
+          trial.add_stuffed(framed, bit_count);
+          // the last data bit is the fifth 1 of a run, so a zero was stuffed after it
+          if (framed[(bit_count - 1) / 8][(bit_count - 1) % 8] == 1 && trial.bits[$] == 0)
+            break;
+          tries++;
+          if (tries > 20000)
+            fail("stuffed flag: no payload found whose stuffed bits end in a stuffed zero");
+        end
+        repeat (4)
+          tx[id].add_flag();
+        foreach (trial.bits[i])
+          tx[id].push(trial.bits[i]);
+        repeat (6)
+          tx[id].push(1);
+        tx[id].push(0);
+        tx[id].add_flag();
+      end
+      run_lanes('{0}, '{id});
+    end
+    tally_end("flags on a stuffed zero", '{id});
+    ahb_expect(REG_FRAMES_OK, 2 * repeats, "FRAMES_OK after frames closed on a stuffed zero");
+    ahb_expect(REG_FRAMES_BAD, 2, "FRAMES_BAD after frames closed on a stuffed zero");
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -2625,14 +2904,22 @@ module jojoba_hdlc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase3_period=%f", phase3_period));
     void'($value$plusargs("phase3_us=%d", phase3_us));
+    void'($value$plusargs("tally_notes=%d", tally_notes));
     void'($urandom(seed));
     if (!crc_self_test())
       fail("CRC model does not give the ISO/IEC 13239 check values");
     start_up();
     case (test_name)
       "workload": test_workload(120);
-      "capacity": test_capacity(30, 2);
-      "protocol": test_protocol(200);
+      "capacity": begin
+        test_capacity(30, 2);
+        test_misaligned(150);
+        test_bit_slices(2000);
+      end
+      "protocol": begin
+        test_protocol(200);
+        test_stuffed_flag(12);
+      end
       "maps": test_maps();
       "registers": test_registers();
       "commands": test_commands();
@@ -2640,6 +2927,9 @@ module jojoba_hdlc_tb;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "lane_reset": test_lane_reset();
+      "misaligned": test_misaligned(150);
+      "bit_slices": test_bit_slices(2000);
+      "stuffed_flag": test_stuffed_flag(12);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d frames checked", frames_checked));
