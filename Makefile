@@ -104,6 +104,7 @@ FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 
 .PHONY: bench mutants coverage early check-floorplan test-check-floorplan fourstate test-fourstate scan-shift test-scan-shift
+.PHONY: hdlc-check test-hdlc-check hunt-proof
 .PHONY: ci ci-function ci-layout ci-placed ci-netlist
 
 bench:
@@ -114,6 +115,16 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
+
+# the HDLC receive rules, slot by slot, against a bit-serial model
+hdlc-check:
+	scripts/hdlc_check.sh build/checks/hdlc
+
+test-hdlc-check:
+	scripts/test_hdlc_check.sh build/checks/test_hdlc
+
+hunt-proof:
+	tests/mutants/hunt_proof.sh build/checks/hunt_proof
 
 early: global
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(GLOBAL_DB) --out build/signoff/early
@@ -226,4 +237,4 @@ ci-placed:
 	$(MAKE) early check-floorplan test-check-floorplan
 
 ci-netlist:
-	$(MAKE) fourstate test-fourstate
+	$(MAKE) fourstate test-fourstate hdlc-check test-hdlc-check hunt-proof

@@ -251,12 +251,18 @@ lane byte first. Bits are processed one at a time, in this order:
      - data bit
 
 Data bits form octets least significant bit first. A channel hunts for a flag
-after its enable and after every abort. A byte formed after a flag starts a
+after its enable and after every abort. An enable clears the count of ones, so
+six 1s and a 0 right after it are a flag. A byte formed after a flag starts a
 frame. A frame ends at a flag, an abort, a length over ``MAX_LEN``, a lost byte
-or a channel command. The bytes from the flag that closes a frame up to its
-last data bit form no byte if the frame is a whole number of octets, and the
-same flag can open the next frame. Flags can follow each other with a shared
-zero.
+or a channel command. The bits of the flag that closes a frame never form a
+byte: data bits after the last whole octet are dropped, and fewer than eight
+data bits between two flags make no frame. The same flag can open the next
+frame. A flag is recognized on the bits as received, so its leading 0 can be a
+deleted stuffed zero, and the frame then ends with the data bits ahead of that
+zero. A byte joins its frame once a 0 follows its last data bit ahead of a
+sixth 1, or once its last data bit is the 0 ahead of an abort, so a frame ended
+by a command can lack the last byte formed. Flags can follow each other with a
+shared zero.
 
 The frame check sequence follows ISO/IEC 13239. With CRC-16 the register starts
 at 0xFFFF and a good frame leaves the residue 0xF0B8. With CRC-32 it starts at

@@ -46,9 +46,10 @@ Units
      - one slot's eight bits: flag hunt, zero deletion, abort, byte assembly,
        length, frame end
    * - ``crc_update``
-     - 2
+     - 4
      - ``core_clk``
-     - CRC-16 or CRC-32 over one assembled byte
+     - CRC-16 or CRC-32 over one assembled byte, twice in each
+       ``hdlc_update``
    * - ``packer``
      - 2
      - ``core_clk``
@@ -118,14 +119,16 @@ follow in the next cycle. S5 therefore takes the newest of the results in
 flight (S6 and the two write-back copies behind it) in place of the SRAM data,
 which also covers a read of the address written at the same edge, undefined in
 these macros. The channel comparisons for that select are made in S4 and
-registered. Each source's length against ``MAX_LEN``, and its length plus one,
-are formed in S5 ahead of the select, so the select only picks results.
+registered. Each source's length and length plus one against ``MAX_LEN``, its length plus
+one and plus two, and its bit count are formed in S5 ahead of the select, so
+the select only picks results.
 
 The bit-serial part of the HDLC update depends on the lane byte and on the run
 of ones carried in the context. The destuffing of the byte is therefore
 computed in S4 for each of the eight runs of ones, and S5 keeps only the
-select, the merge into ``acc`` and the state step. The CRC stays in S5, since
-at a closing flag it already holds every byte of an aligned frame.
+select, the merge into ``acc``, the settling of a held byte and the state
+step. The CRC stays in S5, since a closing flag is judged on every byte of its
+frame.
 
 The channel context is 64 bits over the engine's two 256x32 SRAMs.
 
@@ -139,12 +142,15 @@ The channel context is 64 bits over the engine's two 256x32 SRAMs.
    * - ``crc``
      - 32
      - running CRC register (CRC-16 uses bits 15:0)
-   * - ``acc``
-     - 7
-     - destuffed bits not yet forming a byte
-   * - ``bit_count``
-     - 3
-     - valid bits in ``acc``
+   * - ``bits``
+     - 8
+     - destuffed bits not yet taken, newest in bit 7, above a marker 1
+   * - ``held``
+     - 1
+     - ``bits`` starts a byte that the current run of ones completes
+   * - ``run_zero``
+     - 1
+     - the current run of ones follows a data zero
    * - ``ones``
      - 3
      - consecutive ones, saturating at 7
@@ -164,10 +170,28 @@ The channel context is 64 bits over the engine's two 256x32 SRAMs.
      - 14
      - bytes received in this frame
 
-A closing flag leaves its leading zero and five ones in ``acc``. A frame that is
-a whole number of octets therefore has exactly six bits in ``acc`` when the flag
-completes. Since ``acc`` holds at most seven bits, eight more bits make at most
-one byte, and the CRC always runs over exactly eight bits.
+A flag's leading zero and first five ones count as data bits until its sixth
+one, and a flag's leading zero can be a stuffed zero that was deleted. A byte
+whose last bits lie in the current run of ones (the run's zero when ``run_zero`` is
+set, then its ones) is therefore held in the context instead of being taken.
+``bits`` keeps the byte's bits ahead of the run, and ``run_zero`` and ``ones`` give
+the rest, so the held byte needs no field of its own. A zero ahead of the sixth
+one makes it a data byte. The sixth one drops it, except that a byte ending
+with the run's zero is taken when the seventh one makes an abort. A run ends
+within seven bits, so a held byte is settled in its own slot or in the
+channel's next one. At a flag, a frame is a whole number of octets when exactly
+the flag's own data bits follow the last byte taken: five ones, and the leading
+zero when it was a data bit.
+
+A slot can take a held byte and then complete and take the next one, so one
+update takes at most two bytes, in consecutive byte lanes of one word (see
+below). The CRC runs over the held byte, which comes from the context alone,
+and then over the new byte. A flag that ends a frame in the slot that takes its
+held byte is judged on the length and residue after that byte.
+
+``bits`` encodes ``acc`` and its bit count in eight bits, so that ``held`` and
+``run_zero`` fit in the 64 bits. The count of each of the four sources is decoded
+in S5 ahead of the select.
 
 The context SRAMs are not reset. After every core reset each engine writes a
 disabled context to all 256 addresses, which takes 256 cycles, while slots are
@@ -178,7 +202,11 @@ Packer and egress
 
 The packing SRAM of each engine holds two words per channel, addressed by
 channel above word. A byte goes to byte lane ``length`` modulo 4 through the
-macro's byte mask. The state table in flip-flops holds for each word its state
+macro's byte mask, and two bytes of one update go to two lanes of one write. A
+byte held for lane 3 is written when it forms, while its word is still
+filling, and its state-table entry changes only when the byte is taken. A held
+byte for lane 3 and the next byte for lane 0 of the other word can then be
+taken in one update with a single write. The state table in flip-flops holds for each word its state
 (empty, filling, held, ready), start and end flags, byte count and end status,
 and for the channel a fill pointer and a dropping flag, 20 bits per channel
 behind one clock gate. The drain marks a word taken with a bit of its own
@@ -202,12 +230,18 @@ channel taken in the same cycle, so a take never finds its word gone. The
 stream takes words from the two output FIFOs alternately and is driven from a
 two-entry skid buffer, so ``eg_ready`` reaches one register.
 
-The worst traffic for the drain is one channel taking every slot with 5-byte
-frames that share flags. Bytes 1 to 4 fill word A, byte 5 releases A and starts
-B, and the flag makes B ready. The next frame's first byte needs A two slots
-after A became ready. The engine makes at most one ready word every two cycles,
-and with ``eg_ready`` high the stream takes one word a cycle, one from each
-engine in turn, so A has left by then.
+The bits of a flag never form a byte, so the densest stream of words is 1-byte
+frames of 16 bits, which make one word every two slots of a channel. The worst
+traffic for the drain is one channel taking every slot with 5-byte frames that
+share flags. Bytes 1 to 4 fill word A, byte 5 releases A and starts B, and the
+flag makes B ready. When byte 5 is held until the flag's leading zero, one
+update releases A and makes B ready. A flag, an abort or a long frame that ends
+a frame in the update that takes a held byte leaves the channel's next byte
+needing a flag and eight data bits, and that byte ends a slot, so it is held
+and taken at least two of the channel's slots after the update. No other update
+makes two words ready. With ``eg_ready`` high the stream takes one word a
+cycle, one from each engine in turn, so A has left before the channel's next
+frame needs it.
 
 Memories
 --------

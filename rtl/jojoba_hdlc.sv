@@ -118,7 +118,12 @@ module jojoba_hdlc #(
   logic [1:0]        pack_command;
   logic [1:0][7:0]   pack_channel;
   logic [1:0]        pack_byte_valid;
-  logic [1:0][7:0]   pack_byte;
+  logic [1:0]        pack_byte_two;
+  logic [1:0]        pack_write_valid;
+  logic [1:0]        pack_write_two;
+  logic [1:0][1:0]   pack_write_pos;
+  logic [1:0][7:0]   pack_write_data;
+  logic [1:0][7:0]   pack_write_next;
   logic [1:0]        pack_first;
   logic [1:0][1:0]   pack_pos;
   logic [1:0]        pack_end_valid;
@@ -402,7 +407,12 @@ module jojoba_hdlc #(
     .pack_command(pack_command[0]),
     .pack_channel(pack_channel[0]),
     .pack_byte_valid(pack_byte_valid[0]),
-    .pack_byte(pack_byte[0]),
+    .pack_byte_two(pack_byte_two[0]),
+    .pack_write_valid(pack_write_valid[0]),
+    .pack_write_two(pack_write_two[0]),
+    .pack_write_pos(pack_write_pos[0]),
+    .pack_write_data(pack_write_data[0]),
+    .pack_write_next(pack_write_next[0]),
     .pack_first(pack_first[0]),
     .pack_pos(pack_pos[0]),
     .pack_end_valid(pack_end_valid[0]),
@@ -449,9 +459,14 @@ module jojoba_hdlc #(
     .op_command(pack_command[0]),
     .op_channel(pack_channel[0]),
     .byte_valid(pack_byte_valid[0]),
-    .byte_data(pack_byte[0]),
+    .byte_two(pack_byte_two[0]),
     .byte_first(pack_first[0]),
     .byte_pos(pack_pos[0]),
+    .store_valid(pack_write_valid[0]),
+    .store_two(pack_write_two[0]),
+    .store_pos(pack_write_pos[0]),
+    .store_data(pack_write_data[0]),
+    .store_next(pack_write_next[0]),
     .end_valid(pack_end_valid[0]),
     .end_status(pack_end_status[0]),
     .hint3_valid(hint3_valid[0]),
@@ -519,7 +534,12 @@ module jojoba_hdlc #(
     .pack_command(pack_command[1]),
     .pack_channel(pack_channel[1]),
     .pack_byte_valid(pack_byte_valid[1]),
-    .pack_byte(pack_byte[1]),
+    .pack_byte_two(pack_byte_two[1]),
+    .pack_write_valid(pack_write_valid[1]),
+    .pack_write_two(pack_write_two[1]),
+    .pack_write_pos(pack_write_pos[1]),
+    .pack_write_data(pack_write_data[1]),
+    .pack_write_next(pack_write_next[1]),
     .pack_first(pack_first[1]),
     .pack_pos(pack_pos[1]),
     .pack_end_valid(pack_end_valid[1]),
@@ -566,9 +586,14 @@ module jojoba_hdlc #(
     .op_command(pack_command[1]),
     .op_channel(pack_channel[1]),
     .byte_valid(pack_byte_valid[1]),
-    .byte_data(pack_byte[1]),
+    .byte_two(pack_byte_two[1]),
     .byte_first(pack_first[1]),
     .byte_pos(pack_pos[1]),
+    .store_valid(pack_write_valid[1]),
+    .store_two(pack_write_two[1]),
+    .store_pos(pack_write_pos[1]),
+    .store_data(pack_write_data[1]),
+    .store_next(pack_write_next[1]),
     .end_valid(pack_end_valid[1]),
     .end_status(pack_end_status[1]),
     .hint3_valid(hint3_valid[1]),

@@ -9,9 +9,14 @@ module packer #(
   input  logic        op_command,
   input  logic [7:0]  op_channel,
   input  logic        byte_valid,
-  input  logic [7:0]  byte_data,
+  input  logic        byte_two,
   input  logic        byte_first,
   input  logic [1:0]  byte_pos,
+  input  logic        store_valid,
+  input  logic        store_two,
+  input  logic [1:0]  store_pos,
+  input  logic [7:0]  store_data,
+  input  logic [7:0]  store_next,
   input  logic        end_valid,
   input  logic [2:0]  end_status,
 
@@ -90,9 +95,17 @@ module packer #(
   logic        rmw_command;
   logic [7:0]  rmw_channel;
   logic        rmw_byte_valid;
-  logic [7:0]  rmw_byte;
+  logic        rmw_byte_two;
   logic        rmw_first;
   logic [1:0]  rmw_pos;
+  logic        rmw_store_valid;
+  logic        rmw_store_two;
+  logic [1:0]  rmw_store_pos;
+  logic [7:0]  rmw_store_data;
+  logic [7:0]  rmw_store_next;
+  logic        commit;
+  logic        commit_first;
+  logic [1:0]  commit_pos;
   logic        rmw_end_valid;
   logic [2:0]  rmw_end_status;
   logic        rmw_bypass;
@@ -111,7 +124,9 @@ module packer #(
   logic        write_pending;
   logic [8:0]  write_address;
   logic [1:0]  write_pos;
+  logic        write_two;
   logic [7:0]  write_byte;
+  logic [7:0]  write_next;
 
   // drain
   localparam int GROUPS = (CHANNELS + 15) / 16;
@@ -246,9 +261,14 @@ module packer #(
       rmw_command <= 1'b0;
       rmw_channel <= '0;
       rmw_byte_valid <= 1'b0;
-      rmw_byte <= '0;
+      rmw_byte_two <= 1'b0;
       rmw_first <= 1'b0;
       rmw_pos <= '0;
+      rmw_store_valid <= 1'b0;
+      rmw_store_two <= 1'b0;
+      rmw_store_pos <= '0;
+      rmw_store_data <= '0;
+      rmw_store_next <= '0;
       rmw_end_valid <= 1'b0;
       rmw_end_status <= '0;
       rmw_bypass <= 1'b0;
@@ -259,9 +279,14 @@ module packer #(
       rmw_command <= op_command;
       rmw_channel <= op_channel;
       rmw_byte_valid <= byte_valid;
-      rmw_byte <= byte_data;
+      rmw_byte_two <= byte_two;
       rmw_first <= byte_first;
       rmw_pos <= byte_pos;
+      rmw_store_valid <= store_valid;
+      rmw_store_two <= store_two;
+      rmw_store_pos <= store_pos;
+      rmw_store_data <= store_data;
+      rmw_store_next <= store_next;
       rmw_end_valid <= end_valid;
       rmw_end_status <= end_status;
       rmw_bypass <= op_valid && rmw_valid && op_channel == rmw_channel;
@@ -282,6 +307,9 @@ module packer #(
     write_valid = 1'b0;
     write_word = current.pointer;
     lost = 1'b0;
+    commit = 1'b0;
+    commit_first = 1'b0;
+    commit_pos = 2'd0;
 
     if (rmw_command) begin
       if (current.words[current.pointer].state == FILLING || current.words[current.pointer].state == HELD) begin
@@ -293,41 +321,47 @@ module packer #(
       end
       dropping = 1'b0;
     end else begin
-      if (rmw_byte_valid) begin
-        if (rmw_first) begin
+      // one or two bytes are taken in order, the second in the next lane
+      for (int k = 0; k < 2; k++) begin
+        commit = rmw_byte_valid && (k == 0 || rmw_byte_two);
+        commit_first = k == 0 && rmw_first;
+        commit_pos = rmw_pos + 2'(k);
+        if (commit && commit_first) begin
           dropping = 1'b0;
-          if (current.words[current.pointer].state == EMPTY) begin
-            write_valid = 1'b1;
-            updated.words[current.pointer] = '{state: FILLING, mark: current.words[current.pointer].mark,
+          if (updated.words[updated.pointer].state == EMPTY) begin
+            updated.words[updated.pointer] = '{state: FILLING, mark: updated.words[updated.pointer].mark,
                                                sof: 1'b1, eof: 1'b0, last: 2'd0, status: 3'd0};
           end else begin
             lost = 1'b1;
             dropping = 1'b1;
           end
-        end else if (!dropping) begin
-          if (rmw_pos != 2'd0) begin
-            write_valid = 1'b1;
-            updated.words[current.pointer].last = rmw_pos;
-            updated.words[current.pointer].state = rmw_pos == 2'd3 ? HELD : FILLING;
-          end else if (current.words[!current.pointer].state == EMPTY) begin
+        end else if (commit && !dropping) begin
+          if (commit_pos != 2'd0) begin
+            updated.words[updated.pointer].last = commit_pos;
+            updated.words[updated.pointer].state = commit_pos == 2'd3 ? HELD : FILLING;
+          end else if (updated.words[!updated.pointer].state == EMPTY) begin
             // the held word leaves now that the frame goes on
-            write_valid = 1'b1;
-            write_word = !current.pointer;
-            updated.words[!current.pointer] = '{state: FILLING, mark: current.words[!current.pointer].mark,
+            updated.words[!updated.pointer] = '{state: FILLING, mark: updated.words[!updated.pointer].mark,
                                                 sof: 1'b0, eof: 1'b0, last: 2'd0, status: 3'd0};
-            updated.words[current.pointer].state = READY;
-            updated.words[current.pointer].mark = !current.words[current.pointer].mark;
-            updated.pointer = !current.pointer;
+            updated.words[updated.pointer].state = READY;
+            updated.words[updated.pointer].mark = !updated.words[updated.pointer].mark;
+            updated.pointer = !updated.pointer;
           end else begin
-            updated.words[current.pointer].state = READY;
-            updated.words[current.pointer].mark = !current.words[current.pointer].mark;
-            updated.words[current.pointer].eof = 1'b1;
-            updated.words[current.pointer].status = OVERFLOW;
-            updated.pointer = !current.pointer;
+            updated.words[updated.pointer].state = READY;
+            updated.words[updated.pointer].mark = !updated.words[updated.pointer].mark;
+            updated.words[updated.pointer].eof = 1'b1;
+            updated.words[updated.pointer].status = OVERFLOW;
+            updated.pointer = !updated.pointer;
             dropping = 1'b1;
           end
         end
       end
+
+      // The bytes go to the word at the fill pointer. A byte for lane 3 is also stored ahead of
+      // being taken, while that word is still filling.
+      write_valid = rmw_store_valid && !dropping;
+      write_word = updated.pointer;
+
       if (rmw_end_valid) begin
         if (!dropping && (updated.words[updated.pointer].state == FILLING || updated.words[updated.pointer].state == HELD)) begin
           updated.words[updated.pointer].state = READY;
@@ -348,26 +382,34 @@ module packer #(
       write_pending <= 1'b0;
       write_address <= '0;
       write_pos <= '0;
+      write_two <= 1'b0;
       write_byte <= '0;
+      write_next <= '0;
       frame_lost <= 1'b0;
     end else begin
       write_pending <= rmw_valid && write_valid;
       write_address <= {rmw_channel, write_word};
-      write_pos <= rmw_pos;
-      write_byte <= rmw_byte;
+      write_pos <= rmw_store_pos;
+      write_two <= rmw_store_two;
+      write_byte <= rmw_store_data;
+      write_next <= rmw_store_next;
       frame_lost <= rmw_valid && lost;
     end
   end
 
   assign pack_csb0 = !write_pending;
   assign pack_addr0 = write_address;
-  assign pack_wmask0 = 4'b0001 << write_pos;
-  assign pack_din0 = {4{write_byte}};
+  assign pack_wmask0 = (write_two ? 4'b0011 : 4'b0001) << write_pos;
+  assign pack_din0 = !write_two ? {4{write_byte}}
+                     : write_pos[0] ? {write_byte, write_next, write_byte, write_next}
+                     : {write_next, write_byte, write_next, write_byte};
 
   // drain candidates for the next cycle: a channel whose slot is in S4 or S3 and whose ready
   // word is pressing, the channel whose S6 update releases a word, then round-robin; a hint
   // for the channel taken in this cycle is dropped, since its word has left
-  assign releasing = rmw_valid && (rmw_command || rmw_end_valid || (rmw_byte_valid && !rmw_first && rmw_pos == 2'd0));
+  assign releasing = rmw_valid && (rmw_command || rmw_end_valid
+                                   || (rmw_byte_valid && !rmw_first && rmw_pos == 2'd0)
+                                   || (rmw_byte_valid && rmw_byte_two && rmw_pos == 2'd3));
 
   // Round-robin over registered masks of the channels after the candidate, all channels in the
   // cycle after none was left. The masks come with the candidate from the same search, so that no

@@ -34,9 +34,14 @@ module rx_engine #(
   output logic             pack_command,
   output logic [7:0]       pack_channel,
   output logic             pack_byte_valid,
-  output logic [7:0]       pack_byte,
+  output logic             pack_byte_two,
   output logic             pack_first,
   output logic [1:0]       pack_pos,
+  output logic             pack_write_valid,
+  output logic             pack_write_two,
+  output logic [1:0]       pack_write_pos,
+  output logic [7:0]       pack_write_data,
+  output logic [7:0]       pack_write_next,
   output logic             pack_end_valid,
   output logic [2:0]       pack_end_status,
 
@@ -53,8 +58,9 @@ module rx_engine #(
     logic        enable;
     logic [1:0]  state;
     logic [2:0]  ones;
-    logic [2:0]  count;
-    logic [6:0]  acc;
+    logic        held;
+    logic        run_zero;
+    logic [7:0]  bits;
     logic [31:0] crc;
   } context_t;
 
@@ -110,6 +116,12 @@ module rx_engine #(
   logic [7:0][2:0] s4_tail_count;
   logic [7:0][6:0] s4_tail_bits;
   logic [7:0][2:0] s4_ones_after;
+  logic [7:0]      s4_cert_any;
+  logic [7:0][2:0] s4_cert_count;
+  logic [7:0]      s4_cert_zero;
+  logic [7:0]      s4_sixth;
+  logic [7:0]      s4_zero_seen;
+  logic [7:0]      s4_zero_data;
 
   logic        s5_valid;
   logic        s5_command;
@@ -126,7 +138,11 @@ module rx_engine #(
   logic        s5_take_wb2;
   logic        s5_take_stored;
   logic        at_limit;
+  logic        at_limit_next;
+  logic [13:0] max_len_less;
   logic [13:0] length_next;
+  logic [13:0] length_after_two;
+  logic [2:0]  count_current;
   context_t    s5_stored;
   logic [7:0][3:0] s5_head_count;
   logic [7:0][7:0] s5_head_bits;
@@ -137,6 +153,12 @@ module rx_engine #(
   logic [7:0][2:0] s5_tail_count;
   logic [7:0][6:0] s5_tail_bits;
   logic [7:0][2:0] s5_ones_after;
+  logic [7:0]      s5_cert_any;
+  logic [7:0][2:0] s5_cert_count;
+  logic [7:0]      s5_cert_zero;
+  logic [7:0]      s5_sixth;
+  logic [7:0]      s5_zero_seen;
+  logic [7:0]      s5_zero_data;
 
   logic        s6_write;
   logic [7:0]  s6_channel;
@@ -152,18 +174,24 @@ module rx_engine #(
   context_t    current;
   context_t    updated;
   logic [1:0]  hdlc_state;
+  logic        hdlc_held;
+  logic        hdlc_zero;
   logic [6:0]  hdlc_acc;
   logic [2:0]  hdlc_count;
   logic [2:0]  hdlc_ones;
   logic [13:0] hdlc_length;
-  logic        hdlc_crc_reset;
+  logic [31:0] hdlc_crc;
   logic        hdlc_byte_valid;
-  logic [7:0]  hdlc_byte;
+  logic        hdlc_byte_two;
   logic        hdlc_first;
   logic [1:0]  hdlc_pos;
+  logic        hdlc_write_valid;
+  logic        hdlc_write_two;
+  logic [1:0]  hdlc_write_pos;
+  logic [7:0]  hdlc_write_data;
+  logic [7:0]  hdlc_write_next;
   logic        hdlc_end_valid;
   logic [2:0]  hdlc_end_status;
-  logic [31:0] crc_next;
 
   // S0
   assign lanes_busy = |fifo_valid;
@@ -315,7 +343,13 @@ module rx_engine #(
     .last_abort(s4_last_abort),
     .tail_count(s4_tail_count),
     .tail_bits(s4_tail_bits),
-    .ones_out(s4_ones_after)
+    .ones_out(s4_ones_after),
+    .cert_any(s4_cert_any),
+    .cert_count(s4_cert_count),
+    .cert_zero(s4_cert_zero),
+    .sixth(s4_sixth),
+    .zero_seen(s4_zero_seen),
+    .zero_data(s4_zero_data)
   );
 
   always_ff @(posedge clk) begin
@@ -328,6 +362,12 @@ module rx_engine #(
     s5_tail_count <= s4_tail_count;
     s5_tail_bits <= s4_tail_bits;
     s5_ones_after <= s4_ones_after;
+    s5_cert_any <= s4_cert_any;
+    s5_cert_count <= s4_cert_count;
+    s5_cert_zero <= s4_cert_zero;
+    s5_sixth <= s4_sixth;
+    s5_zero_seen <= s4_zero_seen;
+    s5_zero_data <= s4_zero_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -379,11 +419,51 @@ module rx_engine #(
                     || (s5_take_wb2 && wb2_context.length >= max_len)
                     || (s5_take_stored && s5_stored.length >= max_len);
 
-  // length + 1 of each source, also ahead of the select
+  // MAX_LEN less one is registered, so that the second byte of a slot meets a plain compare.
+  // At MAX_LEN 0 the first byte is already long.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_len_less <= '0;
+    end else begin
+      max_len_less <= max_len - 14'd1;
+    end
+  end
+
+  assign at_limit_next = (s5_take_s6 && s6_context.length >= max_len_less)
+                         || (s5_take_wb1 && wb1_context.length >= max_len_less)
+                         || (s5_take_wb2 && wb2_context.length >= max_len_less)
+                         || (s5_take_stored && s5_stored.length >= max_len_less);
+
+  // length + 1 and + 2 of each source, also ahead of the select
   assign length_next = ({14{s5_take_s6}} & (s6_context.length + 14'd1))
                        | ({14{s5_take_wb1}} & (wb1_context.length + 14'd1))
                        | ({14{s5_take_wb2}} & (wb2_context.length + 14'd1))
                        | ({14{s5_take_stored}} & (s5_stored.length + 14'd1));
+  assign length_after_two = ({14{s5_take_s6}} & (s6_context.length + 14'd2))
+                            | ({14{s5_take_wb1}} & (wb1_context.length + 14'd2))
+                            | ({14{s5_take_wb2}} & (wb2_context.length + 14'd2))
+                            | ({14{s5_take_stored}} & (s5_stored.length + 14'd2));
+
+  // The context keeps acc and its bit count as one field, the bits above a marker 1, so that the
+  // held and run_zero flags fit in the 64 bits. The count of each source is decoded ahead of
+  // the select.
+  function automatic logic [2:0] bit_count(logic [7:0] bits);
+    bit_count = 3'd0;
+    for (int i = 6; i >= 0; i--) begin
+      if (bits[i]) begin
+        bit_count = 3'(7 - i);
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] bit_field(logic [6:0] acc, logic [2:0] count);
+    bit_field = ({acc, 1'b0} & ~(8'hFF >> count)) | (8'h80 >> count);
+  endfunction
+
+  assign count_current = ({3{s5_take_s6}} & bit_count(s6_context.bits))
+                         | ({3{s5_take_wb1}} & bit_count(wb1_context.bits))
+                         | ({3{s5_take_wb2}} & bit_count(wb2_context.bits))
+                         | ({3{s5_take_stored}} & bit_count(s5_stored.bits));
 
   assign s5_op = s5_valid && s5_code_ok;
   assign s5_active = s5_op && !s5_command && current.enable && current.lane == s5_lane;
@@ -398,34 +478,44 @@ module rx_engine #(
     .tail_count(s5_tail_count),
     .tail_bits(s5_tail_bits),
     .ones_after(s5_ones_after),
+    .cert_any(s5_cert_any),
+    .cert_count(s5_cert_count),
+    .cert_zero(s5_cert_zero),
+    .sixth(s5_sixth),
+    .zero_seen(s5_zero_seen),
+    .zero_data(s5_zero_data),
     .state_in(current.state),
-    .acc_in(current.acc),
-    .count_in(current.count),
+    .held_in(current.held),
+    .zero_in(current.run_zero),
+    .acc_in(current.bits[7:1]),
+    .count_in(count_current),
     .ones_in(current.ones),
     .length_in(current.length),
     .length_next(length_next),
+    .length_after_two(length_after_two),
     .crc_in(current.crc),
     .crc32(current.crc32),
     .at_limit(at_limit),
+    .at_limit_next(at_limit_next),
     .state_out(hdlc_state),
+    .held_out(hdlc_held),
+    .zero_out(hdlc_zero),
     .acc_out(hdlc_acc),
     .count_out(hdlc_count),
     .ones_out(hdlc_ones),
     .length_out(hdlc_length),
-    .crc_reset(hdlc_crc_reset),
+    .crc_out(hdlc_crc),
     .byte_valid(hdlc_byte_valid),
-    .byte_data(hdlc_byte),
+    .byte_two(hdlc_byte_two),
     .byte_first(hdlc_first),
     .byte_pos(hdlc_pos),
+    .write_valid(hdlc_write_valid),
+    .write_two(hdlc_write_two),
+    .write_pos(hdlc_write_pos),
+    .write_data(hdlc_write_data),
+    .write_next(hdlc_write_next),
     .end_valid(hdlc_end_valid),
     .end_status(hdlc_end_status)
-  );
-
-  crc_update u_crc (
-    .crc_in(current.crc),
-    .data(hdlc_byte),
-    .crc32(current.crc32),
-    .crc_out(crc_next)
   );
 
   always_comb begin
@@ -438,15 +528,12 @@ module rx_engine #(
       updated.state = HUNT;
     end else if (s5_active) begin
       updated.state = hdlc_state;
-      updated.acc = hdlc_acc;
-      updated.count = hdlc_count;
+      updated.held = hdlc_held;
+      updated.run_zero = hdlc_zero;
+      updated.bits = bit_field(hdlc_acc, hdlc_count);
       updated.ones = hdlc_ones;
       updated.length = hdlc_length;
-      if (hdlc_crc_reset) begin
-        updated.crc = current.crc32 ? 32'hFFFF_FFFF : 32'h0000_FFFF;
-      end else if (hdlc_byte_valid) begin
-        updated.crc = crc_next;
-      end
+      updated.crc = hdlc_crc;
     end
   end
 
@@ -455,9 +542,14 @@ module rx_engine #(
   assign pack_command = s5_command;
   assign pack_channel = s5_channel;
   assign pack_byte_valid = s5_active && hdlc_byte_valid;
-  assign pack_byte = hdlc_byte;
+  assign pack_byte_two = hdlc_byte_two;
   assign pack_first = hdlc_first;
   assign pack_pos = hdlc_pos;
+  assign pack_write_valid = s5_active && hdlc_write_valid;
+  assign pack_write_two = hdlc_write_two;
+  assign pack_write_pos = hdlc_write_pos;
+  assign pack_write_data = hdlc_write_data;
+  assign pack_write_next = hdlc_write_next;
   assign pack_end_valid = s5_active && hdlc_end_valid;
   assign pack_end_status = hdlc_end_status;
 

@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 prove() {
   yosys -l "$out/$1.log" -q -p "
-    read_slang rtl/hdlc_destuff.sv rtl/hdlc_update.sv tests/mutants/hunt_proof.sv --top hunt_proof $2
+    read_slang rtl/crc_update.sv rtl/hdlc_destuff.sv rtl/hdlc_update.sv tests/mutants/hunt_proof.sv --top hunt_proof $2
     prep -top hunt_proof
     flatten
     chformal -lower

@@ -1,0 +1,1 @@
+s/^  assign prefix = .*/  assign prefix = 3'd6;/
