@@ -2,9 +2,10 @@ Interface
 =========
 
 jojoba_hdlc receives up to 8,064 DS0 slots per 125 us frame on four telecom-bus
-lanes, extracts HDLC frames from two engines of ``CHANNELS`` channels each (256
-channels as built), and sends the frames as 32-bit words on one egress stream. This chapter gives what is seen at the ports
-and registers, to the detail needed to verify the block from outside.
+lanes, extracts HDLC frames from two engines of ``CHANNELS`` channels (128 each
+as built), and sends the frames as 32-bit words on one egress stream. This
+chapter gives what is seen at the ports and registers, to the detail needed to
+verify the block from outside.
 
 The parameter ``CHANNELS`` (128 to 256) sets the channels per engine. Channel
 numbers of an engine run from 0 to the smaller of ``CHANNELS`` - 1 and 254. The
@@ -176,10 +177,12 @@ whether it is in frame (a pulse seen, and no index beyond 2,047 since).
 A marked byte whose data and parity bit hold an even number of ones is counted
 in ``LANE_PARITY_ERR`` and sets its ``IRQ_STATUS`` bit when the engine takes the
 slot, and is otherwise processed as usual. Each lane passes its slots through an
-8-entry FIFO to the core clock. A slot that finds the FIFO full is lost and is
-counted in ``LANE_FIFO_OVF``. The count is exact while the lane clock is slower than the
-core clock, as it is in use, since each lost slot reaches the core as one
-toggle.
+8-entry FIFO to the core clock. A slot is written into the FIFO two lane clock
+edges after it is captured, so a lane clock that stops holds back its last two
+slots until it runs again. A slot that finds the FIFO full is lost and is
+counted in ``LANE_FIFO_OVF``. The count is exact while the lane clock is slower
+than the core clock, as it is in use, since each lost slot reaches the core as
+one toggle.
 
 Lanes 0 and 1 feed engine 0, lanes 2 and 3 engine 1. Within an engine each lane
 is called by its lane bit: lane 2E + L is lane L of engine E.
@@ -221,8 +224,8 @@ lanes' clocks are unrelated and two lanes give no order between their bytes.
 
 After a core reset every channel of both engines is disabled. Each engine first
 clears its 256 channel contexts, which takes 256 core cycles. ``STATUS`` shows
-when it is done. Until then the engine drops every slot, and a ``CHAN_CMD``
-write for it is held in wait states.
+when it is done. Until then the engine drops every slot, counting parity errors
+but not map errors, and a ``CHAN_CMD`` write for it is held in wait states.
 
 A command takes effect between two slots of the engine, in the order in which
 it was written, so every slot ahead of it is processed under the old setting and
@@ -305,7 +308,8 @@ Each frame ends with one status.
 
 Alignment is judged first, then the length, then the FCS. After a long frame or
 an overflow the channel discards bits until the next flag, and after an abort it
-hunts for a flag.
+hunts for a flag. Whether the bits of an abort complete a last byte, and so
+whether the frame ends long or aborted at ``MAX_LEN``, is free.
 
 Egress stream
 -------------
@@ -369,7 +373,8 @@ any other size ends with an ERROR response. A read of an unused address returns
      - ``MAX_LEN``
      - RW
      - 1600
-     - 13:0 longest frame in bytes, FCS included
+     - 13:0 longest frame in bytes, FCS included. 0 discards every frame
+       without a count.
    * - 0x0010
      - ``IRQ_STATUS``
      - W1C
@@ -387,32 +392,32 @@ any other size ends with an ERROR response. A read of an unused address returns
      - 7:0 channel, 8 engine, 9 lane bit, 10 CRC-32, 11 enable (0 disables)
    * - 0x0100 + 4N
      - ``LANE_PARITY_ERR``
-     - RC
+     - WC
      - 0
      - 15:0 parity errors of lane N
    * - 0x0110 + 4N
      - ``LANE_FIFO_OVF``
-     - RC
+     - WC
      - 0
      - 15:0 slots of lane N lost at its FIFO
    * - 0x0120 + 4E
      - ``MAP_ERR``
-     - RC
+     - WC
      - 0
      - 15:0 slots of engine E dropped by the map rules
    * - 0x0128 + 4E
      - ``FRAMES_OK``
-     - RC
+     - WC
      - 0
      - 15:0 frames of engine E sent with good status
    * - 0x0130 + 4E
      - ``FRAMES_BAD``
-     - RC
+     - WC
      - 0
      - 15:0 frames of engine E sent with any other status
    * - 0x0138 + 4E
      - ``FRAMES_LOST``
-     - RC
+     - WC
      - 0
      - 15:0 frames of engine E whose first byte was lost
    * - 0x2000 + 0x800N + 4W
@@ -421,7 +426,8 @@ any other size ends with an ERROR response. A read of an unused address returns
      - none
      - word W (0 to 511)
 
-RC counters count to 0xFFFF and stay there. A write of any value clears one.
+WC counters count to 0xFFFF and stay there. A write of any value clears one,
+and a read does not.
 ``FRAMES_OK`` and ``FRAMES_BAD`` count a frame when its last word is taken from
 the stream.
 
@@ -449,7 +455,7 @@ A write to ``CHAN_CMD`` queues one command for the engine in bit 8. The write
 ends once the engine has taken the command, so it is held in wait states while
 the engine clears its contexts or still holds an earlier command. A command for
 a channel number of ``CHANNELS`` or more, or for 255, has no effect. A read
-returns the last value written.
+returns bits 11:0 as last written, and 0 above them.
 
 Where requests meet
 -------------------
@@ -501,7 +507,9 @@ cycles for ``hresetn``.
    * - ``lane_rst_nN``
      - lane N stops taking slots and empties its FIFO, and slots already in
        the FIFO are discarded. After release it takes slots again once it has
-       seen a frame pulse. Other lanes, the engines' channels, the core
+       seen a frame pulse. A lane takes a frame pulse from the third
+       ``lane_clkN`` edge after both ``lane_rst_nN`` and ``core_rst_n`` are
+       high. Other lanes, the engines' channels, the core
        registers and the AHB slave are not affected.
    * - ``core_rst_n``
      - every core register returns to its reset value, and the lane FIFOs are
@@ -513,12 +521,15 @@ cycles for ``hresetn``.
    * - ``hresetn``
      - the AHB slave returns to idle. A transfer outstanding at the assertion
        is carried out in the core at most once. The core registers are not
-       affected.
+       affected. ``irq`` is low until the third ``hclk`` edge after the
+       release.
 
 A transfer whose address phase is in the first cycle after a reset is released
 is served as any other, once the release has been seen: a transfer in the
 first ``hclk`` cycle after ``hresetn`` rises is carried out, and one after
-``core_rst_n`` rises ends with ERROR until the slave has seen the release.
+``core_rst_n`` rises ends with ERROR until the slave has seen the release. A
+transfer that ends with ERROR has no effect, except that a slot-map word written
+by a transfer outstanding at a core reset holds its old or its new value.
 
 Test modes
 ----------
