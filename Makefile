@@ -78,15 +78,15 @@ picture:
 
 # the whole sign-off run, with the project's own checks on the final database
 # the project's checks run whatever the sign-off verdict, and any failure fails the target;
-# a missed timing-report target is listed as pending, as in `make reports`
+# a missed timing-report target passes only on its own row in signoff/pending, as in `make reports`
 signoff: final
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/check_floorplan.sh --require-scan --require-routing --floorplan $(FLOORPLAN_DB) $(FLOW_DIR)/final/$(DESIGN).odb || status=1; \
 	scripts/fourstate_reset.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/fourstate_final || status=1; \
 	scripts/scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/checks/scan_shift || status=1; \
-	report=0; scripts/timing_report.sh $(FINAL_DB) || report=$$?; \
-	if [ $$report -eq 1 ]; then echo "reports: targets missed, pending"; elif [ $$report -ne 0 ]; then status=1; fi; \
+	report=0; scripts/timing_report.sh --out $(REPORTS_DIR) $(FINAL_DB) || report=$$?; \
+	if [ $$report -eq 1 ]; then scripts/pending_check.sh $(TIMING_REPORTS) || status=1; elif [ $$report -ne 0 ]; then status=1; fi; \
 	echo $$status > $(FLOW_DIR)/signoff.status
 	$(MAKE) views
 	@status=$$(cat $(FLOW_DIR)/signoff.status); \
@@ -161,24 +161,30 @@ test-gate-sim: final
 test-trim-placement: eco
 	scripts/test_trim_placement.sh $(FLOW_DIR)
 
-# reports and hand-off views on the final database; a missed timing-report target is listed as
-# pending, and a report that cannot be made fails
+# reports and hand-off views on the final database; a missed timing-report target fails unless
+# signoff/pending holds its row, and a report that cannot be made fails
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
+REPORTS_DIR := $(FLOW_DIR)/reports
+TIMING_REPORTS := $(REPORTS_DIR)/timing_report_slow.rpt $(REPORTS_DIR)/timing_report_fast.rpt
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 RCX_RULES := $(foreach rc,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
 
-.PHONY: reports test-timing-report lane-report test-lane-report views test-views check-liberty test-check-liberty
+.PHONY: reports test-timing-report test-pending-check lane-report test-lane-report views test-views check-liberty test-check-liberty
 .PHONY: integration-tables test-integration-tables
 
 # the lane report is a hand-off figure, so a lane without positive slack fails here
 reports: final
-	@status=0; scripts/timing_report.sh $(FINAL_DB) || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "reports: targets missed, pending"; status=0; fi; \
+	@status=0; scripts/timing_report.sh --out $(REPORTS_DIR) $(FINAL_DB) || status=$$?; \
+	if [ $$status -eq 1 ]; then status=0; scripts/pending_check.sh $(TIMING_REPORTS) || status=1; fi; \
 	scripts/lane_report.sh $(FINAL_DB) || status=1; \
 	exit $$status
 
 test-timing-report: final
 	scripts/test_timing_report.sh $(FINAL_DB) $(FLOW_DIR)/place/$(DESIGN).odb
+
+# needs no database, since its reports are made up
+test-pending-check:
+	scripts/test_pending_check.sh
 
 lane-report: final
 	scripts/lane_report.sh $(FINAL_DB)
@@ -237,4 +243,4 @@ ci-placed:
 	$(MAKE) early check-floorplan test-check-floorplan
 
 ci-netlist:
-	$(MAKE) fourstate test-fourstate hdlc-check test-hdlc-check hunt-proof
+	$(MAKE) fourstate test-fourstate hdlc-check test-hdlc-check hunt-proof test-pending-check

@@ -295,7 +295,7 @@ simulation through every chain, the clock, lane, egress and utilization report
 at both corners, the hand-off views, the abstract and view SDC checks, the
 lane report and the Liberty check. The project's checks run whatever the
 sign-off verdict, and the target fails if `signoff` or any check fails (a
-missed target of the timing report is printed as pending). On twelve threads
+missed timing-report target fails unless it is pending). On twelve threads
 it took 3.3 hours in r26 (`make final` 9,312 s with route 3,786 s and eco
 3,338 s, then 2,647 s for sign-off and the project checks), and about twice
 as long on a slower machine (r24: route 8,076 s, eco 7,173 s).
@@ -307,7 +307,8 @@ as long on a slower machine (r24: route 8,076 s, eco 7,173 s).
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan`, `make fourstate`, `make scan-shift` | the project's own checks, with `test-` targets (also for the lane report, the views, the Liberty check and gate simulation) that show them failing on bad inputs |
-| `make reports` | clock insertion and skew, the lane report, egress slack and utilization on the final database, one corner a session; a missed target is printed as pending |
+| `make reports` | clock insertion and skew, the lane report, egress slack and utilization on the final database, one corner a session; a missed target fails unless signoff/pending has a row for it under a key without a colon (such as `core_clk_skew`) that gives its figure at each missed corner |
+| `make test-pending-check` | the pending check run on made-up timing reports, a missed target with and without its row and a report that meets every target; needs no database |
 | `make views` | GDS, netlists with and without power pins, an abstract LEF that blocks the whole outline, Liberty and SPEF at ss, tt and ff (each corner in a session of its own), and the SDC of each mode at each corner, with no file of the sign-off tool, in `build/flow/views` |
 | `make check-lef`, `make check-view-sdc` | the abstract read back against the outline, and each view SDC timed on the views alone against the committed SDC at ss and ff |
 | `make lane-report` | each lane's capture-flop insertion, data-minus-clock spread and window slack at ss, tt and ff; fails on a lane without positive slack |
