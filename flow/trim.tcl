@@ -13,15 +13,25 @@ set trim_far 30.0
 set trim_move_limit 8.16
 # grid step, in um, of the path that a net takes around the macros
 set trim_grid 10.0
+# routing sessions, the later ones with the nets of the pins that the router found no access to
+# routed again from their global routes
+set trim_attempts 4
+
+# the stage's own session (no TRIM_SESSION) buffers the slow nets and writes the buffered
+# database, and each routing session routes that database
+set session [expr {[info exists ::env(TRIM_SESSION)] ? $::env(TRIM_SESSION) : "stage"}]
+if {$session ni {stage route}} { error "trim: unknown session kind $session" }
+set buffered_db $build_dir/trim/buffered.odb
+set access_file $build_dir/trim/access_pins.txt
 
 read_kit
-read_db $build_dir/eco/$design.odb
+read_db [expr {$session eq "route" ? $buffered_db : "$build_dir/eco/$design.odb"}]
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
-read_corner_spefs $build_dir/eco/$design
+if {$session eq "stage"} { read_corner_spefs $build_dir/eco/$design }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -62,6 +72,7 @@ foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name $pi
 foreach pin [get_pins -quiet *u_macro/clk*] { dict set clock_pins [get_full_name $pin] 1 }
 if {![dict size $clock_pins]} { error "trim: no clock pin found" }
 
+if {$session eq "stage"} {
 # slow data nets at every corner, and clock nets with a slow clock pin at tt; the eco stage's
 # count with set_max_transition -clock_path lists no pin behind a clock gate (r20)
 set data_nets {}
@@ -350,6 +361,59 @@ file mkdir $build_dir/trim
 route_globally $build_dir/trim/congestion.rpt
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
+write_db $buffered_db
+
+# detailed routing runs in sessions of its own, since a failed detailed route leaves its
+# session's database half routed (r27 stopped here on DRT-1231 at a flop's reset pin)
+set access {}
+close [open $access_file w]
+file delete -force $build_dir/trim/$design.odb
+set ::env(TRIM_SESSION) route
+set routed 0
+for {set attempt 1} {$attempt <= $trim_attempts} {incr attempt} {
+  set log $build_dir/trim/route$attempt.log
+  set failed [catch {exec openroad -no_init -no_splash -exit flow/trim.tcl >& $log}]
+  set in [open $log]
+  set text [read $in]
+  close $in
+  puts $text
+  if {!$failed} {
+    puts "trim: routed in session $attempt"
+    set routed 1
+    break
+  }
+  set errors [regexp -all -inline -line {^.*(ERROR|Error).*$} $text]
+  puts "trim: session $attempt failed ([lindex $errors 0]), see $log"
+  # the router prints the database's names, brackets escaped
+  set found 0
+  foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin in $access} continue
+    lappend access $pin
+    incr found
+  }
+  if {!$found} break
+  set out [open $access_file w]
+  puts $out [join $access \n]
+  close $out
+  puts "trim: $found more pins without access point have their nets routed again in the next session"
+}
+if {!$routed} { error "trim: detailed routing failed, no database written, see $log" }
+exit
+}
+
+# nets of the pins that the router found no access to in an earlier session lose their wires
+# and are routed from new global routes
+set in [open $access_file]
+set pins [split [string trim [read $in]] \n]
+close $in
+foreach pin $pins {
+  set net [db_net $pin]
+  if {$net eq "NULL"} { error "trim: pin $pin has no net" }
+  set wire [$net getWire]
+  puts "trim: net [$net getName] of pin $pin, which the router found no access to, is routed again[expr {$wire eq "NULL" ? " (no wires already)" : ""}]"
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+if {[llength $pins]} { route_globally $build_dir/trim/access_congestion.rpt }
 
 set drc_file $build_dir/trim/drc.rpt
 pin_access
