@@ -200,6 +200,44 @@ Packer, drain and lane resets
        pointer's synchronizer has one stage more.
      - ``test=lane_reset``; crossing check
 
+Receive rules after release 1.2
+-------------------------------
+
+Two cases worked on release 1.2's RTL changed the HDLC update and the packer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The bits of a closing flag complete a last byte. A slot then makes both
+       of a channel's words ready (the byte releases the held word and the
+       flag ends the new one), and the next frame's first byte reaches the
+       packer a slot later and is lost at one slot per core cycle. Two data
+       bits between flags make a 1-byte frame, a word every ten line bits,
+       faster than the stream can take from both engines.
+     - serious
+     - A byte whose last bits may open a flag is held in the context until
+       its run of ones ends, so a flag's bits never form a byte. An update
+       that takes a held byte and ends its frame leaves the next byte two
+       slots away, and an update that takes two bytes writes one word.
+     - ``test=capacity`` (misaligned frames on one channel and two-bit
+       slices on both engines at 64.6 MHz, no loss), scripts/hdlc_check.sh
+   * - R2
+     - A flag whose leading zero is the stuffed zero after an FCS that ends in
+       five ones makes a good frame one bit short, so it ends with
+       alignment status.
+     - serious
+     - A frame is whole when exactly the flag's own data bits follow its last
+       byte, with the zero counted only when it was a data bit.
+     - ``test=protocol`` (such flags after CRC-16 and CRC-32 frames),
+       scripts/hdlc_check.sh
+
 Clock tree plan
 ---------------
 

@@ -41,7 +41,10 @@ set clock_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.64 sky130_fd_sc_hd__clkdlybuf4s50_2 1.04
 }
 set pad_tolerance 0.05
-set egress_lead 0.0
+# The egress registers' leaves are balanced this far ahead of the regions. The egress outputs
+# leave 4.6 ns of the period inside the block, and with the receive logic of 0c7eb8b the regions
+# reach 3.29 ns at ss on r28's placement, which put the egress outputs 0.45 ns late.
+set egress_lead 0.45
 
 # scan_in pins are timed against the pin in shift mode, so the chain heads need the whole
 # register insertion as delay; delay cells are added in front of the port buffer

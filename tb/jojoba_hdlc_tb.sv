@@ -2889,6 +2889,73 @@ module jojoba_hdlc_tb;
     ahb_expect(REG_FRAMES_BAD, 2, "FRAMES_BAD after frames closed on a stuffed zero");
   endtask
 
+  // test: a word that only round-robin can take, on a channel whose lane has
+  // stopped, leaves while idle flags on the other lane of its engine fill S6
+  // in every core cycle
+  task automatic test_quiet_drain();
+    byte unsigned payload [$];
+    byte unsigned framed [$];
+    hdlc_tx trial;
+    int id;
+    int flow;
+    realtime ended;
+    quiet_block();
+    id = 9;
+    flow = 10;
+    own_lane(0, id, 0);
+    own_lane(1, flow, 0);
+
+    // lane 1 runs above the core clock, so its FIFO never runs dry and loses slots
+    lane_period[1] = 8.0;
+    lane_fifo_loss[1] = 1;
+    fork
+      lane_start(0, LANE_ALL, 128);
+      lane_start(1, LANE_ALL, 128);
+    join
+    while (ch_settle[id] < 2 || ch_settle[flow] < 2)
+      #100;
+
+    // A 5-byte frame with no inserted zero ends on a lane byte, and its last
+    // byte is held until the flag's leading zero. The flag's update then
+    // releases word A and makes word B ready, the release hint takes A, and
+    // B is left to round-robin.
+    forever begin
+      payload = '{8'($urandom), 8'($urandom), 8'($urandom)};
+      framed = payload;
+      append_fcs(framed, 0);
+      trial = new();
+      trial.add_stuffed(framed, 40);
+      if (trial.bits.size() == 40)
+        break;
+    end
+    tx[id].add_frame(payload, 0, STATUS_GOOD);
+    tx[id].add_flag();
+
+    // no slot of the channel follows its closing flag
+    while (rx[id].frames.size() == 0)
+      lane_edge(0);
+    lane_mode[0] = LANE_OFF;
+    ended = $realtime;
+
+    // The flag reaches S6 about 15 core cycles after it was sent. Idle flags
+    // release no word and press none, so round-robin offers B within a few
+    // cycles, and the output FIFO and skid buffer add fewer than ten. 2 us is
+    // 150 core cycles.
+    while (rx[id].frames.size() > 0 || open_frame[id] != null) begin
+      if ($realtime - ended > 2000.0)
+        fail($sformatf("engine 0 channel %0d: frame not on the stream 2 us after its closing flag, with lane 1 still running",
+                       id));
+      #10;
+    end
+    note($sformatf("channel %0d with its lane stopped: frame on the stream %0.0f ns after its closing flag", id,
+                   $realtime - ended));
+
+    lane_stop(1);
+    lane_period[1] = 51.441;
+    drain(20);
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -2915,6 +2982,7 @@ module jojoba_hdlc_tb;
         test_capacity(30, 2);
         test_misaligned(150);
         test_bit_slices(2000);
+        test_quiet_drain();
       end
       "protocol": begin
         test_protocol(200);
@@ -2930,6 +2998,7 @@ module jojoba_hdlc_tb;
       "misaligned": test_misaligned(150);
       "bit_slices": test_bit_slices(2000);
       "stuffed_flag": test_stuffed_flag(12);
+      "quiet_drain": test_quiet_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d frames checked", frames_checked));
