@@ -323,6 +323,28 @@ estimates.
      - 36,146
      -
      - r27_run.rst
+   * - r28
+     - 6e9bcd8, clean checkout (RTL of 0c7eb8b)
+     - route stage, stopped: egress outputs 0.449 ns late at the clock-tree stage; no sign-off
+     - -0.449 at the clock-tree stage (eg_status[1]); -0.869 on 1,993 endpoints after global route, before repair
+     - -14.012 at the clock-tree stage
+     - +0.050 (ff) at the clock-tree stage
+     -
+     -
+     - 38,526
+     -
+     - r28_run.rst
+   * - clock-tree trials t7 and t8
+     - 6e9bcd8 on r28's placement; t7 with release 1.2's clock_tree.tcl, t8 with the egress lead of 053804b
+     - clock-tree stage
+     - -0.28 (t7, eg_status[1]); -0.12 (t8, into u_packer1.rmw_end_status[0]), egress outputs 0.00
+     -
+     -
+     -
+     -
+     - 38,526
+     -
+     - r28_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -76,7 +76,8 @@ derate and is an estimate.
 | utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r26 |
 | outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r26, sign-off |
 | macro area | at least 2,470,000 um2 | 2,470,081 um2 | r26 |
-| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss | r26, sign-off bench, `test=capacity` |
+| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss (`test=capacity`); with one slot per core cycle from a 64.6 MHz lane, misaligned frames on one channel and two-bit slices between flags on both engines lose no frame | RTL of `0c7eb8b`, bench (runs/r28_run.rst) |
+| channel slots | each channel any set of its engine's lanes' slots | not met: a channel takes the slots of the one lane named at its enable, and a slot of the engine's other lane that maps to it is dropped and counted in `MAP_ERR`, because the two lanes' clocks are unrelated and give no order between a channel's bytes (design review O2) | design |
 | scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist (1,456 cycles) | r26 |
 | mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r26, sign-off |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r26, sign-off |
@@ -116,6 +117,20 @@ with every project check passing.
 
 Release 1.1 is signed off by run r25 (runs/r25_run.rst) at `fd8b29d`.
 
+The receive logic changed after release 1.2, so release 1.2's RTL is no
+longer the current one. From `0c7eb8b` the bits of a closing flag never form
+a byte, a flag whose leading zero is a deleted stuffed zero closes a whole
+frame, and an update can take two bytes into one word, so that no update
+makes both of a channel's words ready while its next byte can come a slot
+later (Interface, HDLC receive; Specification, Channel context and Packer
+and egress; design review R1 and R2). The bench's new phases failed on
+release 1.2's RTL and pass from `0c7eb8b` on (runs/r28_run.rst). Run r28
+built it from `6e9bcd8` and was stopped at the route stage, since its clock
+tree put the egress outputs 0.449 ns late. Run r29 continues from a
+clock-tree stage at `053804b`, which balances the egress registers 0.45 ns
+ahead of the regions (runs/r29_run.rst). Nothing built from the new RTL is
+signed off yet.
+
 Run r27 (runs/r27_run.rst) builds the core_clk pin inverter, the flow's
 form from `5a6051f` on, and did not reach the final stage, so nothing is
 signed off from it. Its eco stage at first ended after a skew pass that
@@ -126,10 +141,18 @@ then stopped with DRT-1231 in detailed routing. The figures in this README
 are r26's unless r27 is named.
 
 Closed:
-- The RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all twelve bench
-  runs, coverage and the mutant check, and the final netlist is proved equal to
-  the synthesized one and to the RTL (equiv, rtl) and passes structure and
-  crossings (16 schemes, every crossing listed).
+- Release 1.2's RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all
+  twelve bench runs, coverage and the mutant check, and its final netlist is
+  proved equal to the synthesized one and to the RTL (equiv, rtl) and passes
+  structure and crossings (16 schemes, every crossing listed), in r26.
+- The RTL of `0c7eb8b` passes all twelve bench runs, coverage (99.2% of
+  lines, 99.1% of branches) and the mutant check (28 of 30, 19 of 20 in
+  control logic) in a local `make ci` of `6e9bcd8` (1,295 s, fresh clone,
+  empty HOME, only PATH set), with the HDLC unit check, its self-test, the
+  hunt proof and the pending check's self-test. The control-logic survivor
+  there, the packer's release hint stuck at 1, is caught by a phase that
+  `053804b` adds to the capacity run, on a copy of the packer; the sign-off
+  mutant check has not run on that bench yet.
 - `make signoff` rebuilds every result from a clean checkout and runs the
   whole `signoff` run and the project's checks (r12, r15, r20, r22, r25,
   r26). The stages repeat exactly at a fixed thread count, across machines
@@ -182,6 +205,15 @@ Closed:
   first stages, with signoff 1.6d.
 
 Open:
+- Nothing built from the RTL of `0c7eb8b` is signed off or released yet.
+- The core_clk tree on the new RTL's placement is about 0.4 ns deeper than
+  release 1.2's: in r28 its regions reached 3.227 ns at ss before balancing
+  and 3.292 ns after, over the specification's 3.0 ns insertion
+  (runs/r28_run.rst). The egress registers are now balanced 0.45 ns ahead of
+  the regions so that the egress outputs meet their budget; the tree's depth
+  itself is not mended.
+- A channel takes the slots of one lane only, against the requirement that
+  a channel may take any set of its engine's lanes' slots (targets table).
 - Finding H1 on `eg_ready` is not met on a released database. In release
   1.2 its hold is checked harsher than at the pins by 0.091 ns at ss,
   0.055 ns at tt and 0.040 ns at ff (r26's lane report); its setup agrees
@@ -195,8 +227,9 @@ Open:
   -0.012 ns at tt and -0.008 ns at ff, all within 0.03 ns. r27 did not
   reach the final stage, so no sign-off or release has this yet.
 - Run r27's trim stage stopped with DRT-1231 (a pin without an access
-  point). The trim stage has no further routing session for such pins, as
-  the eco stage has (runs/r27_run.rst).
+  point). From `6e9bcd8` the trim stage routes in child sessions and routes
+  the flagged pins' nets again, as the eco stage does; those sessions have
+  not yet run on a real database (runs/r27_run.rst).
 - r27's eco skew pass balanced 111 regions to one clock gate clone whose
   routed net is detoured (0.111 pF for one register 20 um away, 0.690 ns at
   ss), and its core_clk spread stayed at 0.658 ns, over the specification's
@@ -211,7 +244,8 @@ Known weaknesses:
   (runs/bench_weaknesses.rst). A run's own start overrides the starts that
   signoff's gatesim and mutant checks put ahead of it, and the bench's random
   runs all use Verilator's seed 1.
-- Two mutants survive, and neither can reach the ports: a lost reset on one
+- Two mutants survive in release 1.2 and in the RTL of `0c7eb8b`, and
+  neither can reach the ports: a lost reset on one
   packer entry's stored bits, which the packer's clearing pass writes to zero
   at the first edge after release, before any register that reads the entry
   leaves reset (an argument, not a proof), and an abort-detection variant in
@@ -308,6 +342,8 @@ as long on a slower machine (r24: route 8,076 s, eco 7,173 s).
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan`, `make fourstate`, `make scan-shift` | the project's own checks, with `test-` targets (also for the lane report, the views, the Liberty check and gate simulation) that show them failing on bad inputs |
 | `make reports` | clock insertion and skew, the lane report, egress slack and utilization on the final database, one corner a session; a missed target fails unless signoff/pending has a row for it under a key without a colon (such as `core_clk_skew`) that gives its figure at each missed corner |
+| `make hdlc-check`, `make test-hdlc-check` | `hdlc_destuff` and `hdlc_update`, slot by slot, against a bit-serial model of the receive rules on 300 random streams (tests/hdlc), and the same check failing on two edited copies of `hdlc_update`; also in CI |
+| `make hunt-proof` | the proof that the abort-detection mutant of `hdlc_destuff` changes no output in a context that the engine writes; also in CI |
 | `make test-pending-check` | the pending check run on made-up timing reports, a missed target with and without its row and a report that meets every target; needs no database |
 | `make views` | GDS, netlists with and without power pins, an abstract LEF that blocks the whole outline, Liberty and SPEF at ss, tt and ff (each corner in a session of its own), and the SDC of each mode at each corner, with no file of the sign-off tool, in `build/flow/views` |
 | `make check-lef`, `make check-view-sdc` | the abstract read back against the outline, and each view SDC timed on the views alone against the committed SDC at ss and ff |
