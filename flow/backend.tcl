@@ -31,7 +31,7 @@ set region_input_cap 0.02
 set region_load {register 0.15 egress 0.15 gate 0.1}
 set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set trunk_input_cap 0.038
-set trunk_load 0.28
+set trunk_load 0.36
 set parity_inverter sky130_fd_sc_hd__clkinv_8
 # the core_clk port's only load, beside the pin, in front of the trunk's root
 set clock_port_inverter sky130_fd_sc_hd__clkinv_4
