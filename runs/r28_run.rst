@@ -64,6 +64,17 @@ own with r28's stages through placement:
    t8     egress registers balanced 0.45 ns ahead          as r28               2.725-2.732    -0.12 ns (S5 into the packer,
                                                                                                rmw_end_status); outputs 0.00 ns
 
+For comparison, release 1.2's RTL with the flow of ``ec5a4f5`` was placed
+and its clock-tree stage run on this machine (the clock-tree stage on three
+threads, so not byte for byte a twelve-thread run). It built 291 regions with
+3 groups left for the routes from the pin and 2 parity inverters, and its
+regions came out at 1.736 to 2.746 ns at ss before balancing, as in r27. Its
+latest regions (``clock_region4`` and its neighbours) take their input at
+2.03 ns, against 2.47 ns in r28. On that tree the root feeds ``clock_trunk63``
+and ``clock_trunk66`` with no parity inverter on the main branch, while r28's
+main branch carries ``clock_parity2`` and one more group level. The grouping
+of regions into trunk groups, not a single cell, makes the difference.
+
 ``053804b`` takes t8's egress lead into the flow, and run r29 continues from
 t8's clock-tree stage (runs/r29_run.rst). The regions' depth itself, about
 0.4 ns over release 1.2's, is not mended: the core_clk insertion target of

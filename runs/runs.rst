@@ -345,6 +345,28 @@ estimates.
      - 38,526
      -
      - r28_run.rst
+   * - r29
+     - 053804b, r28's stages through placement
+     - route stage, stopped for the shallower tree of trial t9; no sign-off
+     - -0.120 at the clock-tree stage (7 endpoints); -0.982 on 2,009 endpoints after global route, before repair
+     - -0.135 at the clock-tree stage
+     - +0.050 (ff) at the clock-tree stage
+     -
+     -
+     - 38,526
+     -
+     - r29_run.rst
+   * - clock-tree trial t9
+     - 6f51551 with trunk groups of 0.36 pF (3f60875's form), on r28's placement
+     - clock-tree stage
+     - 0.000 (none failing); regions 2.285 to 2.864 ns at ss
+     - 0
+     - -0.116 (ff, 1 endpoint, u_egress.skid_valid)
+     -
+     -
+     - 38,526
+     -
+     - r29_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -126,10 +126,11 @@ later (Interface, HDLC receive; Specification, Channel context and Packer
 and egress; design review R1 and R2). The bench's new phases failed on
 release 1.2's RTL and pass from `0c7eb8b` on (runs/r28_run.rst). Run r28
 built it from `6e9bcd8` and was stopped at the route stage, since its clock
-tree put the egress outputs 0.449 ns late. Run r29 continues from a
-clock-tree stage at `053804b`, which balances the egress registers 0.45 ns
-ahead of the regions (runs/r29_run.rst). Nothing built from the new RTL is
-signed off yet.
+tree put the egress outputs 0.449 ns late. `053804b` balances the egress
+registers 0.45 ns ahead of the regions, and `3f60875` lets a trunk group take
+0.36 pF, which on r28's placement took the regions from 3.292 to 2.864 ns at
+ss (runs/r29_run.rst). Run r30 builds that form (runs/r30_run.rst). Nothing
+built from the new RTL is signed off yet.
 
 Run r27 (runs/r27_run.rst) builds the core_clk pin inverter, the flow's
 form from `5a6051f` on, and did not reach the final stage, so nothing is
@@ -206,12 +207,11 @@ Closed:
 
 Open:
 - Nothing built from the RTL of `0c7eb8b` is signed off or released yet.
-- The core_clk tree on the new RTL's placement is about 0.4 ns deeper than
-  release 1.2's: in r28 its regions reached 3.227 ns at ss before balancing
-  and 3.292 ns after, over the specification's 3.0 ns insertion
-  (runs/r28_run.rst). The egress registers are now balanced 0.45 ns ahead of
-  the regions so that the egress outputs meet their budget; the tree's depth
-  itself is not mended.
+- On the new RTL's placement the trunk grouping of release 1.2 (0.28 pF a
+  group) built a tree about 0.4 ns deeper than release 1.2's, with regions up
+  to 3.292 ns at ss (runs/r28_run.rst). With 0.36 pF a group, trial t9 on the
+  same placement gave 2.864 ns; run r30 has still to show the figures after
+  routing.
 - A channel takes the slots of one lane only, against the requirement that
   a channel may take any set of its engine's lanes' slots (targets table).
 - Finding H1 on `eg_ready` is not met on a released database. In release
