@@ -367,6 +367,17 @@ estimates.
      - 38,526
      -
      - r29_run.rst
+   * - r30
+     - 3f60875, r28's stages through placement
+     - eco stage, pass 3, when the session ended; no trim, final stage or sign-off
+     - 17 failing endpoints after eco pass 2 (flow extraction); -0.302 on 95 endpoints at the route stage
+     -
+     - +0.059 (ff), +0.125 (tt), flow, after eco pass 2
+     - 218 gcells after global route
+     - 0 router markers, 0 antenna violations at the route stage
+     - 38,526
+     -
+     - r30_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -129,8 +129,11 @@ built it from `6e9bcd8` and was stopped at the route stage, since its clock
 tree put the egress outputs 0.449 ns late. `053804b` balances the egress
 registers 0.45 ns ahead of the regions, and `3f60875` lets a trunk group take
 0.36 pF, which on r28's placement took the regions from 3.292 to 2.864 ns at
-ss (runs/r29_run.rst). Run r30 builds that form (runs/r30_run.rst). Nothing
-built from the new RTL is signed off yet.
+ss (runs/r29_run.rst). Run r30 built that form through two eco passes
+(17 failing endpoints left, core_clk spread 0.570 ns, hold +0.059 ns at ff)
+and ended with the session in the third (runs/r30_run.rst). Nothing built
+from the new RTL is signed off yet. With the shallower tree the egress lead
+is too large: the worst paths left run into the egress registers.
 
 Run r27 (runs/r27_run.rst) builds the core_clk pin inverter, the flow's
 form from `5a6051f` on, and did not reach the final stage, so nothing is
@@ -210,8 +213,11 @@ Open:
 - On the new RTL's placement the trunk grouping of release 1.2 (0.28 pF a
   group) built a tree about 0.4 ns deeper than release 1.2's, with regions up
   to 3.292 ns at ss (runs/r28_run.rst). With 0.36 pF a group, trial t9 on the
-  same placement gave 2.864 ns; run r30 has still to show the figures after
-  routing.
+  same placement gave 2.864 ns at the clock-tree stage. After routing and
+  r30's two eco passes the spread is 0.570 ns; the insertion after routing
+  is not yet measured by the timing report. The egress registers' 0.45 ns
+  lead, set for the deeper tree, now costs the paths into them (r30: -0.709
+  ns into `eg_data[24]` before eco pass 2's repair).
 - A channel takes the slots of one lane only, against the requirement that
   a channel may take any set of its engine's lanes' slots (targets table).
 - Finding H1 on `eg_ready` is not met on a released database. In release
