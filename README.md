@@ -155,8 +155,8 @@ Closed:
   empty HOME, only PATH set), with the HDLC unit check, its self-test, the
   hunt proof and the pending check's self-test. The control-logic survivor
   there, the packer's release hint stuck at 1, is caught by a phase that
-  `053804b` adds to the capacity run, on a copy of the packer; the sign-off
-  mutant check has not run on that bench yet.
+  `053804b` adds to the capacity run: the sign-off mutant check of `9bbe098`
+  gives 28 of 30 and 20 of 20 in control logic (runs/r30_run.rst).
 - `make signoff` rebuilds every result from a clean checkout and runs the
   whole `signoff` run and the project's checks (r12, r15, r20, r22, r25,
   r26). The stages repeat exactly at a fixed thread count, across machines
