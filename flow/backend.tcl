@@ -26,6 +26,10 @@ set leaf_load 0.08
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
 # region drivers invert, which saves 0.2 ns at ss against a clkbuf_16 and counts in the parity
 set region_driver sky130_fd_sc_hd__clkinv_8
+# the egress registers' region driver: on r30's placement a clkinv_8 put them 0.58 ns ahead of the
+# latest region at ss (trial t9), and the smallest delay cell (0.28 ns there) would put the egress
+# outputs at 0.00 ns of slack (trial t10); a clkinv_4 takes them 0.06 ns later (trial t11)
+set egress_region_driver sky130_fd_sc_hd__clkinv_4
 set region_input_cap 0.02
 # the clock gates count as clock pins at tt, where a clkinv_8 switches in about 0.14 ns into 0.1 pF
 set region_load {register 0.15 egress 0.15 gate 0.1}
@@ -41,9 +45,10 @@ set clock_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.64 sky130_fd_sc_hd__clkdlybuf4s50_2 1.04
 }
 set pad_tolerance 0.05
-# The egress registers' leaves are balanced this far ahead of the regions. The egress outputs
-# leave 4.6 ns of the period inside the block, and with the receive logic of 0c7eb8b the regions
-# reach 3.29 ns at ss on r28's placement, which put the egress outputs 0.45 ns late.
+# The egress registers' leaves are balanced at least this far ahead of the regions, by delay cells
+# that do not pass that goal. The egress outputs leave 4.6 ns of the period inside the block, and
+# eg_ready's hold repair at ff costs about three times its delay at ss on the same paths, so both
+# gain from an early egress clock (r28: regions at 3.29 ns at ss put the outputs 0.45 ns late).
 set egress_lead 0.45
 
 # scan_in pins are timed against the pin in shift mode, so the chain heads need the whole

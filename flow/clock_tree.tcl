@@ -579,7 +579,7 @@ set clock_regions {}
 set index 0
 foreach region $region_plan {
   lassign $region kind location iterms
-  set driver [insert_cell $region_driver clock_region$index $clock_net $iterms [dbu_point $location]]
+  set driver [insert_cell [expr {$kind eq "egress" ? $egress_region_driver : $region_driver}] clock_region$index $clock_net $iterms [dbu_point $location]]
   set input_of([list region $index]) [$driver findITerm A]
   parity_fix [list region $index]
   lappend clock_regions [list clock_region$index $kind {*}$location]

@@ -406,11 +406,18 @@ if {$phase eq "skew"} {
   puts [format "eco: core_clk regions %.3f to %.3f ns at ss, goal %.3f" [dict get $spread earliest] $latest $eco_skew_goal]
   set pads 0
   while {[$block findInst clock_pad$pads] ne "NULL"} { incr pads }
+  # the egress registers' regions stay egress_lead ahead of the latest sink, as the tree balanced
+  # them, and take only a step that does not pass that goal (r30: the skew pass gave them a 0.30 ns
+  # cell for a 0.16 ns deficit, and the egress outputs missed by 0.04 ns)
+  set egress_pins {}
+  foreach iterm [egress_clock_pins] { dict set egress_pins [sta::find_pin [[$iterm getInst] getName]/CLK] 1 }
   set balanced 0
   dict for {name range} [dict get $spread regions] {
     lassign $range early late
-    set deficit [expr {$target - $early}]
-    if {$deficit <= 0} continue
+    set sinks [region_sinks [$block findInst $name] $egress_pins]
+    set egress [expr {[llength $sinks] > 0}]
+    set deficit [expr {$egress ? $latest - $egress_lead - $early : $target - $early}]
+    if {$deficit <= ($egress ? $pad_tolerance : 0)} continue
     set room [expr {$latest - $late - $pad_tolerance}]
     # the region's head: its driver, or the delay cell in front of it
     set head [$block findInst $name]
@@ -429,7 +436,7 @@ if {$phase eq "skew"} {
       if {$own > 0 && $delay > $own} { lappend steps [list swap $cell [expr {$delay - $own}]] }
       foreach step $steps {
         set gain [lindex $step 2]
-        if {$gain > $room} continue
+        if {$gain > $room || ($egress && $gain > $deficit)} continue
         if {$gain >= $deficit && (![llength $over] || $gain < [lindex $over 2])} { set over $step }
         if {$gain < $deficit && (![llength $under] || $gain > [lindex $under 2])} { set under $step }
       }
