@@ -147,6 +147,20 @@ proc boundary_nets {} {
   return $nets
 }
 
+# the worst setup slack at ss of the egress outputs
+proc egress_output_slack {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match eg_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} { lappend ports [get_ports [$bterm getName]] }
+  }
+  if {![llength $ports]} { error "eco: no egress output ports" }
+  set paths [find_timing_paths -to $ports -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] != 1} { error "eco: no setup path to the egress outputs" }
+  set slack [get_property [lindex $paths 0] slack]
+  if {![string is double -strict $slack]} { error "eco: no slack at the egress outputs" }
+  return $slack
+}
+
 # core_clk regions: each region driver's sinks (registers and sram clock pins, through clock gates)
 # and their earliest and latest arrival at ss
 proc region_sinks {driver clock_pins} {
@@ -406,11 +420,15 @@ if {$phase eq "skew"} {
   puts [format "eco: core_clk regions %.3f to %.3f ns at ss, goal %.3f" [dict get $spread earliest] $latest $eco_skew_goal]
   set pads 0
   while {[$block findInst clock_pad$pads] ne "NULL"} { incr pads }
-  # the egress registers' regions stay egress_lead ahead of the latest sink, as the tree balanced
-  # them, and take only a step that does not pass that goal (r30: the skew pass gave them a 0.30 ns
-  # cell for a 0.16 ns deficit, and the egress outputs missed by 0.04 ns)
+  # the egress registers' regions take only a step that keeps them egress_lead ahead of the latest
+  # sink and leaves the egress outputs the setup margin at ss: their budget is fixed at the pins, not
+  # by the regions (r30: the skew pass gave them a clkdlybuf4s15_2 for a deficit of 0.384 ns against
+  # a latest sink of 3.094 ns, and the outputs missed by 0.040 ns)
   set egress_pins {}
   foreach iterm [egress_clock_pins] { dict set egress_pins [sta::find_pin [[$iterm getInst] getName]/CLK] 1 }
+  set egress_room [egress_output_slack]
+  puts [format "eco: egress outputs %.3f ns of setup slack at ss" $egress_room]
+  set egress_room [expr {$egress_room - $eco_setup_margin}]
   set balanced 0
   dict for {name range} [dict get $spread regions] {
     lassign $range early late
@@ -436,7 +454,7 @@ if {$phase eq "skew"} {
       if {$own > 0 && $delay > $own} { lappend steps [list swap $cell [expr {$delay - $own}]] }
       foreach step $steps {
         set gain [lindex $step 2]
-        if {$gain > $room || ($egress && $gain > $deficit)} continue
+        if {$gain > $room || ($egress && ($gain > $deficit || $gain > $egress_room))} continue
         if {$gain >= $deficit && (![llength $over] || $gain < [lindex $over 2])} { set over $step }
         if {$gain < $deficit && (![llength $under] || $gain > [lindex $under 2])} { set under $step }
       }

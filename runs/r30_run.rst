@@ -56,9 +56,24 @@ The eco loop's first two passes, from the flow's own extraction:
 
 The session ended during pass 3, at about 5.5 hours, so r30 has no trim or
 final stage and no sign-off. Its skew pass brought the core_clk spread from
-0.834 to 0.571 ns. The worst paths left are into the egress registers: with
-the shallower tree the 0.45 ns lead of ``053804b``, set on r28's deeper tree,
-puts those registers at 2.28 ns against regions up to 2.86 ns, and the paths
-from the output FIFOs into them lose that lead. Release 1.2's tree had them
-about 0.25 ns ahead of its latest region. A lead near 0.25 ns is the next
-step, judged at the clock-tree stage on r30's placement before a new run.
+0.834 to 0.571 ns.
+
+The worst paths left were read on pass 2's database (``pass2.odb`` with its
+slow-corner SPEF, in a session of its own) after the session ended:
+
+.. code-block:: text
+
+   eg_status[1]  clock 2.743 ns (late derate) + clk-to-Q 0.993 + buf_8 0.305 + output buf_6 0.232
+                 = 4.273 ns against 4.233 ns required: -0.040 ns
+   eg_data[28]   from eg_ready (8.687 ns outside): three dlygate4sd3_1 hold cells on the
+                 path take 1.172, 1.532 and 1.349 ns at ss; capture clock 2.475 ns
+                 (early derate): -0.238 ns
+
+The egress registers were at 2.282 ns at ss after the clock-tree stage and
+about 2.61 ns (nominal) in pass 2: the skew pass had put a clkbuf_2 (0.30 ns)
+in front of their region for a deficit of 0.16 ns, since it treated that
+region as any other. Both kinds of path gain from an earlier egress clock:
+the outputs directly, and eg_ready because its hold at ff, against a 0.0 ns
+minimum input delay, is repaired with cells that take about three times as
+long at ss. Commit ``343072c`` keeps the egress region out of that step and
+gives it its own driver (trials t10 to t12, runs/r31_run.rst).
