@@ -420,10 +420,9 @@ if {$phase eq "skew"} {
   puts [format "eco: core_clk regions %.3f to %.3f ns at ss, goal %.3f" [dict get $spread earliest] $latest $eco_skew_goal]
   set pads 0
   while {[$block findInst clock_pad$pads] ne "NULL"} { incr pads }
-  # the egress registers' regions take only a step that keeps them egress_lead ahead of the latest
-  # sink and leaves the egress outputs the setup margin at ss: their budget is fixed at the pins, not
-  # by the regions (r30: the skew pass gave them a clkdlybuf4s15_2 for a deficit of 0.384 ns against
-  # a latest sink of 3.094 ns, and the outputs missed by 0.040 ns)
+  # the egress registers' regions take only a step that leaves the egress outputs the setup margin
+  # at ss, since their budget is fixed at the pins (r30: the skew pass gave them a clkdlybuf4s15_2
+  # for a deficit of 0.384 ns against a latest sink of 3.094 ns, and the outputs missed by 0.040 ns)
   set egress_pins {}
   foreach iterm [egress_clock_pins] { dict set egress_pins [sta::find_pin [[$iterm getInst] getName]/CLK] 1 }
   set egress_room [egress_output_slack]
@@ -434,8 +433,8 @@ if {$phase eq "skew"} {
     lassign $range early late
     set sinks [region_sinks [$block findInst $name] $egress_pins]
     set egress [expr {[llength $sinks] > 0}]
-    set deficit [expr {$egress ? $latest - $egress_lead - $early : $target - $early}]
-    if {$deficit <= ($egress ? $pad_tolerance : 0)} continue
+    set deficit [expr {$target - $early}]
+    if {$deficit <= 0} continue
     set room [expr {$latest - $late - $pad_tolerance}]
     # the region's head: its driver, or the delay cell in front of it
     set head [$block findInst $name]
@@ -454,7 +453,7 @@ if {$phase eq "skew"} {
       if {$own > 0 && $delay > $own} { lappend steps [list swap $cell [expr {$delay - $own}]] }
       foreach step $steps {
         set gain [lindex $step 2]
-        if {$gain > $room || ($egress && ($gain > $deficit || $gain > $egress_room))} continue
+        if {$gain > $room || ($egress && $gain > $egress_room)} continue
         if {$gain >= $deficit && (![llength $over] || $gain < [lindex $over 2])} { set over $step }
         if {$gain < $deficit && (![llength $under] || $gain > [lindex $under 2])} { set under $step }
       }

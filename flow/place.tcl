@@ -80,6 +80,9 @@ foreach bterm [$block getBTerms] {
     insert_cell $egress_fanout_cell egress_fanout$egress $q $others [list [expr {$x - 10 * $dbu}] $y]
   }
   $port_buffer setLocation [expr {$x + 15 * $dbu}] $y
+  # and no repair buffers Q again: in r30 a repair buffer came between Q and the port buffer,
+  # with a hold-logic gate 200 um west on its net, which cost the egress outputs 0.3 ns at ss
+  $q setDoNotTouch 1
   incr egress
 }
 puts "$captures lane capture flops with delay cells, $egress egress registers at drive $egress_register_drive"
