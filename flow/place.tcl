@@ -51,16 +51,30 @@ if {!$captures} { error "no lane capture flop found" }
 # buffer beside it, since in r15 those loads put 71 fF on Q and the clock-to-port path took 2.02 ns at ss
 set egress_fanout_cell sky130_fd_sc_hd__buf_2
 set egress 0
+set chain_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match eg_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-  set inst [[[$bterm getNet] getFirstOutput] getInst]
-  set port_buffer ""
-  while {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
-    set port_buffer $inst
-    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  # the port buffer is the buffer on the port's net; buffers that global placement's repair put
+  # between it and the register go, and their other loads join Q (r30: a buf_2 there carried a
+  # hold-logic gate 200 um west, and the chain took the egress outputs 0.3 ns late at ss)
+  set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  if {![regexp {__(buf|clkbuf)_\d+$} [[$port_buffer getMaster] getName]]} { error "[$bterm getName] has no port buffer" }
+  while 1 {
+    set inst [[[[$port_buffer findITerm A] getNet] getFirstOutput] getInst]
+    if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]]} { error "[$inst getName] drives a port" }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr chain_buffers
   }
   if {![[$inst getMaster] isSequential]} { error "[$bterm getName] is not driven by a register" }
-  if {$port_buffer eq ""} { error "[$bterm getName] has no port buffer" }
   set strong [$db findMaster [regsub {_\d+$} [[$inst getMaster] getName] _$egress_register_drive]]
   if {$strong eq "NULL"} { error "[$inst getName] has no drive $egress_register_drive variant" }
   $inst swapMaster $strong
@@ -80,12 +94,11 @@ foreach bterm [$block getBTerms] {
     insert_cell $egress_fanout_cell egress_fanout$egress $q $others [list [expr {$x - 10 * $dbu}] $y]
   }
   $port_buffer setLocation [expr {$x + 15 * $dbu}] $y
-  # and no repair buffers Q again: in r30 a repair buffer came between Q and the port buffer,
-  # with a hold-logic gate 200 um west on its net, which cost the egress outputs 0.3 ns at ss
+  # and no later repair buffers Q again
   $q setDoNotTouch 1
   incr egress
 }
-puts "$captures lane capture flops with delay cells, $egress egress registers at drive $egress_register_drive"
+puts "$captures lane capture flops with delay cells, $egress egress registers at drive $egress_register_drive, $chain_buffers buffers between them and their port buffers removed"
 
 # sram address and write-mask pins, each driven by a strong buffer beside it outside the halo;
 # a dont_touch on the short net keeps repair from removing the buffer or adding one after it
