@@ -505,12 +505,18 @@ late is taken out, and the region takes only smaller cells from then on. A
 region whose deficit is below the smallest step keeps it, so the residual
 between regions can reach 0.3 ns.
 
-The egress registers are balanced like the others. Each egress register's
-``Q`` drives its port buffer, and its other loads are driven through a buf_2
-beside it. The clock-to-port path is then the register, the port buffer and
-whatever buffer the placement's repair puts between them (1.53 ns at ss in the
-r16 second trial, of which 0.27 ns is such a buffer), so of the 4.233 ns inside
-the block about 2.7 ns can be clock insertion.
+The egress registers have a region of their own, driven by a clkinv_4 in
+place of the regions' clkinv_8, and are balanced at least 0.45 ns ahead of the
+latest region (``egress_lead``), by delay cells that do not pass that goal.
+Each egress register's ``Q`` drives its port buffer alone and is kept from
+repair, and its other loads are driven through a buf_2 beside it; buffers
+that global placement's repair put between the register and its port buffer
+are removed first. The clock-to-port path is then the register and the port
+buffer. Both the egress
+outputs and ``eg_ready`` gain from an early egress clock: the outputs
+directly, and ``eg_ready`` because its hold at ff, against a 0.0 ns minimum
+input delay, is repaired with cells that take about three times as long at ss.
+The skew limit, which counts the egress registers, bounds the lead.
 
 The lane clocks keep their short capture branches from the pin, and hclk gets
 the tree builder's tree from its port net, against 3.5 ns.
@@ -568,5 +574,6 @@ more than 0.45 ns before the tree's latest sink gets a delay cell in front of
 it, or a larger head cell. The step is the smallest that covers the deficit
 while the region's latest sink stays at least 0.05 ns before the tree's
 latest, so the latest sink, and with it the insertion, does not move. The
-pass is routed and extracted again, and it is kept only if the spread at ss
+egress region takes a step only if the egress outputs keep the 0.05 ns setup
+margin at ss after it. The pass is routed and extracted again, and it is kept only if the spread at ss
 comes out smaller.

@@ -420,9 +420,12 @@ if {$phase eq "skew"} {
   puts [format "eco: core_clk regions %.3f to %.3f ns at ss, goal %.3f" [dict get $spread earliest] $latest $eco_skew_goal]
   set pads 0
   while {[$block findInst clock_pad$pads] ne "NULL"} { incr pads }
-  # the egress registers' regions take only a step that leaves the egress outputs the setup margin
-  # at ss, since their budget is fixed at the pins (r30: the skew pass gave them a clkdlybuf4s15_2
-  # for a deficit of 0.384 ns against a latest sink of 3.094 ns, and the outputs missed by 0.040 ns)
+  # the egress registers' regions take the step that lands nearest the goal, or none, and only one
+  # that leaves the egress outputs the setup margin at ss, since their budget is fixed at the pins;
+  # every step later than needed also costs eg_ready, whose hold is repaired at ff with cells three
+  # times as slow at ss (r30: the skew pass gave the egress region a clkdlybuf4s15_2 for a deficit
+  # of 0.384 ns against a latest sink of 3.094 ns, the outputs missed by 0.040 ns and eg_ready by
+  # 0.709 ns after the next pass)
   set egress_pins {}
   foreach iterm [egress_clock_pins] { dict set egress_pins [sta::find_pin [[$iterm getInst] getName]/CLK] 1 }
   set egress_room [egress_output_slack]
@@ -459,8 +462,18 @@ if {$phase eq "skew"} {
       }
     }
     set step [expr {[llength $over] ? $over : $under}]
+    if {$egress} {
+      set step {}
+      set miss $deficit
+      foreach candidate [list $over $under] {
+        if {[llength $candidate] && abs($deficit - [lindex $candidate 2]) < $miss} {
+          set step $candidate
+          set miss [expr {abs($deficit - [lindex $candidate 2])}]
+        }
+      }
+    }
     if {![llength $step]} {
-      puts [format "eco: %s at %.3f to %.3f ns has no step within %.3f ns" $name $early $late $room]
+      puts [format "eco: %s at %.3f to %.3f ns has no step within %.3f ns" $name $early $late [expr {$egress ? min($room, $egress_room) : $room}]]
       continue
     }
     lassign $step action cell gain
