@@ -574,6 +574,7 @@ more than 0.45 ns before the tree's latest sink gets a delay cell in front of
 it, or a larger head cell. The step is the smallest that covers the deficit
 while the region's latest sink stays at least 0.05 ns before the tree's
 latest, so the latest sink, and with it the insertion, does not move. The
-egress region takes a step only if the egress outputs keep the 0.05 ns setup
-margin at ss after it. The pass is routed and extracted again, and it is kept only if the spread at ss
+egress region takes instead the step that lands nearest the goal, or none,
+and only one after which the egress outputs keep the 0.05 ns setup margin at
+ss. The pass is routed and extracted again, and it is kept only if the spread at ss
 comes out smaller.

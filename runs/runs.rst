@@ -378,6 +378,39 @@ estimates.
      - 38,526
      -
      - r30_run.rst
+   * - clock-tree trials t10, t11 and t12
+     - d39ba86 on r30's placement; t10 with egress_lead 0.25, t11 with a clkinv_4 egress region driver, t12 with a clkinv_2
+     - clock-tree stage
+     - 0.000 in each; egress registers at 2.564 (t10), 2.343 (t11) and 2.473 ns (t12) at ss; egress outputs 0.00 ns in t10
+     - 0
+     - +0.051 (ff)
+     -
+     -
+     - 38,526
+     -
+     - r31_run.rst
+   * - r31
+     - 343072c (3624c7c from the route stage on), r30's stages through placement
+     - route stage, stopped; no sign-off
+     - 0.000 at the clock-tree stage; -0.881 on 2,175 endpoints after global route, before repair
+     - 0 at the clock-tree stage
+     - +0.051 (ff) at the clock-tree stage
+     - 207 gcells after global route
+     -
+     - 38,526
+     -
+     - r31_run.rst
+   * - r32
+     - dd4d9a9, r30's stages through global placement
+     - route stage, stopped; no sign-off
+     - 0.000 at the clock-tree stage
+     - 0 at the clock-tree stage
+     - +0.051 (ff) at the clock-tree stage
+     -
+     -
+     - 38,526
+     -
+     - r31_run.rst
 
 Function checks, through ``signoff --only``:
 
