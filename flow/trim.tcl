@@ -9,8 +9,14 @@ set trim_clock_slew 0.14
 set trim_buffer sky130_fd_sc_hd__buf_8
 # loads this far from the driver, in um, go to the new buffer
 set trim_far 30.0
-# three rows; a new buffer placed further from its planned point stops the stage
-set trim_move_limit 8.16
+# four rows; a new buffer placed further from its planned point stops the stage (r33: two nets
+# round one macro had the same planned point, and the second buffer's free site was 8.84 um away)
+set trim_move_limit 10.88
+# a data delay cell that repair put in as a wire buffer, on a path that misses setup at ss, is
+# swapped for this buffer in its own footprint if hold stays met through it at every corner (r33:
+# wire24364, a clkdlybuf4s18_1 on a flop's Q net, took 0.725 ns at ss of the path to
+# ctx_lo_din[4], which missed by 0.018 ns after the eco stage)
+set trim_swap_cell sky130_fd_sc_hd__buf_4
 # grid step, in um, of the path that a net takes around the macros
 set trim_grid 10.0
 # routing sessions, the later ones with the nets of the pins that the router found no access to
@@ -95,6 +101,51 @@ puts "trim: [dict size $data_nets] data nets over $trim_slew_limit ns, [dict siz
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 remove_fillers
+
+# delay cells on failing setup paths, scan_en's own paths left out as in the eco stage
+set swap_master [[ord::get_db] findMaster $trim_swap_cell]
+if {$swap_master eq "NULL"} { error "trim: no master $trim_swap_cell" }
+set swapped_nets {}
+set swapped 0
+set_false_path -from [get_ports scan_en]
+set failing [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+foreach end $failing {
+  foreach pin [[$end path] pins] {
+    set pin_name [get_full_name $pin]
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    if {![regexp {^(wire|place|rebuffer|split)\d+$} $inst_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(clkdlybuf4s\d+|dlygate4sd\d+|dlymetal6s\d+s)_\d+$} $master]} continue
+    if {[$swap_master getWidth] > [[$inst getMaster] getWidth]} continue
+    set old_master [$inst getMaster]
+    set old_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins $inst_name/X] -group_path_count 1] 0] slack]
+    $inst swapMaster $swap_master
+    set new_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins $inst_name/X] -group_path_count 1] 0] slack]
+    set hold Inf
+    foreach corner [dict keys $corners] {
+      foreach path [find_timing_paths -path_delay min -corner $corner -through [get_pins $inst_name/X] -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+      }
+    }
+    if {$hold < 0.0 || $new_slack <= $old_slack} {
+      $inst swapMaster $old_master
+      puts [format "trim: %s (%s) kept, setup %.3f ns through it as %s, hold %.3f ns" $inst_name \
+        [string map {sky130_fd_sc_hd__ ""} $master] $new_slack $trim_swap_cell $hold]
+      continue
+    }
+    puts [format "trim: %s swapped from %s to %s, setup %.3f to %.3f ns at ss through it, hold %.3f ns" $inst_name \
+      [string map {sky130_fd_sc_hd__ ""} $master] [string map {sky130_fd_sc_hd__ ""} $trim_swap_cell] $old_slack $new_slack $hold]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set swapped_nets [$net getName] $net }
+    }
+    incr swapped
+  }
+}
+unset_path_exceptions -from [get_ports scan_en]
+puts "trim: [llength $failing] endpoints under 0 ns of setup at ss, $swapped delay cells swapped"
 
 # sites taken by cells, macros with their halos, and blockages, by row from the lowest
 set rows {}
@@ -352,6 +403,7 @@ foreach inst [$block getInsts] {
 
 # slow clock nets and the changed nets are routed again from new global routes
 dict for {name net} $clock_nets { dict set touched $name $net }
+dict for {name net} $swapped_nets { dict set touched $name $net }
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
