@@ -36,6 +36,11 @@ set abc_script flow/abc_delay.script
 set core_utilization 0.46
 set core_aspect 1.5
 set core_margin 10.0
+# the outline at RTL freeze, in rows and sites: 3125.24 by 2091.68 um, the specification's die
+# goal of 6,540,000 um2 at most; sized from the utilization, the receive logic of 0c7eb8b (38,526
+# cells) made it 6,570,400 um2 (r33), so the outline stays and the utilization follows
+set core_rows 761
+set core_sites 6750
 set macro_edge_gap 27.2
 set macro_channel_min 100.0
 set macro_top_pitch 6.9

@@ -46,9 +46,13 @@ proc snap_top {top direction} {
 # outline: core height in whole rows, core origin on the row grid
 set site_width [um [[$db findMaster $tap_cell] getWidth]]
 set row_height [um [[$db findMaster $tap_cell] getHeight]]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline at RTL freeze: core %.2f by %.2f um, cells with scan and macros %.1f%% of it (sized from %.0f%%: %.0f um2)" \
+  $core_width $core_height [expr {$utilization * 100}] [expr {$core_utilization * 100}] $core_area]
+if {abs($utilization - $core_utilization) > 0.03} { error "floorplan: cells and macros take [format %.1f [expr {$utilization * 100}]]% of the frozen outline" }
 set core_x0 [expr {round($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {round($core_margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
