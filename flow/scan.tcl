@@ -129,12 +129,18 @@ proc scan_order {flops start} {
 }
 
 # a segment must not end on a synchronizer stage, whose output may feed only the next stage
-# in functional mode (the second of three stages too): the last other flop is moved to the end
+# in functional mode (the second of three stages too), nor on a flop without an asynchronous
+# reset or set, which leaves scan_out unknown after reset until the flop is first loaded (r33:
+# chain 6 ended on u_packer1.r3_data[3], and the four-state check of the final netlist failed
+# on scan_out): the last flop that is neither is moved to the end
 proc scan_safe_end {order} {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *sync_stage* [[lindex $order $index] getName]]} break
+    set flop [lindex $order $index]
+    if {[string match *sync_stage* [$flop getName]]} continue
+    set master [$flop getMaster]
+    if {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"} break
   }
-  if {$index < 0} { error "scan segment holds only synchronizer stages" }
+  if {$index < 0} { error "scan segment holds no flop with a reset or set outside the synchronizers" }
   set flop [lindex $order $index]
   concat [lreplace $order $index $index] [list $flop]
 }
