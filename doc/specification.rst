@@ -369,7 +369,9 @@ The macros cover 2.47 mm2 (six 512x32 of 683.1 by 416.5 um and four 256x32 of
 479.8 by 397.5 um). With cells estimated at 0.6 mm2 with scan, 46% utilization
 gives a core of about 6.7 mm2, and a width of 1.5 times the height gives about
 3.17 by 2.11 mm. The outline is fixed from the synthesized cell area at RTL
-freeze. Data flows west to east through three macro columns.
+freeze, 3125.24 by 2091.68 um (761 rows of 6,750 sites), and stays so when the
+RTL changes after it: with the receive logic of ``0c7eb8b`` the cells and
+macros take 46.3% of the core. Data flows west to east through three macro columns.
 
 .. list-table::
    :header-rows: 1

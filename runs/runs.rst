@@ -411,6 +411,17 @@ estimates.
      - 38,526
      -
      - r31_run.rst
+   * - r33
+     - 3e3f61b (6a29e4b from the route stage, d56844d from the trim stage), r30's stages through global placement
+     - whole run and sign-off: SIGNOFF FAIL on goals (die 6,570,400 um2 over 6,540,000) and the four-state check (scan_out); no release
+     - +0.045 (sign-off); +0.046 on the flow's extraction
+     - 0
+     - +0.058 (ff, sign-off)
+     - 214 gcells after global route
+     - DRC and LVS pass; 0 router markers, 0 antenna violations
+     - 38,526
+     - 0.703 mm2 cells, die 6.570 mm2
+     - r33_run.rst
 
 Function checks, through ``signoff --only``:
 

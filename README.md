@@ -12,7 +12,7 @@ sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
 ![routed layout](doc/layout.png)
 
-The routed block of run r26, release 1.2 (met2 to met4 only):
+The routed block of run r33, the RTL of `0c7eb8b`, not signed off (met2 to met4 only):
 3.13 by 2.09 mm, ten SRAMs in three columns (slot maps west, context pairs in
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
@@ -53,8 +53,9 @@ input is the same. The RTL is unchanged.
 
 ## Targets and results
 
-The figures come from run r26, release 1.2 (runs/r26_run.rst): one build
-folder from a clean checkout of `2e5de03`, every stage from synthesis to GDS,
+The figures come from run r26, release 1.2 (runs/r26_run.rst), except the
+rows that name run r33, the RTL of `0c7eb8b` built to GDS and sign-off but
+not signed off (runs/r33_run.rst). r26 is one build folder from a clean checkout of `2e5de03`, every stage from synthesis to GDS,
 the whole `signoff` run and the project's checks. "Flow" figures are from the
 flow's own extraction (the PDK's OpenRCX rules at each corner, as sign-off
 uses) and scripts/timing_report.sh, "sign-off" figures from `signoff`. Every
@@ -67,14 +68,15 @@ derate and is an estimate.
 | egress outputs at ss | 8.7 ns outside the block | met, +0.060 ns (output_setup) | r26, sign-off |
 | hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.364 ns at ss (func, a removal check; func and shift hold +0.473 ns), +0.169 ns at tt and +0.062 ns at ff (both modes alike) | r26, sign-off |
 | lane window, setup and hold | positive at both corners | as constrained +1.640 / +0.793 ns (ss), +2.237 / +0.877 ns (ff); at the pins +1.642 / +0.800 ns (ss), +2.238 / +0.880 ns (ff), worst lane; the two agree within 0.008 ns on every lane at ss, tt and ff | r26, flow |
-| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | skew 0.466 ns (ss), 0.201 ns (ff) over registers and SRAM clock pins, largest region residual 0.458 ns (ss) and 0.199 ns (ff); latest sink 2.872 ns at ss and 1.128 ns at ff; egress registers 2.588 to 2.637 ns at ss. Sign-off's `clock_skew_ns` (0.636 ns) is lane_clk3's spread, see below | r26, flow |
-| lane capture insertion and skew | 3.0 / 0.5 ns | 1.473 to 1.509 ns, 0.001 ns (ss) | r26, flow |
-| hclk insertion | 3.5 ns | 0.958 ns (ss) | r26, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | not met, in signoff/pending: latest sink 3.082 ns at ss, skew 0.620 ns (ss) over registers and SRAM clock pins (2.463 to 3.082 ns); largest region residual 0.544 ns (ss, the egress region); egress registers 2.528 to 2.538 ns at ss. At ff 1.189 ns and 0.249 ns. Release 1.2 (r26): latest sink 2.872 ns, skew 0.466 ns at ss | r33, flow |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.483 to 1.535 ns, 0.001 ns (ss) | r33, flow |
+| hclk insertion | 3.5 ns | 0.982 ns (ss) | r33, flow |
 | clock-pin transition at tt | 150 ps | 130.4 ps at worst, no pin over | r26, sign-off |
 | transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r26, sign-off |
-| cells | about 34,000 planned | 36,146 synthesized | r26 |
+| cells | about 34,000 planned | 38,526 synthesized | r33 |
 | utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r26 |
 | outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r26, sign-off |
+| outline, RTL of `0c7eb8b` | 6,540,000 um2 at most | not met in r33: die 6,570,400 um2, sized from 46% utilization; from `b608a46` the outline stays at 3125.24 by 2091.68 um (46.3% utilized), not yet built | r33, sign-off |
 | macro area | at least 2,470,000 um2 | 2,470,081 um2 | r26 |
 | slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss (`test=capacity`); with one slot per core cycle from a 64.6 MHz lane, misaligned frames on one channel and two-bit slices between flags on both engines lose no frame | RTL of `0c7eb8b`, bench (runs/r28_run.rst) |
 | channel slots | each channel any set of its engine's lanes' slots | not met: a channel takes the slots of the one lane named at its enable, and a slot of the engine's other lane that maps to it is dropped and counted in `MAP_ERR`, because the two lanes' clocks are unrelated and give no order between a channel's bytes (design review O2) | design |
@@ -100,49 +102,50 @@ where the spread is 0.001 ns.
 
 ## Status
 
-Release 1.2 is signed off by run r26 (runs/r26_run.rst): `make final` from
-a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at
-`1b2d181` in the same build folder (every stage skipped by its checksum),
-ended in SIGNOFF PASS (29 checks passed, lock included) and exited 0 after
-every project check passed: the floorplan and scan check, the four-state
-reset simulation, the scan shift simulation, the timing report, the views,
-the abstract and view SDC checks, the lane report and the Liberty check.
-signoff/pending is empty. `signoff run signoff/jojoba_hdlc.toml --release`
-on the same database, with the release commit `36154e0` checked out in the
-same clone, gave SIGNOFF PASS with 30 checks passed, the lock and the record
-among them, in 2,236 s. Beside it, `make signoff` at `36154e0` in the same
-clone (every stage and the views skipped by their checksums) gave SIGNOFF
-PASS again (30 checks passed, record included) and exited 0 after 2,764 s
-with every project check passing.
+Release 1.2 (`36154e0`, run r26) is still the signed-off release. Its RTL
+has the receive faults that `0c7eb8b` mends: from `0c7eb8b` the bits of a
+closing flag never form a byte, a flag whose leading zero is a deleted
+stuffed zero closes a whole frame, and an update can take two bytes into one
+word, so that no update makes both of a channel's words ready while its next
+byte can come a slot later (Interface, HDLC receive; Specification, Channel
+context and Packer and egress; design review R1 and R2). The bench's new
+phases failed on release 1.2's RTL and pass from `0c7eb8b` on
+(runs/r28_run.rst). `make signoff` and `make reports` fail on a missed
+timing-report target unless signoff/pending has a row for it with its
+figure (`00a13cb`).
 
-Release 1.1 is signed off by run r25 (runs/r25_run.rst) at `fd8b29d`.
+Run r33 (runs/r33_run.rst) is the first run of the new RTL through the
+final stage and the whole `make signoff`: a clean checkout of `3e3f61b` with
+r30's stages through global placement copied in and skipped by their
+checksums, brought to `d56844d` before the trim stage ran again. It ended in
+SIGNOFF FAIL with 27 checks passed, slack (48 of 48), DRC and LVS among them,
+and one failed: goals, the die at 6,570,400 um2 against at most
+6,540,000 um2. Of the project's checks, the four-state check of the final
+netlist failed (`scan_out` unknown after reset), and the timing report
+missed core_clk insertion (3.082 ns) and skew (0.620 ns) at ss, which stand
+in signoff/pending; the floorplan, scan shift, views, abstract, view SDC,
+lane report and Liberty checks passed. No release is made from r33.
 
-The receive logic changed after release 1.2, so release 1.2's RTL is no
-longer the current one. From `0c7eb8b` the bits of a closing flag never form
-a byte, a flag whose leading zero is a deleted stuffed zero closes a whole
-frame, and an update can take two bytes into one word, so that no update
-makes both of a channel's words ready while its next byte can come a slot
-later (Interface, HDLC receive; Specification, Channel context and Packer
-and egress; design review R1 and R2). The bench's new phases failed on
-release 1.2's RTL and pass from `0c7eb8b` on (runs/r28_run.rst). Run r28
-built it from `6e9bcd8` and was stopped at the route stage, since its clock
-tree put the egress outputs 0.449 ns late. `053804b` balances the egress
-registers 0.45 ns ahead of the regions, and `3f60875` lets a trunk group take
-0.36 pF, which on r28's placement took the regions from 3.292 to 2.864 ns at
-ss (runs/r29_run.rst). Run r30 built that form through two eco passes
-(17 failing endpoints left, core_clk spread 0.570 ns, hold +0.059 ns at ff)
-and ended with the session in the third (runs/r30_run.rst). Nothing built
-from the new RTL is signed off yet. With the shallower tree the egress lead
-is too large: the worst paths left run into the egress registers.
+Since r33, two flow changes, both run only as far as the global stage in a
+scratch folder: the outline stays at its RTL-freeze size (`b608a46`), and
+every scan chain ends on a flop with a reset or set (`6eaaf7c`). The next
+run builds every stage from the floorplan on.
 
-Run r27 (runs/r27_run.rst) builds the core_clk pin inverter, the flow's
-form from `5a6051f` on, and did not reach the final stage, so nothing is
-signed off from it. Its eco stage at first ended after a skew pass that
-gained nothing. `35d1519` hands such a pass's database to a timing pass
-instead, and the eco stage then met setup and hold at every corner on the
-flow's extraction (+0.075 ns at ss, +0.050 ns hold at ff). Its trim stage
-then stopped with DRT-1231 in detailed routing. The figures in this README
-are r26's unless r27 is named.
+What else changed in the flow after release 1.2, each from a run or trial:
+- The core_clk trunk groups take up to 0.36 pF (`3f60875`), which on the new
+  RTL's placement took the regions from 3.292 to 2.864 ns at ss at the
+  clock-tree stage (trial t9, runs/r29_run.rst).
+- The egress registers have their own region driver, a clkinv_4, and the
+  eco stage's skew pass gives their region only a step that the egress
+  outputs' slack allows, the one that lands nearest its goal (`343072c`,
+  `3624c7c`, `6a29e4b`; trials t10 to t12, runs/r31_run.rst).
+- The buffers that global placement's repair put between an egress register
+  and its port buffer are removed, and the register's Q net is kept from
+  later repair (`dd4d9a9`, `3e3f61b`): the egress outputs went from
+  +0.199 ns on r30's routed database to +0.631 ns on r33's.
+- The trim stage swaps a repair delay cell on a failing setup path for a
+  buf_4 in its own footprint where hold stays met through it, and lets a new
+  buffer land four rows from its planned point (`d56844d`).
 
 Closed:
 - Release 1.2's RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all
@@ -210,14 +213,19 @@ Closed:
 
 Open:
 - Nothing built from the RTL of `0c7eb8b` is signed off or released yet.
-- On the new RTL's placement the trunk grouping of release 1.2 (0.28 pF a
-  group) built a tree about 0.4 ns deeper than release 1.2's, with regions up
-  to 3.292 ns at ss (runs/r28_run.rst). With 0.36 pF a group, trial t9 on the
-  same placement gave 2.864 ns at the clock-tree stage. After routing and
-  r30's two eco passes the spread is 0.570 ns; the insertion after routing
-  is not yet measured by the timing report. The egress registers' 0.45 ns
-  lead, set for the deeper tree, now costs the paths into them (r30: -0.709
-  ns into `eg_data[24]` before eco pass 2's repair).
+  r33 failed the die goal and the four-state check; `b608a46` and `6eaaf7c`
+  mend the flow for both, but no run has built them.
+- core_clk insertion (3.082 ns against 3.0 ns) and skew (0.620 ns against
+  0.6 ns) at ss in r33, in signoff/pending. The routed regions spread from
+  2.311 to 3.090 ns; the eco stage's skew pass runs once and left 0.619 ns,
+  with 20 of 306 regions within 0.1 ns of the latest. A second skew pass
+  while the spread is over 0.6 ns, or pulling in the latest regions, is not
+  yet written.
+- r33's eco pass 3 crashed in `repair_timing` (signal 11 in the global
+  router's callback during a resize), and the loop kept pass 2 with one
+  endpoint at -0.018 ns, which the trim stage's delay-cell swap mended.
+  Repair in the eco stage takes delay cells as wire buffers (probably since
+  the weakest buffers are left out of it); this was not changed.
 - A channel takes the slots of one lane only, against the requirement that
   a channel may take any set of its engine's lanes' slots (targets table).
 - Finding H1 on `eg_ready` is not met on a released database. In release
@@ -230,12 +238,15 @@ Open:
   the parity inverter off the branch that holds 283 of the 291 regions
   (runs/pin_clock_trials.rst, t5 and t6). On r27's eco-stage database the
   lane report gives `eg_ready` hold differences of -0.019 ns at ss,
-  -0.012 ns at tt and -0.008 ns at ff, all within 0.03 ns. r27 did not
-  reach the final stage, so no sign-off or release has this yet.
+  -0.012 ns at tt and -0.008 ns at ff, all within 0.03 ns. On r33's final
+  database (not signed off) the lane report gives `eg_ready` hold +0.0970 ns
+  at ff as constrained and 0.0000 ns of difference from the pins at ss and
+  ff; no release has this yet.
 - Run r27's trim stage stopped with DRT-1231 (a pin without an access
   point). From `6e9bcd8` the trim stage routes in child sessions and routes
-  the flagged pins' nets again, as the eco stage does; those sessions have
-  not yet run on a real database (runs/r27_run.rst).
+  the flagged pins' nets again, as the eco stage does. In r33 the stage
+  routed in its first session, so the retry of flagged nets has still not
+  run on a real database (runs/r27_run.rst, runs/r33_run.rst).
 - r27's eco skew pass balanced 111 regions to one clock gate clone whose
   routed net is detoured (0.111 pF for one register 20 um away, 0.690 ns at
   ss), and its core_clk spread stayed at 0.658 ns, over the specification's
@@ -309,7 +320,7 @@ Known weaknesses:
   round the SRAMs: on r23's eco database the old rule left one net at
   0.782 ns at ss, against the 0.75 ns limit, and the new one left none
   (runs/r23_run.rst). The grid path is not the router's path, and the
-  stage stops when a buffer lands more than three rows from its planned
+  stage stops when a buffer lands more than four rows from its planned
   point. It only reroutes a slow clock net, with no further step if
   rerouting does not help.
 - The chain-head delay cells for heads on hclk or a lane clock are counted
