@@ -571,12 +571,19 @@ trimmed once more on the routed block. On the r16 second trial's routed block
 the arrivals at ss were 0.00 to 0.31 ns earlier than the estimates had put
 them, the most on the small regions on the west side (lane FIFO and slot-map
 branches), which left a spread of 0.61 ns. The eco stage's first pass
-therefore reads the routed arrivals at ss, and a region whose earliest sink is
-more than 0.45 ns before the tree's latest sink gets a delay cell in front of
-it, or a larger head cell. The step is the smallest that covers the deficit
+therefore reads the routed arrivals at ss. It first pulls in the regions whose
+delay cell in front, sized on the estimates, put their latest sink more than
+0.05 ns past the latest region that has no delay cell: each takes the
+smallest step down (a smaller delay cell, or none) that brings its latest sink
+under that ceiling without taking its earliest sink more than 0.45 ns below it.
+On r33's routed tree, the 15 regions whose latest sink was past 3.0 ns (up to
+3.090 ns) all had a delay cell in front, and the latest region without one
+ended at 2.923 ns. Then a region whose earliest sink is more than 0.45 ns
+before the tree's new latest sink gets a delay cell in front of it, or a
+larger head cell. The step is the smallest that covers the deficit
 while the region's latest sink stays at least 0.05 ns before the tree's
 latest, so the latest sink, and with it the insertion, does not move. The
 egress region takes instead the step that lands nearest the goal, or none,
 and only one after which the egress outputs keep the 0.05 ns setup margin at
 ss. The pass is routed and extracted again, and it is kept only if the spread at ss
-comes out smaller.
+comes out smaller. A second such pass runs while the spread is above 0.58 ns.

@@ -11,13 +11,17 @@ set eco_clock_slew_typ 0.14
 # r16's routed floorplan tree read 0.61 ns, from a few small regions on the west side that came out
 # 0.25 to 0.31 ns earlier than the placement estimates that the tree was balanced on
 set eco_skew_goal 0.45
+# a second skew pass runs while the routed skew is above this, 20 ps under the specification's 0.6 ns
+# (r33: the one skew pass left 0.619 ns)
+set eco_skew_limit 0.58
 # antenna repair in two iterations, as in the route stage
 set antenna_iterations 2
 # transition and load margins of the repair, in percent
 set eco_slew_margin 20
 set eco_cap_margin 20
-# repair passes, each repaired, routed and extracted at every corner before the next one judges it
-set eco_passes 3
+# repair passes, each repaired, routed and extracted at every corner before the next one judges it;
+# the fourth is for a second skew pass, which leaves two timing passes after it
+set eco_passes 4
 # routing sessions of a pass: the first repairs and routes; each later one routes the repaired
 # database again, with the nets of the pins that the router found no access to in the one before
 # routed again from their global routes (DRT-1231, r11)
@@ -225,15 +229,21 @@ if {$session eq "stage"} {
   puts "eco: routed database, $best"
   set best_base $input_base
   set best_markers $input_markers
-  # the skew goal keeps the loop going only until the skew pass has run, since a timing pass does
-  # not move the regions (r19: a third pass would have been a timing pass with nothing failing)
+  # the skew goal keeps the loop going only until one skew pass has run, or two while the skew is
+  # above the limit, since a timing pass does not move the regions (r19: a third pass would have
+  # been a timing pass with nothing failing)
   set done {}
-  for {set pass 1} {$pass <= $eco_passes && ([score $best] || ([dict get $best skew] > $eco_skew_goal && "skew" ni $done))} {incr pass} {
+  proc skew_due {best done} {
+    global eco_skew_goal eco_skew_limit
+    set skews [llength [lsearch -all -exact $done skew]]
+    expr {([dict get $best skew] > $eco_skew_goal && !$skews) || ([dict get $best skew] > $eco_skew_limit && $skews < 2)}
+  }
+  for {set pass 1} {$pass <= $eco_passes && ([score $best] || [skew_due $best $done])} {incr pass} {
     # passes that mend clock drivers or balance the regions change nothing else, so that timing is
     # repaired only on clock nets that are routed and extracted
     if {[dict get $best clocks] && "clock" ni $done} {
       set phase clock
-    } elseif {[dict get $best skew] > $eco_skew_goal && "skew" ni $done} {
+    } elseif {[skew_due $best $done]} {
       set phase skew
     } else {
       set phase timing
@@ -415,25 +425,85 @@ puts "eco: $changed_clock clock drivers mended, $splits of them split"
 # on the routed arrivals, as long as their latest sink stays clear of the tree's latest
 if {$phase eq "skew"} {
   set spread [region_spread]
-  set latest [dict get $spread latest]
-  set target [expr {$latest - $eco_skew_goal}]
-  puts [format "eco: core_clk regions %.3f to %.3f ns at ss, goal %.3f" [dict get $spread earliest] $latest $eco_skew_goal]
+  set regions [dict get $spread regions]
+  puts [format "eco: core_clk regions %.3f to %.3f ns at ss, goal %.3f" [dict get $spread earliest] [dict get $spread latest] $eco_skew_goal]
   set pads 0
   while {[$block findInst clock_pad$pads] ne "NULL"} { incr pads }
+  set egress_pins {}
+  foreach iterm [egress_clock_pins] { dict set egress_pins [sta::find_pin [[$iterm getInst] getName]/CLK] 1 }
+  # regions whose delay cell in front, sized on placement estimates, brought their latest sink more
+  # than the tolerance past the latest region without one give up delay: a smaller cell, or none,
+  # the smallest step that brings the latest sink back under that ceiling without taking the
+  # earliest below the skew goal (r33: the 15 regions whose latest sink was past 3.0 ns at ss once
+  # routed, up to 3.090 ns, all had a delay cell in front, and the latest region without one ended
+  # at 2.923 ns, so that the routed tree missed the specification's insertion and skew)
+  set ceiling -Inf
+  dict for {name range} $regions {
+    set head [$block findInst $name]
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_pad* [[$driver getInst] getName]]} {
+      set ceiling [expr {max($ceiling, [lindex $range 1])}]
+    }
+  }
+  if {$ceiling == -Inf} { error "eco: every core_clk region has a delay cell in front" }
+  set ceiling [expr {$ceiling + $pad_tolerance}]
+  set floor [expr {$ceiling - $eco_skew_goal}]
+  set pulled 0
+  dict for {name range} $regions {
+    lassign $range early late
+    if {$late <= $ceiling || [llength [region_sinks [$block findInst $name] $egress_pins]]} continue
+    set head [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+    if {$head eq "NULL" || ![string match clock_pad* [[$head getInst] getName]]} continue
+    set head [$head getInst]
+    set own [dict get $clock_pad_cells [[$head getMaster] getName]]
+    set steps [list [list remove {} $own]]
+    dict for {cell delay} $clock_pad_cells {
+      if {$delay < $own} { lappend steps [list swap $cell [expr {$own - $delay}]] }
+    }
+    set step {}
+    foreach candidate [lsort -real -index 2 $steps] {
+      if {$early - [lindex $candidate 2] < $floor} break
+      set step $candidate
+      if {$late - [lindex $candidate 2] <= $ceiling} break
+    }
+    if {![llength $step]} {
+      puts [format "eco: %s at %.3f to %.3f ns has no smaller step above %.3f ns" $name $early $late $floor]
+      continue
+    }
+    lassign $step action cell gain
+    if {$action eq "swap"} {
+      replace_master $head $cell
+    } else {
+      set output [[$head findITerm X] getNet]
+      set input [[$head findITerm A] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output
+    }
+    puts [format "eco: %s at %.3f to %.3f ns, %s %s (%.2f ns earlier)" $name $early $late $action [string map {sky130_fd_sc_hd__ ""} $cell] $gain]
+    dict set regions $name [list [expr {$early - $gain}] [expr {$late - $gain}] pulled]
+    incr pulled
+  }
+  puts [format "eco: %d regions pulled in under %.3f ns" $pulled $ceiling]
+  set latest [tcl::mathfunc::max {*}[lmap {name range} $regions { lindex $range 1 }]]
+  set target [expr {$latest - $eco_skew_goal}]
   # the egress registers' regions take the step that lands nearest the goal, or none, and only one
   # that leaves the egress outputs the setup margin at ss, since their budget is fixed at the pins;
   # every step later than needed also costs eg_ready, whose hold is repaired at ff with cells three
   # times as slow at ss (r30: the skew pass gave the egress region a clkdlybuf4s15_2 for a deficit
   # of 0.384 ns against a latest sink of 3.094 ns, the outputs missed by 0.040 ns and eg_ready by
   # 0.709 ns after the next pass)
-  set egress_pins {}
-  foreach iterm [egress_clock_pins] { dict set egress_pins [sta::find_pin [[$iterm getInst] getName]/CLK] 1 }
   set egress_room [egress_output_slack]
   puts [format "eco: egress outputs %.3f ns of setup slack at ss" $egress_room]
   set egress_room [expr {$egress_room - $eco_setup_margin}]
   set balanced 0
-  dict for {name range} [dict get $spread regions] {
-    lassign $range early late
+  dict for {name range} $regions {
+    lassign $range early late pulled
+    if {$pulled ne ""} continue
     set sinks [region_sinks [$block findInst $name] $egress_pins]
     set egress [expr {[llength $sinks] > 0}]
     set deficit [expr {$target - $early}]
