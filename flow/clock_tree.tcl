@@ -540,7 +540,36 @@ proc plan_trunk {node} {
   }
   list $total [concat {*}[lmap part $parts {lindex $part 1}]]
 }
-lassign [plan_trunk $source] load loads
+# with more than one group left, each group has a route of its own from the pin, and the largest
+# loads at the pin get an inverter there, so that the group that holds most regions, which lies
+# nearest the pin, is not driven through the long wires to the others (r34's first clock-tree
+# stage: three groups left, and the group of 271 regions sat below an inverter that also drove
+# 1,180 um of wire to a group of 3 on the west edge, which put the regions at 2.9 to 3.3 ns at ss
+# before balancing, against r33's 2.1 to 2.8 ns with one group left)
+proc plan_route {item node} {
+  global node_x node_y from source
+  lassign $item load x y cap
+  lassign [walk_up $cap [list $load] [list $x $y] [list $node_x($node) $node_y($node)]] total loads
+  while {$node != $source} {
+    set parent $from($node)
+    lassign [walk_up $total $loads [list $node_x($node) $node_y($node)] [list $node_x($parent) $node_y($parent)]] total loads
+    set node $parent
+  }
+  list $total $loads
+}
+if {[llength $items] == 1} {
+  lassign [plan_trunk $source] load loads
+} else {
+  set parts [lmap item $items node $item_nodes { plan_route $item $node }]
+  set load [tcl::mathop::+ 0.0 {*}[lmap part $parts {lindex $part 0}]]
+  while {$load > $trunk_load} {
+    set parts [lsort -real -decreasing -index 0 $parts]
+    lassign [lindex $parts 0] part_load part_loads
+    set parts [lreplace $parts 0 0 [list $trunk_input_cap [list [add_repeater $node_x($source) $node_y($source) $part_loads]]]]
+    set load [expr {$load - $part_load + $trunk_input_cap}]
+  }
+  set loads [concat {*}[lmap part $parts {lindex $part 1}]]
+}
 lassign [walk_up $load $loads [list $node_x($source) $node_y($source)] $pin] load loads
 # the port drives the root beside the pin, or one inverter at most 200 um of wire away
 if {[llength $loads] == 1 && [lindex $loads 0 0] eq "repeater" && $load - $trunk_input_cap < 200 * $clock_wire_cap} {
