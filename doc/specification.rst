@@ -487,7 +487,14 @@ that an inverter at the member nearest the pin can drive across free space
 within its load, level by level, until no two groups merge. The groups left are
 joined to the pin along routes in the middle of every channel and strip that
 runs the core's height and along rows through the gaps of the columns, with an
-inverter wherever the load below reaches 0.28 pF. A clkinv_16 covers about
+inverter wherever the load below reaches 0.28 pF. Where more than one group
+is left, each has a route of its own from the pin, and the largest loads at
+the pin get an inverter there, so that the group nearest the pin, which holds
+most regions, is not driven through the long wires to the others (r34's
+placement: with shared routes, the group of 271 regions sat below an inverter
+that also drove 1,180 um of wire to a group of 3 on the west edge, and the
+regions before balancing spread from 1.686 to 3.281 ns at ss; with routes of
+their own, from 1.945 to 2.882 ns). A clkinv_16 covers about
 1.2 mm of route in 0.36 ns at ss, where a clkbuf_16 took 0.6 ns, which the
 farthest regions cannot spare. Parity is fixed once for each branch of the
 routes, counting the pin inverter, so most paths carry no extra inverter.
