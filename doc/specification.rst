@@ -452,7 +452,7 @@ wire.
        where it lies within 200 um of wire of the pin
    * - trunk
      - clkinv_16
-     - see below, at most 0.28 pF of estimated wire and pins each
+     - see below, at most 0.36 pF of estimated wire and pins each
    * - parity inverter
      - clkinv_8
      - above a trunk branch whose path from the pin has an odd count of
@@ -487,7 +487,7 @@ that an inverter at the member nearest the pin can drive across free space
 within its load, level by level, until no two groups merge. The groups left are
 joined to the pin along routes in the middle of every channel and strip that
 runs the core's height and along rows through the gaps of the columns, with an
-inverter wherever the load below reaches 0.28 pF. Where more than one group
+inverter wherever the load below reaches 0.36 pF. Where more than one group
 is left, each has a route of its own from the pin, and the largest loads at
 the pin get an inverter there, so that the group nearest the pin, which holds
 most regions, is not driven through the long wires to the others (r34's
