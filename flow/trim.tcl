@@ -97,6 +97,23 @@ foreach pin [slow_pins typ $trim_clock_slew] {
   puts "trim: clock pin $pin over $trim_clock_slew ns at tt, net [$net getName]"
 }
 puts "trim: [dict size $data_nets] data nets over $trim_slew_limit ns, [dict size $clock_nets] clock nets with a slow clock pin"
+# nets whose loads lie beside the driver but whose routes detour, and nets on a pin over its load
+# limit, are routed again from new global routes (r34's eco database: u_ctx_lo0.dout1[29] ran
+# 330 um of wire for a buffer 4 um from the SRAM pin, 0.129 pF against the pin's 0.028 pF, and
+# two flop outputs with every load within 20 um ran 130 to 160 um and read 0.79 and 1.13 ns at ss)
+set reroute_nets {}
+foreach corner [dict keys $corners] {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -corner $corner -violators -digits 3
+  set text [utl::teeStringEnd]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - pin]} continue
+    set net [db_net $pin]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {![dict exists $reroute_nets [$net getName]]} { puts "trim: $pin over its load limit at $corner, net [$net getName] routed again" }
+    dict set reroute_nets [$net getName] $net
+  }
+}
 
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
@@ -321,7 +338,11 @@ dict for {name net} $data_nets {
     incr x $ix
     incr y $iy
   }
-  if {![llength $far]} { puts "trim: $name has no load beyond $trim_far um, left"; continue }
+  if {![llength $far]} {
+    puts "trim: $name has no load beyond $trim_far um, routed again"
+    dict set reroute_nets $name $net
+    continue
+  }
   set load_count [expr {[llength [$net getITerms]] - 1}]
   set location [list [expr {($x0 + $x / [llength $far]) / 2}] [expr {($y0 + $y / [llength $far]) / 2}]]
   set around ""
@@ -404,6 +425,7 @@ foreach inst [$block getInsts] {
 # slow clock nets and the changed nets are routed again from new global routes
 dict for {name net} $clock_nets { dict set touched $name $net }
 dict for {name net} $swapped_nets { dict set touched $name $net }
+dict for {name net} $reroute_nets { dict set touched $name $net }
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
