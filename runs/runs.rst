@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow or of synthesis alone. A release run is
 marked with its release: release 1.0 is commit ``15508f0``, signed off by
-r21, release 1.1 is commit ``fd8b29d``, signed off by r25, and release 1.2
-is commit ``36154e0``, signed off by r26. Slack is at
+r21, release 1.1 is commit ``fd8b29d``, signed off by r25, release 1.2
+is commit ``36154e0``, signed off by r26, and release 1.3 was built by r34,
+which is not signed off (core_clk insertion, runs/r34_run.rst). Slack is at
 ss_100C_1v60 for setup (worst of ``core_clk``, ``hclk`` and the lane clocks,
 with the clock named) and at ff_n40C_1v95 for hold, with 5% derates and the
 specification's uncertainty. Before the clock tree, clocks are ideal. Cells
@@ -422,6 +423,39 @@ estimates.
      - 38,526
      - 0.703 mm2 cells, die 6.570 mm2
      - r33_run.rst
+   * - r34, first clock-tree stage
+     - 162745c (6d5f9c1 from the global stage), every stage from synthesis
+     - route stage, stopped
+     - -0.138 on 54 endpoints (egress outputs) at the clock-tree stage; regions 2.982 to 3.317 ns at ss
+     - -6.188
+     - +0.055 (ff)
+     -
+     -
+     - 38,526
+     -
+     - r34_run.rst
+   * - clock-tree trials t13
+     - 67c7bee on r34's placement; with trunk groups of 0.30 pF; with a group's top inverter given up for parity
+     - clock-tree stage
+     - -0.006 (67c7bee, as r34 built it), +0.001 (0.30 pF); regions after balancing 2.595 to 2.918, 2.474 to 2.898 and 2.447 to 2.907 ns at ss
+     - -0.011 (67c7bee)
+     - +0.055 (ff)
+     -
+     -
+     - 38,526
+     -
+     - r34_run.rst
+   * - r34
+     - 162745c, brought to 6d5f9c1 (global stage), 67c7bee (clock-tree stage on), d097794 (trim stage on); sign-off at 22a2436
+     - whole run and sign-off: SIGNOFF PASS, every project check but core_clk insertion (3.095 ns at ss, pending); release 1.3, not signed off
+     - +0.092 (sign-off); +0.092 on the flow's extraction
+     - 0
+     - +0.059 (ff, sign-off)
+     - 127 gcells after global route
+     - DRC and LVS pass; 0 router markers, 0 antenna violations
+     - 38,526
+     - 0.704 mm2 cells, die 6.537 mm2
+     - r34_run.rst
 
 Function checks, through ``signoff --only``:
 

@@ -12,7 +12,7 @@ sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
 ![routed layout](doc/layout.png)
 
-The routed block of run r33, the RTL of `0c7eb8b`, not signed off (met2 to met4 only):
+The routed block of run r34, release 1.3, the RTL of `0c7eb8b` (met2 to met4 only):
 3.13 by 2.09 mm, ten SRAMs in three columns (slot maps west, context pairs in
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
@@ -24,6 +24,7 @@ the context and packing columns and the engines' logic in the channels.
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
 | 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
 | 1.2 | `36154e0` | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `36154e0` checked out passed 30 checks (lock and record included), and `make signoff` at `36154e0` gave SIGNOFF PASS again (30 checks) and exited 0 | released |
+| 1.3 | the commit that adds r34's sign-off record (runs/r34_run.rst names it) | run r34: `make final` from a clean checkout of `162745c`, brought to `d097794` before its last trim stage, then `make signoff SIGNOFF_ARGS=--record` at `22a2436` in the same build folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion, 3.095 ns at ss against 3.0 ns, which stands in signoff/pending | released, not signed off: core_clk insertion missed |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -51,60 +52,77 @@ checkout of `2e5de03` (runs/r26_run.rst). The commits after `2e5de03` that
 r26's sign-off ran at change only records and self-tests, so every stage
 input is the same. The RTL is unchanged.
 
+Release 1.3 is the commit that adds run r34's sign-off record
+(runs/signoff.csv) and records to `22a2436`, the commit that r34's sign-off
+ran at; the commits after it change no stage input. It carries the RTL of
+`0c7eb8b`, which mends the receive faults below (Status), and the flow
+changes since release 1.2. It is not signed off: the timing report misses
+the specification's core_clk insertion at ss (3.095 ns against 3.0 ns),
+which stands in signoff/pending after the attempts listed under Open, and
+the release goes on from r34's database, the best routed one, as the
+requirements allow for a target that such attempts have missed. Everything
+else that `make signoff` runs passes on it.
+
 ## Targets and results
 
-The figures come from run r26, release 1.2 (runs/r26_run.rst), except the
-rows that name run r33, the RTL of `0c7eb8b` built to GDS and sign-off but
-not signed off (runs/r33_run.rst). r26 is one build folder from a clean checkout of `2e5de03`, every stage from synthesis to GDS,
-the whole `signoff` run and the project's checks. "Flow" figures are from the
-flow's own extraction (the PDK's OpenRCX rules at each corner, as sign-off
-uses) and scripts/timing_report.sh, "sign-off" figures from `signoff`. Every
-figure that involves the SRAMs rests on their typical Liberty with a 10%
-derate and is an estimate.
+The figures come from run r34, release 1.3 (runs/r34_run.rst): one build
+folder from a clean checkout, every stage from synthesis to GDS, the whole
+`signoff` run and the project's checks. "Flow" figures are from the flow's
+own extraction (the PDK's OpenRCX rules at each corner, as sign-off uses) and
+scripts/timing_report.sh, "sign-off" figures from `signoff`. Every figure
+that involves the SRAMs rests on their typical Liberty with a 10% derate and
+is an estimate. Release 1.2's figures (run r26, the RTL of `bae83cf`) are in
+runs/r26_run.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.060 ns (func, at the egress output `eg_data[7]`; +0.170 ns between registers; shift +1.762 ns) | r26, sign-off |
-| egress outputs at ss | 8.7 ns outside the block | met, +0.060 ns (output_setup) | r26, sign-off |
-| hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.364 ns at ss (func, a removal check; func and shift hold +0.473 ns), +0.169 ns at tt and +0.062 ns at ff (both modes alike) | r26, sign-off |
-| lane window, setup and hold | positive at both corners | as constrained +1.640 / +0.793 ns (ss), +2.237 / +0.877 ns (ff); at the pins +1.642 / +0.800 ns (ss), +2.238 / +0.880 ns (ff), worst lane; the two agree within 0.008 ns on every lane at ss, tt and ff | r26, flow |
-| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | not met, in signoff/pending: latest sink 3.082 ns at ss, skew 0.620 ns (ss) over registers and SRAM clock pins (2.463 to 3.082 ns); largest region residual 0.544 ns (ss, the egress region); egress registers 2.528 to 2.538 ns at ss. At ff 1.189 ns and 0.249 ns. Release 1.2 (r26): latest sink 2.872 ns, skew 0.466 ns at ss | r33, flow |
-| lane capture insertion and skew | 3.0 / 0.5 ns | 1.483 to 1.535 ns, 0.001 ns (ss) | r33, flow |
-| hclk insertion | 3.5 ns | 0.982 ns (ss) | r33, flow |
-| clock-pin transition at tt | 150 ps | 130.4 ps at worst, no pin over | r26, sign-off |
-| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r26, sign-off |
-| cells | about 34,000 planned | 38,526 synthesized | r33 |
-| utilization | 46% | 50.0% as routed (cells and macros, sign-off's count) | r26 |
-| outline | width 1.5 times height | die 3125.24 by 2091.68 um, 6,537,002 um2 against the 6,540,000 um2 goal | r26, sign-off |
-| outline, RTL of `0c7eb8b` | 6,540,000 um2 at most | not met in r33: die 6,570,400 um2, sized from 46% utilization; from `b608a46` the outline stays at 3125.24 by 2091.68 um (46.3% utilized), not yet built | r33, sign-off |
-| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r26 |
-| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss (`test=capacity`); with one slot per core cycle from a 64.6 MHz lane, misaligned frames on one channel and two-bit slices between flags on both engines lose no frame | RTL of `0c7eb8b`, bench (runs/r28_run.rst) |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.092 ns (func, `u_engine0.s5_take_wb1` to `u_packer0.rmw_end_status[0]`; egress outputs +0.347 ns; shift +1.281 ns) | r34, sign-off |
+| egress outputs at ss | 8.7 ns outside the block | met, +0.347 ns (output_setup, `eg_bytes[0]`) | r34, sign-off |
+| hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.332 ns at ss (func, a removal check), +0.158 ns at tt and +0.059 ns at ff (both modes alike) | r34, sign-off |
+| lane window, setup and hold | positive at both corners | worst lane +1.624 / +0.729 ns (ss), +2.231 / +0.861 ns (ff), as constrained | r34, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | insertion not met, in signoff/pending: latest sink 3.095 ns at ss (r33: 3.082 ns; release 1.2, r26: 2.872 ns). Skew met: 0.561 ns at ss over registers and SRAM clock pins (2.534 to 3.095 ns); largest region residual 0.498 ns; egress registers 2.586 to 2.597 ns. At ff 1.200 ns and 0.228 ns | r34, flow |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.444 to 1.571 ns, 0.001 ns (ss) | r34, flow |
+| hclk insertion | 3.5 ns | 0.998 ns (ss) | r34, flow |
+| clock-pin transition at tt | 150 ps | 130.3 ps at worst, no pin over | r34, sign-off |
+| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r34, sign-off |
+| cells | about 34,000 planned | 38,516 synthesized (sign-off's count; 38,526 in the flow's synthesis report) | r34 |
+| utilization | 46% | 50.4% as routed (cells and macros, sign-off's count) | r34, sign-off |
+| outline | width 1.5 times height, 6,540,000 um2 at most | die 3125.24 by 2091.68 um, 6,537,002 um2 | r34, sign-off |
+| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r34 |
+| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss (`test=capacity`); with one slot per core cycle from a 64.6 MHz lane, misaligned frames on one channel and two-bit slices between flags on both engines lose no frame | r34, sign-off (bench) |
 | channel slots | each channel any set of its engine's lanes' slots | not met: a channel takes the slots of the one lane named at its enable, and a slot of the engine's other lane that maps to it is dropped and counted in `MAP_ERR`, because the two lanes' clocks are unrelated and give no order between a channel's bytes (design review O2) | design |
-| scan | eight chains within 5% | eight chains of 1,229 to 1,230 flops; shift simulation passes on the final netlist (1,456 cycles) | r26 |
-| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r26, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r26, sign-off |
-| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r26, sign-off |
-| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 122.2 mW in all | r26, sign-off |
-| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r26, sign-off |
+| scan | eight chains within 5% | eight chains of 1,249 to 1,250 flops, each ending on a flop with a reset; shift simulation passes on the final netlist (1,479 cycles) | r34 |
+| four-state reset | no control output unknown after reset | passes on the final netlist | r34 |
+| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r34, sign-off |
+| coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | r34, sign-off |
+| routing, antennas | clean, met1 to met4 | 0 router markers, 0 antenna violations | r34, sign-off |
+| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 124.5 mW in all | r34, sign-off |
+| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r34, sign-off |
 
 The specification's 0.6 ns core_clk skew is the timing report's figure, the
 spread of late arrivals over every core_clk register and SRAM clock pin:
-0.466 ns at ss and 0.201 ns at ff on r26's final database. Sign-off's
-`clock_skew_ns` (0.636 ns on the same database) spans something else. It
+0.561 ns at ss and 0.228 ns at ff on r34's final database. Sign-off's
+`clock_skew_ns` (0.761 ns on the same database) spans something else. It
 is the largest spread of any one clock's register arrivals, taken midway
 between early and late, at any corner and mode, with SRAM clock pins and
-clock gates left out. On r26 it is lane_clk3 at ss (func and shift alike),
-whose capture flops sit on a short branch beside the pin at 1.436 ns while
-its other registers reach up to 2.071 ns (`lane_wr_entry[76]`), from the
-sinks that sign-off's `timing/func/ss_100C_1v60` session lists. The
-specification holds the lane clocks to 0.5 ns at the capture flops only,
-where the spread is 0.001 ns.
+clock gates left out. On r26's database (0.636 ns) it was lane_clk3 at ss,
+whose capture flops sit on a short branch beside the pin while its other
+registers reach further, from the sinks that sign-off's
+`timing/func/ss_100C_1v60` session lists; which clock gives r34's figure
+was not read. The specification holds the lane clocks to 0.5 ns at the
+capture flops only, where the spread is 0.001 ns.
 
 ## Status
 
-Release 1.2 (`36154e0`, run r26) is still the signed-off release. Its RTL
-has the receive faults that `0c7eb8b` mends: from `0c7eb8b` the bits of a
-closing flag never form a byte, a flag whose leading zero is a deleted
+Release 1.3 (run r34) is the current release, and it is not signed off. On
+r34's database `signoff` gives SIGNOFF PASS (29 checks passed, the rest not
+applicable), and every project check passes but one target of the timing
+report: core_clk insertion at ss, 3.095 ns against the specification's
+3.0 ns, which stands in signoff/pending. Release 1.2 (`36154e0`, run r26)
+was the last one signed off.
+
+Release 1.3's RTL (`0c7eb8b`) mends receive faults of release 1.2: the bits
+of a closing flag never form a byte, a flag whose leading zero is a deleted
 stuffed zero closes a whole frame, and an update can take two bytes into one
 word, so that no update makes both of a channel's words ready while its next
 byte can come a slot later (Interface, HDLC receive; Specification, Channel
@@ -114,144 +132,107 @@ phases failed on release 1.2's RTL and pass from `0c7eb8b` on
 timing-report target unless signoff/pending has a row for it with its
 figure (`00a13cb`).
 
-Run r33 (runs/r33_run.rst) is the first run of the new RTL through the
-final stage and the whole `make signoff`: a clean checkout of `3e3f61b` with
-r30's stages through global placement copied in and skipped by their
-checksums, brought to `d56844d` before the trim stage ran again. It ended in
-SIGNOFF FAIL with 27 checks passed, slack (48 of 48), DRC and LVS among them,
-and one failed: goals, the die at 6,570,400 um2 against at most
-6,540,000 um2. Of the project's checks, the four-state check of the final
-netlist failed (`scan_out` unknown after reset), and the timing report
-missed core_clk insertion (3.082 ns) and skew (0.620 ns) at ss, which stand
-in signoff/pending; the floorplan, scan shift, views, abstract, view SDC,
-lane report and Liberty checks passed. No release is made from r33.
+Run r34 (runs/r34_run.rst) built every stage from synthesis on, from a clean
+checkout of `162745c`. Its first clock-tree stage left three trunk groups on
+shared routes and put the regions at up to 3.317 ns at ss, so it was stopped
+in routing and run again from the clock-tree stage with `67c7bee`. Its first
+trim stage left two detoured flop outputs over 0.75 ns and an SRAM output
+over its load limit; `d097794` routes such nets again, and the trim and
+final stages ran again. Then `make signoff SIGNOFF_ARGS=--record` ran in the
+same folder at `22a2436`.
 
-Since r33, two flow changes, both run only as far as the global stage in a
-scratch folder: the outline stays at its RTL-freeze size (`b608a46`), and
-every scan chain ends on a flop with a reset or set (`6eaaf7c`). The next
-run builds every stage from the floorplan on.
-
-What else changed in the flow after release 1.2, each from a run or trial:
+What changed in the flow after release 1.2, each from a run or trial:
 - The core_clk trunk groups take up to 0.36 pF (`3f60875`), which on the new
   RTL's placement took the regions from 3.292 to 2.864 ns at ss at the
   clock-tree stage (trial t9, runs/r29_run.rst).
+- Where more than one trunk group is left, each has a route of its own from
+  the pin (`67c7bee`): on r34's placement the regions went from 2.982 to
+  3.317 ns after balancing to 2.595 to 2.918 ns at ss.
 - The egress registers have their own region driver, a clkinv_4, and the
   eco stage's skew pass gives their region only a step that the egress
   outputs' slack allows, the one that lands nearest its goal (`343072c`,
   `3624c7c`, `6a29e4b`; trials t10 to t12, runs/r31_run.rst).
 - The buffers that global placement's repair put between an egress register
   and its port buffer are removed, and the register's Q net is kept from
-  later repair (`dd4d9a9`, `3e3f61b`): the egress outputs went from
-  +0.199 ns on r30's routed database to +0.631 ns on r33's.
+  later repair (`dd4d9a9`, `3e3f61b`).
+- The eco stage's skew pass first pulls in regions that a delay cell put
+  past the latest region without one, and a second skew pass runs while the
+  spread is over 0.58 ns (`6d5f9c1`). In r34 the pull-in found nothing to
+  pull in (the latest regions have no delay cell), and the second pass took
+  the spread from 0.585 to 0.553 ns.
 - The trim stage swaps a repair delay cell on a failing setup path for a
-  buf_4 in its own footprint where hold stays met through it, and lets a new
-  buffer land four rows from its planned point (`d56844d`).
+  buf_4 where hold stays met through it, lets a new buffer land four rows
+  from its planned point (`d56844d`), and routes again the nets whose routes
+  detour round loads that lie beside their driver, and the nets on a pin over
+  its load limit (`d097794`).
+- The outline stays at its RTL-freeze size, 3125.24 by 2091.68 um
+  (`b608a46`; r33's floorplan, sized from 46% utilization, made the die
+  6,570,400 um2), and every scan chain ends on a flop with a reset or set
+  (`6eaaf7c`; r33's four-state check failed on `scan_out`).
 
 Closed:
-- Release 1.2's RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passes all
-  twelve bench runs, coverage and the mutant check, and its final netlist is
-  proved equal to the synthesized one and to the RTL (equiv, rtl) and passes
-  structure and crossings (16 schemes, every crossing listed), in r26.
+- Release 1.3's database (r34): `signoff` passes design, size, structure,
+  equiv, crossings, bench (20 of 20), placement, coverage, parasitics,
+  electrical, slack (48 of 48), corners, grid, power, antenna, clocks,
+  constrained, sdc, exceptions, IR drop, macros, routing, rtl, gatesim, LVS,
+  mutants, DRC, goals and lock. The floorplan, four-state, scan shift,
+  pending, views, abstract, view SDC, lane report and Liberty checks pass.
+- Release 1.2's RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passed all
+  twelve bench runs, coverage and the mutant check, and its final netlist was
+  proved equal to the synthesized one and to the RTL, in r26.
 - The RTL of `0c7eb8b` passes all twelve bench runs, coverage (99.2% of
-  lines, 99.1% of branches) and the mutant check (28 of 30, 19 of 20 in
-  control logic) in a local `make ci` of `6e9bcd8` (1,295 s, fresh clone,
-  empty HOME, only PATH set), with the HDLC unit check, its self-test, the
-  hunt proof and the pending check's self-test. The control-logic survivor
-  there, the packer's release hint stuck at 1, is caught by a phase that
-  `053804b` adds to the capacity run: the sign-off mutant check of `9bbe098`
-  gives 28 of 30 and 20 of 20 in control logic (runs/r30_run.rst).
+  lines, 99.1% of branches) and the mutant check (28 of 30, 20 of 20 in
+  control logic), in r34's sign-off, with the HDLC unit check, its self-test
+  and the hunt proof in CI.
 - `make signoff` rebuilds every result from a clean checkout and runs the
   whole `signoff` run and the project's checks (r12, r15, r20, r22, r25,
-  r26). The stages repeat exactly at a fixed thread count, across machines
-  too: r25's route and eco databases are byte for byte r23's and r24's,
-  built on other machines from the same stage inputs.
-- Setup, hold, recovery and removal in both modes at ss, tt and ff (slack,
-  48 of 48 items in r26), with the flow extracting every corner with the
-  PDK's OpenRCX rules that sign-off uses.
-- The floorplan core_clk tree (`flow/clock_tree.tcl`, Specification, Clock
-  tree) with the eco stage's skew pass on the routed arrivals: core_clk skew
-  0.466 ns at ss and 0.201 ns at ff against 0.6 ns, and every clock pin
-  within 150 ps at tt (r26).
+  r26, r33, r34). The stages repeat exactly at a fixed thread count: r34's
+  clock-tree database is byte for byte that of trial t13 on the same
+  placement, and r25's route and eco databases were byte for byte r23's and
+  r24's, built on other machines.
 - The eco stage is a loop of passes, each repaired, routed and extracted at
-  every corner before the next judges it (r26: 82 failing endpoints on the
-  routed database, 94 after the skew pass, one below the setup margin after
-  pass 2 and none after pass 3, which is kept).
-- Design, size, structure, equiv, antenna, grid, placement, bench, power,
-  coverage, crossings, routing, macros, rtl, parasitics, corners, gatesim,
-  LVS, IR drop, constrained, exceptions, sdc, electrical, clocks, mutants,
-  DRC and goals pass in r26, and the egress outputs meet their pin budget.
+  every corner before the next judges it (r34: four passes, skew, timing,
+  skew and timing; setup +0.092 ns at ss after the last).
 - The seven findings of the review of r15's flow and database are each
-  closed by a run or check named in runs/closure_findings.rst. The diode
-  count fell only from 7,614 to 7,185; the transitions that the finding tied
-  to the diodes are met.
-- The timing report judges core_clk insertion against 3.0 ns, reads the
-  enable's setup and hold at every clock gate's GATE pin and lists the
-  residual of every core_clk region at ss and ff (r26: insertion 2.872 ns
-  at ss; gates 5.742 ns setup at ss, 0.615 ns hold at ff; largest residual
-  0.458 ns at ss, 0.199 ns at ff).
-- The trim stage buffers the last slow nets by their geometry, outside the
-  macros and along the path round them, and routes again the nets of slow
-  clock pins, counted at each register and SRAM clock pin (r26: 11 buffers,
-  largest move 6.56 um from a planned point, no pin over 0.75 ns).
-- Hand-off finding H1 on the lanes and the AHB-Lite inputs
-  (runs/release_1_1_findings.rst, "H1 on the release 1.2 database"): on
-  r26's final database every lane's slack as constrained agrees with its
-  slack at the pins within 0.008 ns at ss, tt and ff (setup -0.001 to
-  -0.002 ns, hold -0.003 to -0.008 ns; r25: up to -0.501 ns of hold), and
-  the AHB-Lite inputs within 0.012 ns. A clkbuf_4 beside each lane clock
-  port, and input delays counted from the data pin within sign-off's port
-  budgets, did it; sign-off's sdc and constrained checks pass on them.
-- Hand-off findings H2 to H6 (runs/release_1_1_findings.rst), each on r25's
-  database: the abstract blocks the whole outline (check_lef PASS, 677 pin
-  shapes), the view SDCs read no file of the sign-off tool and agree with
-  the committed SDCs within 0.4 ps at ss and ff, the trim stage's buffers
-  stand outside the macros, both releases are named with their commits and
-  runs, and the clock figures are explained above.
+  closed by a run or check named in runs/closure_findings.rst, and hand-off
+  findings H2 to H6 by runs and checks named in
+  runs/release_1_1_findings.rst.
+- Finding H1 on `eg_ready` (runs/release_1_1_findings.rst), on release 1.3's
+  database: r34's lane report gives its slack as constrained minus its slack
+  at the pins as -0.004 / -0.003 / -0.002 ns of setup and -0.024 / -0.014 /
+  -0.010 ns of hold at ss / tt / ff, within 0.03 ns (release 1.2: 0.091 ns
+  harsher hold at ss). The lanes agree within 0.008 ns.
 - `make ci` from a fresh clone of `2e5de03` with an empty HOME and only
-  PATH set passed in 865 s through `.ci/run`, at nice 19 beside r26's
-  first stages, with signoff 1.6d.
+  PATH set passed in 865 s through `.ci/run`, with signoff 1.6d; every
+  landing since has passed CI.
 
 Open:
-- Nothing built from the RTL of `0c7eb8b` is signed off or released yet.
-  r33 failed the die goal and the four-state check; `b608a46` and `6eaaf7c`
-  mend the flow for both, but no run has built them.
-- core_clk insertion (3.082 ns against 3.0 ns) and skew (0.620 ns against
-  0.6 ns) at ss in r33, in signoff/pending. The routed regions spread from
-  2.311 to 3.090 ns; the eco stage's skew pass runs once and left 0.619 ns,
-  with 20 of 306 regions within 0.1 ns of the latest. A second skew pass
-  while the spread is over 0.6 ns, or pulling in the latest regions, is not
-  yet written.
-- r33's eco pass 3 crashed in `repair_timing` (signal 11 in the global
-  router's callback during a resize), and the loop kept pass 2 with one
-  endpoint at -0.018 ns, which the trim stage's delay-cell swap mended.
-  Repair in the eco stage takes delay cells as wire buffers (probably since
-  the weakest buffers are left out of it); this was not changed.
+- core_clk insertion: 3.095 ns at ss on r34's final database against
+  3.0 ns (signoff/pending). The routed trunk is 0.23 to 0.27 ns slower than
+  the clock-tree stage's placement estimates, built up over the lower trunk
+  levels, which drive 570 to 840 um of net each, and the latest regions
+  have no delay cell that the eco stage could give up. Attempts on the new
+  RTL: trunk groups of 0.36 pF (r33: 3.082 ns), a route of its own from the
+  pin for each group left (r34), the eco stage's pull-in (nothing to pull
+  in), and, at the clock-tree stage only, groups of 0.30 pF and a group's
+  top inverter given up for parity (trials t13: 2.898 and 2.907 ns at
+  placement, against 2.918 ns as built). None of them took the routed tree
+  under 3.0 ns, so release 1.3 goes on from r34 and is not signed off.
 - A channel takes the slots of one lane only, against the requirement that
   a channel may take any set of its engine's lanes' slots (targets table).
-- Finding H1 on `eg_ready` is not met on a released database. In release
-  1.2 its hold is checked harsher than at the pins by 0.091 ns at ss,
-  0.055 ns at tt and 0.040 ns at ff (r26's lane report); its setup agrees
-  within 0.010 ns. `core_clk`'s port drives the trunk's root inverter (a
-  clkinv_16, 0.041 pF) beside the pin, and its clkbuf_8 driving cell takes
-  0.097 to 0.107 ns at ss into it. From `5a6051f` on, the port drives a
-  clkinv_4 in front of the root, counted in the trunk's parity, which takes
-  the parity inverter off the branch that holds 283 of the 291 regions
-  (runs/pin_clock_trials.rst, t5 and t6). On r27's eco-stage database the
-  lane report gives `eg_ready` hold differences of -0.019 ns at ss,
-  -0.012 ns at tt and -0.008 ns at ff, all within 0.03 ns. On r33's final
-  database (not signed off) the lane report gives `eg_ready` hold +0.0970 ns
-  at ff as constrained and 0.0000 ns of difference from the pins at ss and
-  ff; no release has this yet.
-- Run r27's trim stage stopped with DRT-1231 (a pin without an access
-  point). From `6e9bcd8` the trim stage routes in child sessions and routes
-  the flagged pins' nets again, as the eco stage does. In r33 the stage
-  routed in its first session, so the retry of flagged nets has still not
-  run on a real database (runs/r27_run.rst, runs/r33_run.rst).
+- The trim stage's routing retry for pins without an access point has still
+  not run on a real database: r34's trim stage routed in its first session,
+  as r33's did (runs/r27_run.rst).
+- The trim stage reports the pins left over 0.75 ns after routing but does
+  not stop on them; r34's first trim stage left 11, which the next trim
+  stage, with `d097794`, took to none.
 - r27's eco skew pass balanced 111 regions to one clock gate clone whose
-  routed net is detoured (0.111 pF for one register 20 um away, 0.690 ns at
-  ss), and its core_clk spread stayed at 0.658 ns, over the specification's
-  0.6 ns. The trim stage routes that net again, but only after the eco
-  stage; the skew pass does not leave such pins out.
+  routed net is detoured, and its core_clk spread stayed at 0.658 ns. The
+  trim stage routes that net again, but only after the eco stage; the skew
+  pass does not leave such pins out.
+- r33's eco pass 3 crashed in `repair_timing` (signal 11 in the global
+  router's callback during a resize); r34's four passes did not, and the
+  cause was not traced.
 
 Known weaknesses:
 - The bench holds the design's assertions off (`$assertoff` on `dut`) until
