@@ -24,7 +24,7 @@ the context and packing columns and the engines' logic in the channels.
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
 | 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
 | 1.2 | `36154e0` | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `36154e0` checked out passed 30 checks (lock and record included), and `make signoff` at `36154e0` gave SIGNOFF PASS again (30 checks) and exited 0 | released |
-| 1.3 | the commit that adds r34's sign-off record (runs/r34_run.rst names it) | run r34: `make final` from a clean checkout of `162745c`, brought to `d097794` before its last trim stage, then `make signoff SIGNOFF_ARGS=--record` at `22a2436` in the same build folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion, 3.095 ns at ss against 3.0 ns, which stands in signoff/pending | released, not signed off: core_clk insertion missed |
+| 1.3 | `94667fc` | run r34: `make final` from a clean checkout of `162745c`, brought to `d097794` before its last trim stage, then `make signoff SIGNOFF_ARGS=--record` at `22a2436` in the same build folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion, 3.095 ns at ss against 3.0 ns, which stands in signoff/pending | released, not signed off: core_clk insertion missed |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -52,9 +52,9 @@ checkout of `2e5de03` (runs/r26_run.rst). The commits after `2e5de03` that
 r26's sign-off ran at change only records and self-tests, so every stage
 input is the same. The RTL is unchanged.
 
-Release 1.3 is the commit that adds run r34's sign-off record
+Release 1.3 is commit `94667fc`, which adds run r34's sign-off record
 (runs/signoff.csv) and records to `22a2436`, the commit that r34's sign-off
-ran at; the commits after it change no stage input. It carries the RTL of
+ran at; the commits between them change no stage input. It carries the RTL of
 `0c7eb8b`, which mends the receive faults below (Status), and the flow
 changes since release 1.2. It is not signed off: the timing report misses
 the specification's core_clk insertion at ss (3.095 ns against 3.0 ns),
@@ -114,7 +114,8 @@ capture flops only, where the spread is 0.001 ns.
 
 ## Status
 
-Release 1.3 (run r34) is the current release, and it is not signed off. On
+Release 1.3 (`94667fc`, run r34) is the current release, and it is not
+signed off. On
 r34's database `signoff` gives SIGNOFF PASS (29 checks passed, the rest not
 applicable), and every project check passes but one target of the timing
 report: core_clk insertion at ss, 3.095 ns against the specification's
@@ -203,8 +204,7 @@ Closed:
   -0.010 ns of hold at ss / tt / ff, within 0.03 ns (release 1.2: 0.091 ns
   harsher hold at ss). The lanes agree within 0.008 ns.
 - `make ci` from a fresh clone of `2e5de03` with an empty HOME and only
-  PATH set passed in 865 s through `.ci/run`, with signoff 1.6d; every
-  landing since has passed CI.
+  PATH set passed in 865 s through `.ci/run`, with signoff 1.6d.
 
 Open:
 - core_clk insertion: 3.095 ns at ss on r34's final database against
