@@ -184,3 +184,24 @@ The project's checks, in the same target:
 ``make signoff`` exited 0. The run is release 1.3's build. It is not signed
 off, since the timing report misses core_clk insertion at ss (3.095 ns
 against 3.0 ns), which stands in signoff/pending.
+
+Release run
+-----------
+
+Release 1.3 is ``94667fc``, which adds this record, the sign-off record
+(runs/signoff.csv, written by the run above) and the README to ``22a2436``,
+so no stage input changes. With ``94667fc`` checked out in the same folder,
+``signoff run signoff/jojoba_hdlc.toml --release -j 6 --out
+build/signoff/release`` started at 14:40 UTC and gave:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, crossings, coverage, bench, antenna, placement,
+         parasitics, electrical, slack, corners, grid, power, clocks, constrained, sdc,
+         exceptions, routing, ir, macros, rtl, gatesim, lvs, mutants, drc (3,892 s), goals,
+         record (16 of 16)
+   SIGNOFF PASS jojoba_hdlc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release is not signed off, since the project's timing report misses
+core_clk insertion at ss (3.095 ns against 3.0 ns); that miss stands in
+signoff/pending, with the attempts made, and in the README.
