@@ -19,6 +19,12 @@ set trim_move_limit 10.88
 # wire24364, a clkdlybuf4s18_1 on a flop's Q net, took 0.725 ns at ss of the path to
 # ctx_lo_din[4], which missed by 0.018 ns after the eco stage)
 set trim_swap_cell sky130_fd_sc_hd__buf_4
+# setup slack at ss, in ns, that the cells on a path are sized up towards, above sign-off's zero
+# with room for what the stage's own routing and sign-off's reading add (r36: the flow read
+# -0.013 ns where sign-off read -0.017 ns, on the one path that the eco stage left failing)
+set trim_setup_margin 0.03
+# sizing steps at most; each takes the one resize that most lowers the shortfall under the margin
+set trim_resize_steps 40
 # grid step, in um, of the path that a net takes around the macros
 set trim_grid 10.0
 # routing sessions, the later ones with the nets of the pins that the router found no access to
@@ -127,10 +133,12 @@ if {$swap_master eq "NULL"} { error "trim: no master $trim_swap_cell" }
 set swapped_nets {}
 set swapped 0
 set_false_path -from [get_ports scan_en]
-set failing [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
-foreach end $failing {
-  foreach pin [[$end path] pins] {
-    set pin_name [get_full_name $pin]
+# the paths are kept as pin names, since the next timing update frees the path objects
+set failing [lmap end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  lmap pin [[$end path] pins] { get_full_name $pin }
+}]
+foreach path_pins $failing {
+  foreach pin_name $path_pins {
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     if {![regexp {^(wire|place|rebuffer|split)\d+$} $inst_name]} continue
     set inst [$block findInst $inst_name]
@@ -163,8 +171,112 @@ foreach end $failing {
     incr swapped
   }
 }
-unset_path_exceptions -from [get_ports scan_en]
 puts "trim: [llength $failing] endpoints under 0 ns of setup at ss, $swapped delay cells swapped"
+
+# endpoints under the setup margin at ss, as names with their slack, and the sum of their
+# shortfalls under it; path objects are not kept, since the next timing update frees them
+proc setup_shortfall {} {
+  global trim_setup_margin
+  set total 0.0
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $trim_setup_margin] {
+    set slack [get_property $end slack]
+    set total [expr {$total + $trim_setup_margin - $slack}]
+    lappend ends [list [get_full_name [get_property $end endpoint]] $slack]
+  }
+  list $total $ends
+}
+proc worst_hold_through {inst_name} {
+  global corners
+  set hold Inf
+  foreach corner [dict keys $corners] {
+    foreach path [find_timing_paths -path_delay min -corner $corner -through [get_pins $inst_name/*] -group_path_count 1] {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  return $hold
+}
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+# larger drives of a master's family, smallest first, without the cells that the flow may not use
+proc larger_masters {master} {
+  global dont_use
+  if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} [$master getName] - family drive]} { return {} }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} $name - other other_drive]} continue
+      if {$other ne $family || $other_drive <= $drive} continue
+      set barred 0
+      foreach pattern $dont_use { if {[string match $pattern $name]} { set barred 1 } }
+      if {$barred || [llength [get_lib_cells -quiet */$name]] == 0} continue
+      lappend found [list $other_drive $candidate]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+set resized {}
+
+# paths under the setup margin at ss: the cells on the worst one are sized up within their
+# family (the same function, a larger drive), one resize a step, the one that most lowers the
+# shortfall of all paths under the margin, where hold through the cell stays met at every corner
+# and no pin goes over its transition or load limit
+set sized 0
+lassign [setup_shortfall] shortfall near
+puts [format "trim: %d endpoints under %.3f ns of setup at ss, shortfall %.3f ns" [llength $near] $trim_setup_margin $shortfall]
+set electrical [electrical_violations]
+for {set step 0} {$step < $trim_resize_steps && [llength $near]} {incr step} {
+  # the cells of the worst path's data part: combinational cells that the flow may resize
+  lassign [lindex [lsort -real -index 1 $near] 0] worst worst_slack
+  set end_pin [get_pins -quiet $worst]
+  if {![llength $end_pin]} { set end_pin [get_ports $worst] }
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to $end_pin -group_path_count 1] 0]
+  set path_pins [lmap pin [[$path path] pins] { get_full_name $pin }]
+  set best {}
+  set best_shortfall $shortfall
+  foreach pin_name $path_pins {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    # the clock network's cells are left to the tree
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+    }
+    if {$clock_cell || [regexp {clk} [[$inst getMaster] getName]]} continue
+    set old_master [$inst getMaster]
+    foreach candidate [larger_masters $old_master] {
+      $inst swapMaster $candidate
+      lassign [setup_shortfall] trial -
+      set keep [expr {$trial < $best_shortfall - 0.0005 && [electrical_violations] <= $electrical
+        && [worst_hold_through [get_full_name [get_cells -quiet [$inst getName]]]] >= 0.0}]
+      $inst swapMaster $old_master
+      if {$keep} {
+        set best [list $inst $candidate]
+        set best_shortfall $trial
+      }
+    }
+  }
+  if {![llength $best]} {
+    puts [format "trim: no resize lowers the shortfall of %.3f ns further; worst endpoint %s at %.3f ns" $shortfall \
+      $worst $worst_slack]
+    break
+  }
+  lassign $best inst candidate
+  set from [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
+  $inst swapMaster $candidate
+  dict set resized [$inst getName] $inst
+  incr sized
+  lassign [setup_shortfall] shortfall near
+  puts [format "trim: %s sized up from %s to %s, shortfall %.3f ns over %d endpoints" [$inst getName] $from \
+    [string map {sky130_fd_sc_hd__ ""} [$candidate getName]] $shortfall [llength $near]]
+}
+unset_path_exceptions -from [get_ports scan_en]
+puts "trim: $sized cells sized up, [llength $near] endpoints left under $trim_setup_margin ns of setup at ss"
 
 # sites taken by cells, macros with their halos, and blockages, by row from the lowest
 set rows {}
@@ -386,6 +498,7 @@ dict for {name net} $data_nets {
 set unchanged {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $resized [$inst getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend unchanged $inst
 }
@@ -427,6 +540,12 @@ foreach inst [$block getInsts] {
 # slow clock nets and the changed nets are routed again from new global routes
 dict for {name net} $clock_nets { dict set touched $name $net }
 dict for {name net} $swapped_nets { dict set touched $name $net }
+dict for {name inst} $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
 dict for {name net} $reroute_nets { dict set touched $name $net }
 foreach net [dict values $touched] {
   set wire [$net getWire]
