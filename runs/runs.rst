@@ -4,9 +4,11 @@ Runs
 Each row is one run of the flow or of synthesis alone. A release run is
 marked with its release: release 1.0 is commit ``15508f0``, signed off by
 r21, release 1.1 is commit ``fd8b29d``, signed off by r25, release 1.2
-is commit ``36154e0``, signed off by r26, and release 1.3 was built by r34,
+is commit ``36154e0``, signed off by r26, release 1.3 was built by r34,
 which is not signed off (core_clk insertion, runs/r34_run.rst; its layout
-also breaks the antenna rules on three nets, runs/r36_run.rst). Slack is at
+also breaks the antenna rules on three nets, runs/r36_run.rst), and release
+1.4 was built by r37, which is not signed off (core_clk insertion and skew,
+runs/r37_run.rst). Slack is at
 ss_100C_1v60 for setup (worst of ``core_clk``, ``hclk`` and the lane clocks,
 with the clock named) and at ff_n40C_1v95 for hold, with 5% derates and the
 specification's uncertainty. Before the clock tree, clocks are ideal. Cells
@@ -490,6 +492,50 @@ estimates.
      -
      -
      - r36_run.rst
+   * - trim trial t16
+     - 17711ce's trim stage in its first form on r36's eco database, four threads
+     - trim stage
+     - +0.036 (flow)
+     - 0
+     - +0.036 (ff, flow)
+     -
+     - 0 router markers, 0 antenna violations, no pin over 0.75 ns
+     -
+     -
+     - r37_run.rst
+   * - trim probe t17
+     - region driver resizing on r36's eco database (not committed)
+     - trim stage's first part
+     - core_clk spread 0.614 ns at ss, no resize lowered it
+     -
+     -
+     -
+     -
+     -
+     -
+     - r37_run.rst
+   * - eco trial t18
+     - r36's eco pass 3 with repair_timing -skip_buffer_removal (not committed)
+     - repair session, stopped: signal 11 in SizeUpMove (the global router's callback)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r37_run.rst
+   * - r37
+     - r36's stages to eco (0bc6b49); trim and final at 17711ce; sign-off at 003c4ec
+     - whole sign-off: SIGNOFF PASS, every project check but core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, both pending; release 1.4, not signed off
+     - +0.033 (sign-off), +0.036 on the flow's extraction; core_clk insertion 3.159, skew 0.614 ns at ss
+     - 0
+     - +0.034 (ff, sign-off)
+     -
+     - DRC and LVS pass; 0 router markers; 0 antenna violations by the flow's, sign-off's and the GDS check (0 of 1,546 nets); no pin over 0.75 ns
+     - 38,526 synthesized, 316 macro input buffers
+     - 0.709 mm2 cells, die 6.537 mm2
+     - r37_run.rst
 
 Function checks, through ``signoff --only``:
 

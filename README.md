@@ -12,7 +12,7 @@ sky130hd with ten sky130 SRAM macros, with 128 channels per engine.
 
 ![routed layout](doc/layout.png)
 
-The routed block of run r34, release 1.3, the RTL of `0c7eb8b` (met2 to met4 only):
+The routed block of run r37, release 1.4, the RTL of `0c7eb8b` (met2 to met4 only; drawn by flow/picture.py in the final stage):
 3.13 by 2.09 mm, ten SRAMs in three columns (slot maps west, context pairs in
 the middle, packing buffers east), with the two packers' entry arrays between
 the context and packing columns and the engines' logic in the channels.
@@ -24,7 +24,8 @@ the context and packing columns and the engines' logic in the channels.
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
 | 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
 | 1.2 | `36154e0` | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `36154e0` checked out passed 30 checks (lock and record included), and `make signoff` at `36154e0` gave SIGNOFF PASS again (30 checks) and exited 0 | released |
-| 1.3 | `94667fc` | run r34: `make final` from a clean checkout of `162745c`, brought to `d097794` before its last trim stage, then `make signoff SIGNOFF_ARGS=--record` at `22a2436` in the same build folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion, 3.095 ns at ss against 3.0 ns, which stands in signoff/pending; `signoff run --release` on that database with `94667fc` checked out passed 30 checks (lock and record included) | released, not signed off: core_clk insertion missed; three nets over the antenna limits on the layout (Status) |
+| 1.4 | this commit (named in the next records commit) | run r37: the stages to the eco stage of r36 (a clean checkout of `0bc6b49`, whose stage inputs are those of `17711ce`), then `make final` in a clean clone of `17711ce` (trim and final stages) and `make signoff SIGNOFF_ARGS=--record` at `003c4ec` in the same folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, which stand in signoff/pending | released, not signed off: core_clk insertion and skew missed |
+| 1.3 | `94667fc` | run r34: `make final` from a clean checkout of `162745c`, brought to `d097794` before its last trim stage, then `make signoff SIGNOFF_ARGS=--record` at `22a2436` in the same build folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion, 3.095 ns at ss against 3.0 ns, which stands in signoff/pending; `signoff run --release` on that database with `94667fc` checked out passed 30 checks (lock and record included) | superseded by 1.4; not signed off: core_clk insertion missed; three nets over the antenna limits on the layout (Status) |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
@@ -52,6 +53,20 @@ checkout of `2e5de03` (runs/r26_run.rst). The commits after `2e5de03` that
 r26's sign-off ran at change only records and self-tests, so every stage
 input is the same. The RTL is unchanged.
 
+Release 1.4 adds run r37's sign-off record (runs/signoff.csv) and records to
+`003c4ec`, the commit that r37's sign-off ran at; the commits between
+`17711ce` and it change no stage input. It carries the RTL of `0c7eb8b`, as
+release 1.3 does, and the flow's antenna fixes (the cell LEF's diode without
+gate area, a buffer beside each far SRAM signal input, the GDS antenna check)
+and the trim stage's setup sizing. Its layout has no antenna violation by the
+flow's check, by sign-off's, or by the GDS check on its own layouts (0 of
+1,546 nets measured). It is not signed off: the timing report misses the
+specification's core_clk insertion (3.159 ns against 3.0 ns) and skew
+(0.614 ns against 0.6 ns) at ss, which stand in signoff/pending after the
+attempts listed there and under Open, and the release goes on from r37's
+database, as the requirements allow for a target that such attempts have
+missed. Everything else that `make signoff` runs passes on it.
+
 Release 1.3 is commit `94667fc`, which adds run r34's sign-off record
 (runs/signoff.csv) and records to `22a2436`, the commit that r34's sign-off
 ran at; the commits between them change no stage input. It carries the RTL of
@@ -65,96 +80,101 @@ else that `make signoff` runs passes on it.
 
 ## Targets and results
 
-The figures come from run r34, release 1.3 (runs/r34_run.rst): one build
-folder from a clean checkout, every stage from synthesis to GDS, the whole
-`signoff` run and the project's checks. "Flow" figures are from the flow's
-own extraction (the PDK's OpenRCX rules at each corner, as sign-off uses) and
-scripts/timing_report.sh, "sign-off" figures from `signoff`. Every figure
-that involves the SRAMs rests on their typical Liberty with a 10% derate and
-is an estimate. Release 1.2's figures (run r26, the RTL of `bae83cf`) are in
+The figures come from run r37, release 1.4 (runs/r37_run.rst): r36's stages
+from synthesis to the eco stage (one build folder from a clean checkout of
+`0bc6b49`, runs/r36_run.rst), the trim and final stages of `17711ce`, the
+whole `signoff` run and the project's checks. "Flow" figures are from the
+flow's own extraction (the PDK's OpenRCX rules at each corner, as sign-off
+uses) and scripts/timing_report.sh, "sign-off" figures from `signoff`. Every
+figure that involves the SRAMs rests on their typical Liberty with a 10%
+derate and is an estimate. Release 1.3's figures (run r34) are in
+runs/r34_run.rst and release 1.2's (run r26, the RTL of `bae83cf`) in
 runs/r26_run.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.092 ns (func, `u_engine0.s5_take_wb1` to `u_packer0.rmw_end_status[0]`; egress outputs +0.347 ns; shift +1.281 ns) | r34, sign-off |
-| egress outputs at ss | 8.7 ns outside the block | met, +0.347 ns (output_setup, `eg_bytes[0]`) | r34, sign-off |
-| hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.332 ns at ss (func, a removal check), +0.158 ns at tt and +0.059 ns at ff (both modes alike) | r34, sign-off |
-| lane window, setup and hold | positive at both corners | worst lane +1.624 / +0.729 ns (ss), +2.231 / +0.861 ns (ff), as constrained | r34, flow |
-| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | insertion not met, in signoff/pending: latest sink 3.095 ns at ss (r33: 3.082 ns; release 1.2, r26: 2.872 ns). Skew met: 0.561 ns at ss over registers and SRAM clock pins (2.534 to 3.095 ns); largest region residual 0.498 ns; egress registers 2.586 to 2.597 ns. At ff 1.200 ns and 0.228 ns | r34, flow |
-| lane capture insertion and skew | 3.0 / 0.5 ns | 1.444 to 1.571 ns, 0.001 ns (ss) | r34, flow |
-| hclk insertion | 3.5 ns | 0.998 ns (ss) | r34, flow |
-| clock-pin transition at tt | 150 ps | 130.3 ps at worst, no pin over | r34, sign-off |
-| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r34, sign-off |
-| cells | about 34,000 planned | 38,516 synthesized (sign-off's count; 38,526 in the flow's synthesis report) | r34 |
-| utilization | 46% | 50.4% as routed (cells and macros, sign-off's count) | r34, sign-off |
-| outline | width 1.5 times height, 6,540,000 um2 at most | die 3125.24 by 2091.68 um, 6,537,002 um2 | r34, sign-off |
-| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r34 |
-| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss (`test=capacity`); with one slot per core cycle from a 64.6 MHz lane, misaligned frames on one channel and two-bit slices between flags on both engines lose no frame | r34, sign-off (bench) |
+| core_clk setup at ss_100C_1v60, 5% OCV | 75 MHz, 0.4 ns uncertainty | worst over both modes: +0.033 ns (func, `pack_channel[9]` to `u_packer1.rmw_read[8]`; egress outputs +0.351 ns; shift +1.306 ns) | r37, sign-off |
+| egress outputs at ss | 8.7 ns outside the block | met, +0.351 ns (output_setup, `eg_chan[2]`) | r37, sign-off |
+| hold, func and shift, every corner | not negative | worst over both modes, removal included: +0.332 ns at ss (func, a removal check), +0.118 ns at tt and +0.034 ns at ff (both modes alike) | r37, sign-off |
+| lane window, setup and hold | positive at both corners | worst lane +1.645 / +0.711 ns (ss), +2.234 / +0.856 ns (ff), as constrained | r37, flow |
+| core_clk insertion and skew | about 2.5 ns, at most 3.0 ns; skew 0.6 ns | not met, both in signoff/pending: latest sink 3.159 ns at ss (release 1.3, r34: 3.095 ns; release 1.2, r26: 2.872 ns), skew 0.614 ns at ss over registers and SRAM clock pins (2.545 to 3.159 ns; r34: 0.561 ns); largest region residual 0.564 ns; egress registers 2.583 to 2.595 ns. At ff 1.229 ns and 0.250 ns | r37, flow |
+| lane capture insertion and skew | 3.0 / 0.5 ns | 1.476 to 1.589 ns, 0.001 ns (ss) | r37, flow |
+| hclk insertion | 3.5 ns | 1.000 ns (ss) | r37, flow |
+| clock-pin transition at tt | 150 ps | 134.2 ps at worst, no pin over | r37, sign-off |
+| transition and load | 0.75 ns; pins' own load limits | no pin over at ss, tt or ff | r37, sign-off |
+| cells | about 34,000 planned | 38,516 synthesized (sign-off's count; 38,526 in the flow's synthesis report) | r37 |
+| utilization | 46% | 50.5% as routed (cells and macros, sign-off's count) | r37, sign-off |
+| outline | width 1.5 times height, 6,540,000 um2 at most | die 3125.24 by 2091.68 um, 6,537,002 um2 | r37, sign-off |
+| macro area | at least 2,470,000 um2 | 2,470,081 um2 | r37 |
+| slot rate per engine | at least 64.6 M slots/s | 68.65 M slots/s without loss (`test=capacity`); with one slot per core cycle from a 64.6 MHz lane, misaligned frames on one channel and two-bit slices between flags on both engines lose no frame | r37, sign-off (bench) |
 | channel slots | each channel any set of its engine's lanes' slots | not met: a channel takes the slots of the one lane named at its enable, and a slot of the engine's other lane that maps to it is dropped and counted in `MAP_ERR`, because the two lanes' clocks are unrelated and give no order between a channel's bytes (design review O2) | design |
-| scan | eight chains within 5% | eight chains of 1,249 to 1,250 flops, each ending on a flop with a reset; shift simulation passes on the final netlist (1,479 cycles) | r34 |
-| four-state reset | no control output unknown after reset | passes on the final netlist | r34 |
-| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r34, sign-off |
-| coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | r34, sign-off |
-| routing, antennas | clean, met1 to met4 | not met: 0 router markers and 0 antenna violations by the flow's and sign-off's checks, but a GDS built from `42e952d`'s files has three nets over the met3 side-area limits when measured on the layout (Status). r36 (not a release): 0 by the flow's check, sign-off's and the GDS check | r34, sign-off; r36 |
-| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 124.5 mW in all | r34, sign-off |
-| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r34, sign-off |
+| scan | eight chains within 5% | eight chains of 1,249 to 1,250 flops, each ending on a flop with a reset; shift simulation passes on the final netlist (1,479 cycles) | r37 |
+| four-state reset | no control output unknown after reset | passes on the final netlist | r37 |
+| mutants | 26 of 30, 14 of 20 in control logic | passes (28 of 30, 20 of 20) | r37, sign-off |
+| coverage | 90% of lines and branches | 99.2% of lines (839 of 846), 99.1% of branches (337 of 340) | r37, sign-off |
+| routing, antennas | clean, met1 to met4 | met: 0 router markers; 0 antenna violations by the flow's check, by sign-off's, and by the GDS check on the layouts, SRAMs and cells included (0 of 1,546 nets measured). Release 1.3's layout breaks the met3 limits on three nets (Status) | r37, sign-off and project check |
+| static IR drop | 3% per rail | 0.044% (0.785 mV) on VPWR, 0.043% on VGND, with 124.6 mW in all | r37, sign-off |
+| DRC, LVS | clean | DRC clean; LVS 11 of 11 items | r37, sign-off |
 
 The specification's 0.6 ns core_clk skew is the timing report's figure, the
 spread of late arrivals over every core_clk register and SRAM clock pin:
-0.561 ns at ss and 0.228 ns at ff on r34's final database. Sign-off's
-`clock_skew_ns` (0.761 ns on the same database) spans something else. It
+0.614 ns at ss and 0.250 ns at ff on r37's final database. Sign-off's
+`clock_skew_ns` (0.743 ns on the same database) spans something else. It
 is the largest spread of any one clock's register arrivals, taken midway
 between early and late, at any corner and mode, with SRAM clock pins and
 clock gates left out. On r26's database (0.636 ns) it was lane_clk3 at ss,
 whose capture flops sit on a short branch beside the pin while its other
 registers reach further, from the sinks that sign-off's
-`timing/func/ss_100C_1v60` session lists; which clock gives r34's figure
+`timing/func/ss_100C_1v60` session lists; which clock gives r37's figure
 was not read. The specification holds the lane clocks to 0.5 ns at the
 capture flops only, where the spread is 0.001 ns.
 
 ## Status
 
-Release 1.3 (`94667fc`, run r34) is the current release, and it is not
-signed off. On
-r34's database `signoff` gives SIGNOFF PASS (29 checks passed, the rest not
-applicable), and every project check passes but one target of the timing
-report: core_clk insertion at ss, 3.095 ns against the specification's
-3.0 ns, which stands in signoff/pending. Release 1.2 (`36154e0`, run r26)
-was the last one signed off.
+Release 1.4 (run r37) is the current release, and it is not signed off. On
+r37's database `signoff` gives SIGNOFF PASS (29 checks passed, the rest not
+applicable), and every project check passes but two targets of the timing
+report at ss: core_clk insertion, 3.159 ns against the specification's
+3.0 ns, and core_clk skew, 0.614 ns against 0.6 ns, which stand in
+signoff/pending. Release 1.2 (`36154e0`, run r26) was the last one signed
+off.
 
-Release 1.3's layout breaks the antenna rules on three nets. Measured on a
-GDS built from a clean checkout of `42e952d`, with the gates and metal inside
-the SRAMs and cells, their met3 side-area ratios are 3942 against 3304
-(`_30940_/A2`), 3918 against 3304 (`u_packer1.rmw_read[0]`) and 5189 against
-4513 (`_34603_/A0`). The flow's `check_antennas` and sign-off's antenna
-check passed it. The flow read the kit's cell LEF, which gives the antenna
-diode a gate area as large as its diffusion, though its layout has none, so
-every diode lowered a net's ratio in the flow's eyes (runs/r36_run.rst).
-The three nets were not traced on that database, which this machine does not
-hold. Since then (run r36, not a release):
+Release 1.4 mends the antenna faults of release 1.3. Release 1.3's layout
+breaks the antenna rules on three nets: measured on a GDS built from a clean
+checkout of `42e952d`, with the gates and metal inside the SRAMs and cells,
+their met3 side-area ratios are 3942 against 3304 (`_30940_/A2`), 3918
+against 3304 (`u_packer1.rmw_read[0]`) and 5189 against 4513
+(`_34603_/A0`). The flow's `check_antennas` and sign-off's antenna check
+passed it. The flow read the kit's cell LEF, which gives the antenna diode a
+gate area as large as its diffusion, though its layout has none, so every
+diode lowered a net's ratio in the flow's eyes (runs/r36_run.rst). The three
+nets were not traced on release 1.3's database, which this machine does not
+hold. Since then:
 - the flow reads a copy of the cell LEF whose diode has no gate area
   (`da39b27`);
 - the route stage puts a buf_4 beside each SRAM signal input whose driver is
-  more than 20 um away (316 in r36), since the SRAMs' pins are on met4, where
-  no jumper can go, and diodes alone could not protect them (`aa59182`,
-  `5210895`, `0bc6b49`);
+  more than 20 um away (316 in r36 and r37), since the SRAMs' pins are on
+  met4, where no jumper can go, and diodes alone could not protect them
+  (`aa59182`, `5210895`, `0bc6b49`);
 - `make signoff` checks the final GDS for antennas on its own layouts,
   SRAMs and cells included (scripts/antenna_gds.sh, `9d6c805`);
-- the trim stage buffers nets over 0.65 ns (`9965f23`, after r36's trim
-  stage; trial t15).
+- the trim stage buffers nets over 0.65 ns (`9965f23`) and sizes up the
+  cells on paths under 0.03 ns of setup at ss (`17711ce`).
 
 Run r36 (runs/r36_run.rst) built `0bc6b49` from synthesis to GDS on twelve
-threads, with the clock tree of r34. It has no antenna violation by the
-flow's check, by sign-off's, or by the GDS check (0 of 1,546 nets measured
-on its final GDS). It is not a release and not signed off: `make signoff`
-gave SIGNOFF FAIL on slack (-0.017 ns at ss, `pack_channel[8]` to
-`u_packer1.rmw_read[12]`, left when the eco stage's third pass crashed in
-`repair_timing`), electrical (14 pins at 0.770 ns at ss, all on one SRAM
-read-data net with 13 diodes, which `9965f23` mends in trial t15 only) and
-record (release 1.3's record; a release run writes its own), with DRC, LVS,
-antenna and 24 other checks passing. Its timing report misses core_clk
-insertion (3.160 ns) and skew (0.614 ns) at ss. Release 1.3 therefore stays
-the current release, with the antenna faults above.
+threads, with the clock tree of r34, and had no antenna violation by any of
+the three checks, but `make signoff` gave SIGNOFF FAIL on slack (-0.017 ns
+at ss, `pack_channel[8]` to `u_packer1.rmw_read[12]`, left when the eco
+stage's third pass crashed in `repair_timing`) and electrical (14 pins at
+0.770 ns at ss on one SRAM read-data net). Run r37 (runs/r37_run.rst) took
+r36's stages to the eco stage and ran the trim and final stages of
+`17711ce`: the trim stage buffered 16 nets over 0.65 ns and sized up two
+cells (a buf_4 to buf_6 on the buffer chain of `pack_channel[8]`, a nor2_4
+to nor2_8), which left no endpoint under 0.03 ns of setup at ss before
+routing and +0.036 ns after (flow); sign-off read +0.033 ns. The GDS check
+measured 1,546 nets on r37's final GDS and found no violation. Its clock
+tree is r36's, whose eco stage left the core_clk spread at 0.614 ns and the
+latest sink at 3.159 ns.
 
 Release 1.3's RTL (`0c7eb8b`) mends receive faults of release 1.2: the bits
 of a closing flag never form a byte, a flag whose leading zero is a deleted
@@ -176,7 +196,7 @@ over its load limit; `d097794` routes such nets again, and the trim and
 final stages ran again. Then `make signoff SIGNOFF_ARGS=--record` ran in the
 same folder at `22a2436`.
 
-What changed in the flow after release 1.2, each from a run or trial:
+What changed in the flow after release 1.2, each from a run or trial (the antenna changes are listed above):
 - The core_clk trunk groups take up to 0.36 pF (`3f60875`), which on the new
   RTL's placement took the regions from 3.292 to 2.864 ns at ss at the
   clock-tree stage (trial t9, runs/r29_run.rst).
@@ -200,25 +220,34 @@ What changed in the flow after release 1.2, each from a run or trial:
   from its planned point (`d56844d`), and routes again the nets whose routes
   detour round loads that lie beside their driver, and the nets on a pin over
   its load limit (`d097794`).
+- The trim stage sizes up, within their family, the cells on the worst path
+  under 0.03 ns of setup at ss, one resize a step, where hold through the
+  cell and the transition and load limits stay met (`17711ce`; trial t16 and
+  r37: two resizes took r36's eco database from -0.013 to +0.036 ns after
+  routing).
 - The outline stays at its RTL-freeze size, 3125.24 by 2091.68 um
   (`b608a46`; r33's floorplan, sized from 46% utilization, made the die
   6,570,400 um2), and every scan chain ends on a flop with a reset or set
   (`6eaaf7c`; r33's four-state check failed on `scan_out`).
 
 Closed:
-- Release 1.3's database (r34): `signoff` passes design, size, structure,
+- Release 1.4's database (r37): `signoff` passes design, size, structure,
   equiv, crossings, bench (20 of 20), placement, coverage, parasitics,
   electrical, slack (48 of 48), corners, grid, power, antenna, clocks,
   constrained, sdc, exceptions, IR drop, macros, routing, rtl, gatesim, LVS,
-  mutants, DRC, goals and lock. The floorplan, four-state, scan shift,
-  pending, views, abstract, view SDC, lane report and Liberty checks pass.
+  mutants, DRC, goals and lock. The floorplan, four-state, scan shift, GDS
+  antenna, pending, views, abstract, view SDC, lane report and Liberty checks
+  pass.
+- Antennas on the layout: release 1.4's final GDS has no net over the
+  technology LEF's limits, measured on the layouts with the SRAMs and cells
+  (0 of 1,546 nets), and the flow's and sign-off's checks agree.
 - Release 1.2's RTL (frozen at `bae83cf`, runs/rtl_freeze.rst) passed all
   twelve bench runs, coverage and the mutant check, and its final netlist was
   proved equal to the synthesized one and to the RTL, in r26.
 - The RTL of `0c7eb8b` passes all twelve bench runs, coverage (99.2% of
   lines, 99.1% of branches) and the mutant check (28 of 30, 20 of 20 in
-  control logic), in r34's sign-off, with the HDLC unit check, its self-test
-  and the hunt proof in CI.
+  control logic), in r34's and r37's sign-off, with the HDLC unit check,
+  its self-test and the hunt proof in CI.
 - `make signoff` rebuilds every result from a clean checkout and runs the
   whole `signoff` run and the project's checks (r12, r15, r20, r22, r25,
   r26, r33, r34). The stages repeat exactly at a fixed thread count: r34's
@@ -232,41 +261,56 @@ Closed:
   closed by a run or check named in runs/closure_findings.rst, and hand-off
   findings H2 to H6 by runs and checks named in
   runs/release_1_1_findings.rst.
-- Finding H1 on `eg_ready` (runs/release_1_1_findings.rst), on release 1.3's
-  database: r34's lane report gives its slack as constrained minus its slack
-  at the pins as -0.004 / -0.003 / -0.002 ns of setup and -0.024 / -0.014 /
+- Finding H1 on `eg_ready` (runs/release_1_1_findings.rst), on release 1.4's
+  database: r37's lane report gives its slack as constrained minus its slack
+  at the pins as -0.004 / -0.003 / -0.002 ns of setup and -0.025 / -0.014 /
   -0.010 ns of hold at ss / tt / ff, within 0.03 ns (release 1.2: 0.091 ns
   harsher hold at ss). The lanes agree within 0.008 ns.
-- `make ci` from a fresh clone of `2e5de03` with an empty HOME and only
-  PATH set passed in 865 s through `.ci/run`, with signoff 1.6d.
+- `make ci` from a fresh clone of `003c4ec` with an empty HOME and only
+  PATH and PYTHON_EXE set passed in 1,667 s through `.ci/run`, with signoff
+  1.6d.
 
 Open:
-- Antennas on a release: the flow's fix (the cell LEF's diode, the macro
-  input buffers, the GDS check) is built only by r36, which is not signed
-  off (Status). The three nets of release 1.3's layout were not traced on
-  its database.
-- r36's setup miss (-0.017 ns at ss, one endpoint) comes from the eco
-  stage's third pass, which crashed in `repair_timing` (signal 11), as r33's
-  did; the cause is not traced, and the eco stage does not retry such a pass.
-- r36's trim stage left one net at 0.770 ns at ss; `9965f23` (nets over
-  0.65 ns buffered) mended it in trial t15, on r36's eco database, but no run
-  has built a final database with it.
-- core_clk insertion: 3.095 ns at ss on r34's final database against
-  3.0 ns (signoff/pending). The routed trunk is 0.23 to 0.27 ns slower than
-  the clock-tree stage's placement estimates, built up over the lower trunk
-  levels, which drive 570 to 840 um of net each, and the latest regions
-  have no delay cell that the eco stage could give up. Attempts on the new
-  RTL: trunk groups of 0.36 pF (r33: 3.082 ns), a route of its own from the
-  pin for each group left (r34), the eco stage's pull-in (nothing to pull
-  in), and, at the clock-tree stage only, groups of 0.30 pF and a group's
-  top inverter given up for parity (trials t13: 2.898 and 2.907 ns at
-  placement, against 2.918 ns as built). None of them took the routed tree
-  under 3.0 ns, so release 1.3 goes on from r34 and is not signed off.
+- The three nets of release 1.3's layout were not traced on its database,
+  which this machine does not hold; release 1.4 is built with the corrected
+  models and has none.
+- core_clk insertion: 3.159 ns at ss on r37's final database against
+  3.0 ns (signoff/pending). The two latest regions (`clock_region224` and
+  `clock_region225`) hang on one trunk inverter, a clkinv_16 that drives 11
+  region drivers over 0.355 pF in 0.727 ns at ss, and the routed trunk is
+  0.23 to 0.27 ns slower than the clock-tree stage's placement estimates,
+  built up over the lower trunk levels, which drive 570 to 840 um of net
+  each; the latest regions have no delay cell that the eco stage could give
+  up. Attempts on the new RTL: trunk groups of 0.36 pF (r33: 3.082 ns), a
+  route of its own from the pin for each group left (r34: 3.095 ns), the eco
+  stage's pull-in (nothing to pull in), at the clock-tree stage only groups
+  of 0.30 pF and a group's top inverter given up for parity (trials t13:
+  2.898 and 2.907 ns at placement, against 2.918 ns as built), and a
+  clkinv_16 for either late region's driver (probe t17: the spread grew).
+  None took the routed tree under 3.0 ns.
+- core_clk skew: 0.614 ns at ss on r37's final database against 0.6 ns
+  (signoff/pending); r34's tree met it (0.561 ns). R36's eco stage ran its
+  two skew passes, in steps of 0.18 ns and more, and left two regions at
+  2.545 ns and two 0.07 ns past any other. Resizing the drivers of the
+  regions at either end, each smaller and larger drive in turn, lowered
+  nothing (probe t17, runs/r37_run.rst): a driver's input load also moves
+  its siblings on the same trunk net. Neither the eco stage nor the trim
+  stage has a step finer than 0.18 ns for a region.
+- The eco stage's timing pass crashed in `repair_timing` with signal 11 in
+  r33's and r36's third passes (in the global router, under
+  `UnbufferMove`), and the stage kept the pass before. Run again with
+  `-skip_buffer_removal` (trial t18), r36's pass crashed at its first
+  resize instead (`SizeUpMove`, through the global router's database
+  callback). Under a debugger, the object that reached
+  `GlobalRouter::getPinGridPositions` as the net did not read as a database
+  net. The cause is not found, and the stage does not retry such a pass;
+  r37's trim stage sized up the two cells that the pass would have had to
+  mend.
 - A channel takes the slots of one lane only, against the requirement that
   a channel may take any set of its engine's lanes' slots (targets table).
 - The trim stage's routing retry for pins without an access point has still
-  not run on a real database: r34's trim stage routed in its first session,
-  as r33's did (runs/r27_run.rst).
+  not run on a real database: r37's trim stage routed in its first session,
+  as r33's and r34's did (runs/r27_run.rst).
 - The trim stage reports the pins left over 0.75 ns after routing but does
   not stop on them; r34's first trim stage left 11, which the next trim
   stage, with `d097794`, took to none.
@@ -274,9 +318,6 @@ Open:
   routed net is detoured, and its core_clk spread stayed at 0.658 ns. The
   trim stage routes that net again, but only after the eco stage; the skew
   pass does not leave such pins out.
-- r33's eco pass 3 crashed in `repair_timing` (signal 11 in the global
-  router's callback during a resize); r34's four passes did not, and the
-  cause was not traced.
 
 Known weaknesses:
 - The GDS antenna check (scripts/antenna_gds.py) takes gates as poly over
@@ -287,6 +328,12 @@ Known weaknesses:
   final GDS, with three threads given and about one used. It agreed with `check_antennas` on the one net
   that both found on r36's routed database (met1, ratio 428 against 400).
   It has not been run on release 1.3's GDS.
+- The trim stage's setup sizing judges each resize on the eco database's
+  extraction, before the resized cells are legalized and their nets routed
+  again, and checks hold only on the paths through the resized cell; it
+  aims at 0.03 ns at ss, and r37 came out at +0.036 ns in the flow and
+  +0.033 ns in sign-off. It never sizes a cell down, and it leaves clock
+  cells, registers and cells under dont_touch alone.
 - The SRAMs' LEF copies give each input pin 0.06 um2 of gate and no
   diffusion; the 1 KB SRAM's layout gives 0.6 um2 on the pins read, so the
   flow's antenna figures on SRAM inputs err ten times on the harsh side, and
