@@ -162,3 +162,22 @@ The project's checks in the same target:
 
 ``make signoff`` exited 0. ``runs/signoff.csv`` is the record that this run
 wrote; release 1.4 commits it.
+
+Release run
+-----------
+
+Release 1.4 is commit ``4240b8c``. ``signoff run signoff/jojoba_hdlc.toml
+--release -j 6 --out build/signoff/release`` ran on r37's database with
+``4240b8c`` checked out, from 22:45 UTC:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, crossings, placement, grid, coverage, antenna,
+         power, parasitics, electrical, slack (48 of 48), bench (20 of 20), corners,
+         drc (3 of 3), rtl, macros, ir, routing, gatesim, constrained, clocks, exceptions,
+         sdc, lvs (11 of 11), mutants, goals, record (16 of 16)
+   N/A   frozen, rebuilt, levels, faults
+   SIGNOFF PASS jojoba_hdlc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release is not signed off, since the timing report misses core_clk
+insertion and skew at ss (above, and signoff/pending).

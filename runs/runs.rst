@@ -527,7 +527,7 @@ estimates.
      - r37_run.rst
    * - r37
      - r36's stages to eco (0bc6b49); trim and final at 17711ce; sign-off at 003c4ec
-     - whole sign-off: SIGNOFF PASS, every project check but core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, both pending; release 1.4, not signed off
+     - whole sign-off: SIGNOFF PASS, every project check but core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, both pending; release 1.4 (4240b8c; signoff run --release passed 30 checks), not signed off
      - +0.033 (sign-off), +0.036 on the flow's extraction; core_clk insertion 3.159, skew 0.614 ns at ss
      - 0
      - +0.034 (ff, sign-off)

@@ -24,7 +24,7 @@ the context and packing columns and the engines' logic in the channels.
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
 | 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
 | 1.2 | `36154e0` | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `36154e0` checked out passed 30 checks (lock and record included), and `make signoff` at `36154e0` gave SIGNOFF PASS again (30 checks) and exited 0 | released |
-| 1.4 | this commit (named in the next records commit) | run r37: the stages to the eco stage of r36 (a clean checkout of `0bc6b49`, whose stage inputs are those of `17711ce`), then `make final` in a clean clone of `17711ce` (trim and final stages) and `make signoff SIGNOFF_ARGS=--record` at `003c4ec` in the same folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, which stand in signoff/pending | released, not signed off: core_clk insertion and skew missed |
+| 1.4 | `4240b8c` | run r37: the stages to the eco stage of r36 (a clean checkout of `0bc6b49`, whose stage inputs are those of `17711ce`), then `make final` in a clean clone of `17711ce` (trim and final stages) and `make signoff SIGNOFF_ARGS=--record` at `003c4ec` in the same folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, which stand in signoff/pending; `signoff run --release` on that database with `4240b8c` checked out passed 30 checks (lock and record included) | released, not signed off: core_clk insertion and skew missed |
 | 1.3 | `94667fc` | run r34: `make final` from a clean checkout of `162745c`, brought to `d097794` before its last trim stage, then `make signoff SIGNOFF_ARGS=--record` at `22a2436` in the same build folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion, 3.095 ns at ss against 3.0 ns, which stands in signoff/pending; `signoff run --release` on that database with `94667fc` checked out passed 30 checks (lock and record included) | superseded by 1.4; not signed off: core_clk insertion missed; three nets over the antenna limits on the layout (Status) |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
@@ -53,8 +53,8 @@ checkout of `2e5de03` (runs/r26_run.rst). The commits after `2e5de03` that
 r26's sign-off ran at change only records and self-tests, so every stage
 input is the same. The RTL is unchanged.
 
-Release 1.4 adds run r37's sign-off record (runs/signoff.csv) and records to
-`003c4ec`, the commit that r37's sign-off ran at; the commits between
+Release 1.4 is commit `4240b8c`, which adds run r37's sign-off record
+(runs/signoff.csv) and records to `003c4ec`, the commit that r37's sign-off ran at; the commits between
 `17711ce` and it change no stage input. It carries the RTL of `0c7eb8b`, as
 release 1.3 does, and the flow's antenna fixes (the cell LEF's diode without
 gate area, a buffer beside each far SRAM signal input, the GDS antenna check)
@@ -131,7 +131,8 @@ capture flops only, where the spread is 0.001 ns.
 
 ## Status
 
-Release 1.4 (run r37) is the current release, and it is not signed off. On
+Release 1.4 (`4240b8c`, run r37) is the current release, and it is not
+signed off. On
 r37's database `signoff` gives SIGNOFF PASS (29 checks passed, the rest not
 applicable), and every project check passes but two targets of the timing
 report at ss: core_clk insertion, 3.159 ns against the specification's
