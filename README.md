@@ -24,8 +24,8 @@ the context and packing columns and the engines' logic in the channels.
 | 1.0 | `15508f0` | run r21: SIGNOFF PASS (28 checks passed, the rest not applicable), `signoff run --release` passed 30 checks | released |
 | 1.1 | `fd8b29d` | run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `d25b352`, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `make signoff` at `fd8b29d` in the same build folder gave SIGNOFF PASS again (30 checks) and exited 0; `signoff run --release` on that database with `fd8b29d` checked out passed 30 checks (lock and record included) | released |
 | 1.2 | `36154e0` | run r26: `make final` from a clean checkout of `2e5de03`, then `make signoff SIGNOFF_ARGS=--record` at `1b2d181` in the same build folder, SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passing; `signoff run --release` on that database with `36154e0` checked out passed 30 checks (lock and record included), and `make signoff` at `36154e0` gave SIGNOFF PASS again (30 checks) and exited 0 | released |
-| 1.4 | `4240b8c` | run r37: the stages to the eco stage of r36 (a clean checkout of `0bc6b49`, whose stage inputs are those of `17711ce`), then `make final` in a clean clone of `17711ce` (trim and final stages) and `make signoff SIGNOFF_ARGS=--record` at `003c4ec` in the same folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, which stand in signoff/pending; `signoff run --release` on that database with `4240b8c` checked out passed 30 checks (lock and record included) | released, not signed off: core_clk insertion and skew missed |
 | 1.3 | `94667fc` | run r34: `make final` from a clean checkout of `162745c`, brought to `d097794` before its last trim stage, then `make signoff SIGNOFF_ARGS=--record` at `22a2436` in the same build folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion, 3.095 ns at ss against 3.0 ns, which stands in signoff/pending; `signoff run --release` on that database with `94667fc` checked out passed 30 checks (lock and record included) | superseded by 1.4; not signed off: core_clk insertion missed; three nets over the antenna limits on the layout (Status) |
+| 1.4 | `4240b8c` | run r37: the stages to the eco stage of r36 (a clean checkout of `0bc6b49`, whose stage inputs are those of `17711ce`), then `make final` in a clean clone of `17711ce` (trim and final stages) and `make signoff SIGNOFF_ARGS=--record` at `003c4ec` in the same folder: SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check passing but the timing report's core_clk insertion (3.159 ns) and skew (0.614 ns) at ss, which stand in signoff/pending; `signoff run --release` on that database with `4240b8c` checked out passed 30 checks (lock and record included) | released, not signed off: core_clk insertion and skew missed |
 
 Release 1.0 is commit `15508f0`. Its database was built by `make signoff`
 with the files of `1aeddbc` (the commits after it change only records), and
